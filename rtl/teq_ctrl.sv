@@ -105,10 +105,14 @@ module teq_ctrl (
   assign cfg_change = cfg_req_sync ^ cfg_ack;
   assign cfg_load   = cfg_change & cfg_seen;
 
+  // In reset the acknowledge follows the toggle, so a transfer that was in
+  // flight is dropped and the first copy after reset is the one that u_regs
+  // sends once it sees the core out of reset. A copy of a bus launched
+  // before or during the reset would miss a write made in that time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_seen  <= 1'b0;
-      cfg_ack   <= 1'b0;
+      cfg_ack   <= cfg_req_sync;
       cfg_ready <= 1'b0;
     end else begin
       cfg_seen <= cfg_change & ~cfg_load;
