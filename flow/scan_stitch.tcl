@@ -190,8 +190,11 @@ dict for {name entry} $flops {
 # Chain order
 # ============================================================================
 
-# Units of each domain go to vertical stripes of equal flop count, and each
-# stripe is walked in bands of rising y, alternating in x.
+# Units of each domain go to vertical stripes of equal flop count. Within a
+# stripe the flops of one gated clock net are walked together, in bands of
+# rising y and alternating x, so that neighbours on a chain share a subtree.
+# Links between flops on different gated branches see the skew between the
+# branches as hold requirement, and a stripe then has only a few of them.
 proc ::scan_order {units stripes flops} {
   set placed {}
   set total 0
@@ -221,16 +224,34 @@ proc ::scan_order {units stripes flops} {
 
   set ordered {}
   foreach group $groups {
-    set group [lsort -integer -index 1 $group]
-    set band [expr {max(1, int(sqrt([llength $group])))}]
-    set walk {}
-    for {set start 0} {$start < [llength $group]} {incr start $band} {
-      set row [lsort -integer -index 0 [lrange $group $start [expr {$start + $band - 1}]]]
-      if {($start / $band) % 2} {
-        set row [lreverse $row]
+    set parts {}
+    foreach item $group {
+      set inst [lindex [dict get $flops [lindex [lindex $item 2] 0]] 0]
+      dict lappend parts [[[$inst findITerm CLK] getNet] getName] $item
+    }
+
+    # Clock nets in order of their mean y
+    set keyed {}
+    dict for {clock part} $parts {
+      set sum 0
+      foreach item $part {
+        incr sum [lindex $item 1]
       }
-      foreach item $row {
-        lappend walk [lindex $item 2]
+      lappend keyed [list [expr {$sum / [llength $part]}] $clock]
+    }
+
+    set walk {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      set part [lsort -integer -index 1 [dict get $parts [lindex $entry 1]]]
+      set band [expr {max(1, int(sqrt([llength $part])))}]
+      for {set start 0} {$start < [llength $part]} {incr start $band} {
+        set row [lsort -integer -index 0 [lrange $part $start [expr {$start + $band - 1}]]]
+        if {($start / $band) % 2} {
+          set row [lreverse $row]
+        }
+        foreach item $row {
+          lappend walk [lindex $item 2]
+        }
       }
     }
     lappend ordered $walk
