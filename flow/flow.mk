@@ -95,3 +95,12 @@ synth-units: platform
 .PHONY: synth-paths
 synth-paths: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/synth_paths.tcl RUN_LOG_NAME_STEM=synth_paths
+
+# ============================================================================
+# Supply feed points for sign-off
+# ============================================================================
+
+.PHONY: feed-points
+feed-points: floorplan
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb OUT=signoff/feed_points.toml \
+	  openroad -exit -no_init -no_splash scripts/feed_points.tcl

@@ -2,7 +2,7 @@
 # walleye_teq.toml    Sign-off configuration of walleye_teq
 # ----------------------------------------------------------------------------
 
-include = "signoff/walleye_teq.limits.toml"
+include = ["signoff/walleye_teq.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 [files]
@@ -43,6 +43,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_reg_n"]
+reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_req", "u_regs.snap_req", "u_ctrl.cfg_ack", "u_ctrl.snap_ack", "u_core_reset.stage2"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, and the synchronized core reset that tells the register block to send the configuration again"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_bus"]
+reason = "held from the request toggle until its acknowledge returns, and copied two cycles after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.snap_bus"]
+reason = "held from the acknowledge toggle until the next request, and copied when the synchronized acknowledge arrives"
 
 # ----------------------------------------------------------------------------
 # Port budgets outside the specification
