@@ -228,3 +228,83 @@ implementation rather than a change. DR-16 is open.
        cycle after the last beat's handshake.
      - The packer unit bench and the FRAMES_OUT reads of the top-level
        runs.
+
+3 Second review of the plan
+===========================
+
+A second reading of the plan against the requirements gave the five cases
+below. Each was worked through the plan and then checked against the design
+as built, with the test named in the last column. Where the design already
+differed from the plan, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - With one configuration copy per sample slot, frame n + 3 takes the
+       slot of frame n when the forward recursion of D2(n) ends. Its
+       ``smp_sof`` then replaces the copy while the backward tail of D2(n)
+       still runs, so a change of h1 made before frame n + 3 starts
+       reaches the last sub-windows of frame n.
+     - serious
+     - Already handled. The detector copies a pass's level and h1 into one
+       of its two pass contexts at the pass start, and the tail of a pass
+       keeps its own context while the next pass runs. R reads its
+       frame's copy before D2 of that frame starts, while the slot is
+       still held, and C uses no configuration.
+     - The config_race run, which writes a very different configuration
+       just before each frame start that reuses a slot and checks every
+       beat against the model.
+   * - DR-20
+     - A source at exactly one beat every second cycle fills a slot in
+       2,048 cycles. With the slot released when the forward recursion
+       of D2 ends, the frame that reuses it is complete only as D1 of the
+       frame before it ends, so any latency breaks the pairing and costs
+       about 120 cycles per frame.
+     - serious
+     - Already handled by DR-15. The slot is released at pass time 972,
+       ahead of the end of the forward recursion.
+     - The half_rate run.
+   * - DR-21
+     - After ``rst_core_n`` alone the core copied a configuration transfer
+       that was launched before the reset, and raised ``smp_ready`` on
+       it. A write made during the core reset then reached the core only
+       with the next transfer, and a frame start offered at once was
+       equalized with the earlier configuration.
+     - serious
+     - Fixed. During a core reset the core's acknowledge toggle follows
+       the request toggle, so a transfer in flight is dropped without a
+       copy. The first copy after the reset is the one that the register
+       block sends once it sees the core out of reset, and ``smp_ready``
+       waits for it (Walleye-TEQ Interface Specification, section 6.1).
+     - The core_reset_write run, with a write during the reset and with a
+       transfer in flight at the reset. It fails on the design before
+       the fix.
+   * - DR-22
+     - In the plan a decoder stage read one or two tiles a cycle from any
+       decoder phase, so C and R could meet on one bank for eight cycles
+       after a ``dec_ready`` stall, and a single-port bank served only
+       one of them.
+     - serious
+     - Already handled by DR-13. Each decoder access belongs to one table
+       phase (C decision read, R decision read, C output read, R
+       write-back, R output read) and reads or writes eight banks at
+       once, so no two stages meet in one cycle however they are stalled.
+     - Bank assertions in the RTL on every run, and the backpressure runs.
+   * - DR-23
+     - In the plan the forward acquisition of D2 read a-priori values in
+       the 32 cycles before the pass, in phases that the table gave to
+       another pass, and the last backward reads of D2 fell after the
+       pass into a phase that D1's table gave to the decoder.
+     - serious
+     - Already handled. Both acquisitions use channel metrics only
+       (Turbo Equalizer Specification, section 3.6), and the detector owns
+       phases 0, 3 and 6 in every pass, D1 included, so a tail that runs
+       into the next pass keeps its phases.
+     - Bank assertions in the RTL on every run, and the backpressure runs.

@@ -324,7 +324,7 @@ Access while ``rst_core_n`` is low       Performed normally. Writes take effect 
                                          (section 6.3).
 ``rst_reg_n`` during a configuration     The core completes any copy it has started with the bus value,
 transfer                                 which does not change under it. It then receives the reset values.
-``rst_core_n`` during a configuration    The core may or may not take the transfer. The register block
+``rst_core_n`` during a configuration    The core drops the transfer without a copy. The register block
 transfer                                 sends the whole configuration again once it sees the core out of
                                          reset, and ``smp_ready`` waits for it.
 ``rst_core_n`` during a sample beat      ``smp_ready`` falls with the pin and the beat is not taken. The
