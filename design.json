@@ -42,11 +42,11 @@
       "+test=workload",
       "+test=half_rate",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=lone",
       "+test=config +seed=1",
+      "+test=config_race +seed=1",
       "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
+      "+test=core_reset_write +seed=1",
       "+test=reg_reset +seed=1",
       "+test=reset_min +reset=core +seed=1",
       "+test=reset_min +reset=reg +seed=2",

@@ -817,6 +817,19 @@ and every pass and half-iteration of the frame uses its copy, so a frame
 never mixes two configurations. Status counters cross back by the same kind
 of handshake in a continuous loop.
 
+A frame's copy is read only when one of its passes or its R starts. The
+detector keeps the level and h1 of each pass in one of its two pass
+contexts, so the backward tail of a pass keeps its own values while the next
+pass runs, and R keeps alpha and beta until it ends. A later frame that
+takes the sample slot during D2 of the frame before it therefore never
+changes that frame's configuration. C uses none.
+
+During a core reset the core's acknowledge toggle follows the request
+toggle, so a transfer that is in flight is dropped without a copy. The first
+copy after the reset is the transfer that ``u_regs`` sends once it sees the
+core out of reset, which carries every write made during the reset, and
+``smp_ready`` stays low until it has been copied.
+
 10 Test
 =======
 
@@ -1052,3 +1065,38 @@ CI holds the placed design and the flow settings to this floorplan and to
 the scan plan (utilization, keep-out, pin edges, macro orientation and pin
 facing, chains and routing layers), and runs the flow through global
 placement and the early signoff. The full signoff runs outside CI.
+
+14 Verification
+===============
+
+The top-level testbench checks every decision beat against the reference
+model with the configuration that its frame started under. Bank conflicts,
+sample bank reads and the packer queue are checked by assertions in the
+RTL, because the testbench cannot see inside the design. The runs are listed
+below.
+
+========================  ====================================================================
+Run                       What it checks
+========================  ====================================================================
+``workload``              Frames back to back at full rate, frame time against 2,048 cycles
+``half_rate``             One beat every second cycle, ``smp_ready`` never low for an offered
+                          beat in steady state, frame time
+``backpressure``          Random ``dec_ready`` bursts and long stalls, stray frame starts
+``lone``                  One frame and then idle, and a burst of three frames
+``config``                Configuration writes while frames are in flight
+``config_race``           Twelve frames at full rate with CHANNEL and DECODER rewritten after
+                          every frame start, so that frame n + 3 takes the sample slot of
+                          frame n during D2 and C of frame n with an h1 of the other sign
+``core_reset``            ``rst_core_n`` alone in mid-traffic and an access at once after it
+``core_reset_write``      A write during ``rst_core_n``, or just before it with its transfer in
+                          flight, and a frame start offered from the release on, which must
+                          decode with the new configuration
+``reg_reset``             ``rst_reg_n`` alone in mid-traffic
+``reset_min`` (3)         Each reset and both together at the minimum length, from random
+                          states and in each cycle of a crossing
+========================  ====================================================================
+
+Sign-off allows at most twelve runs of the testbench, so every run but
+``reset_min`` uses one seed. The ``config_race`` run guards the rule of
+section 9.4. It fails on a design whose D2 takes the shadow configuration
+instead of its frame's copy, and the design as built passes it.

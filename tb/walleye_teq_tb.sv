@@ -55,6 +55,8 @@ module walleye_teq_tb;
 
   localparam int          STREAM_FRAMES    = 40;
   localparam int          STRAY_STARTS     = 3;       // most smp_sof beats inside one frame
+  localparam int          RACE_FRAMES      = 12;
+  localparam int          RESET_ROUNDS     = 6;
 
   // ==========================================================================
   // Ports and design
@@ -169,6 +171,7 @@ module walleye_teq_tb;
   // decision scoreboard
   int          frame_case [$];
   int          frame_number [$];
+  longint      out_cycles [$];
   int          out_beat;
   int          frames_done;
   int          frames_checked;
@@ -467,6 +470,8 @@ module walleye_teq_tb;
     if (frame_case.size() == 0)
       fail($sformatf("decision beat %04h with no frame in flight", dec_data));
     c = frame_case[0];
+    if (out_beat == 0)
+      out_cycles.push_back(core_cycle);
 
     if (dec_sof !== (out_beat == 0))
       fail($sformatf("frame %0d beat %0d: dec_sof is %b", frame_number[0], out_beat, dec_sof));
@@ -1432,6 +1437,204 @@ module walleye_teq_tb;
     check_idle();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Configuration at sample slot reuse
+  // --------------------------------------------------------------------------
+
+  // Even frames take a positive H1 and odd frames a negative one, so frames n and n+3, which
+  // share a sample slot, always differ in the sign of H1, in LEVEL and in BETA. send_frame
+  // writes the registers once the frame before has started, so each write falls between the
+  // start of frame n+2 and the offer of frame n+3.
+  task automatic test_config_race();
+    int     rising [3]  = '{14, 25, 20};
+    int     falling [3] = '{13, 26, 31};
+    int     c;
+    string  order;
+    int     gaps;
+    longint lead;
+    longint lead_min;
+    longint lead_max;
+
+    gaps = 0;
+    fork
+      begin
+        for (int n = 0; n < RACE_FRAMES; n++) begin
+          c = (n % 2 == 0) ? rising[$urandom_range(2)] : falling[$urandom_range(2)];
+          order = {order, $sformatf(" f%02d", c)};
+          send_frame(c);
+        end
+      end
+      begin
+        while (frames_opened == 0)
+          @(posedge clk_core);
+        while (frames_opened < RACE_FRAMES || frame_open) begin
+          @(posedge clk_core);
+          #(0.5 * core_period_ns);
+          if (smp_valid !== 1'b1 && (frames_opened < RACE_FRAMES || frame_open))
+            gaps++;
+        end
+      end
+    join
+    check_stream(RACE_FRAMES, 60000);
+
+    if (gaps > 0)
+      fail($sformatf("config race: smp_valid low in %0d cycles of the stream", gaps));
+    if (frames_checked != RACE_FRAMES || out_cycles.size() != RACE_FRAMES)
+      fail($sformatf("config race: %0d of %0d frames checked", frames_checked, RACE_FRAMES));
+
+    // frame n+3 must take the slot before frame n has left
+    lead_min = STALL_LIMIT;
+    lead_max = 0;
+    for (int n = 0; n + 3 < RACE_FRAMES; n++) begin
+      lead = out_cycles[n] - sof_cycles[n + 3];
+      if (lead <= 0)
+        fail($sformatf("config race: frame %0d started %0d cycles after frame %0d began to leave", n + 3, -lead, n));
+      lead_min = (lead < lead_min) ? lead : lead_min;
+      lead_max = (lead > lead_max) ? lead : lead_max;
+    end
+    $display("config race: frames%s", order);
+    $display("config race: each frame n+3 started %0d to %0d cycles before the first decision beat of frame n",
+             lead_min, lead_max);
+    check_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset with configuration writes
+  // --------------------------------------------------------------------------
+
+  // The register block sees the release through two clk_reg flops and the core takes a transfer
+  // through two clk_core flops, so smp_ready high before then comes from a copy made before the reset.
+  task automatic check_ready_held();
+    bit  ended;
+    real release_ns;
+
+    ended      = 1'b0;
+    release_ns = $realtime;
+    fork
+      begin
+        wait_reg(2);
+        wait_core(2);
+        ended = 1'b1;
+      end
+      while (!ended) begin
+        @(posedge clk_core);
+        if (!ended && smp_ready === 1'b1)
+          fail($sformatf("smp_ready high %0.1f ns after the rst_core_n release, before a configuration sent after the reset can arrive",
+                         $realtime - release_ns));
+      end
+    join
+  endtask
+
+  // Writes made before the release are in the registers that the block sends after it, so
+  // their settle time is dropped and the frame start waits at the port through the release.
+  task automatic release_with_frame(input int c, output real start_ns);
+    real release_ns;
+
+    if (!config_is(c, reg_channel, reg_decoder))
+      fail($sformatf("bench: f%02d does not match the registers at the core reset release", c));
+    cfg_settle_ns = $realtime;
+    send_frame(c);
+    wait_core($urandom_range(12, 2));
+    #(0.3 * core_period_ns);
+    if (!(smp_valid === 1'b1 && smp_sof === 1'b1))
+      fail("bench: no frame start offered at the core reset release");
+
+    release_core_reset();
+    release_ns = $realtime;
+    fork
+      check_ready_held();
+      check_start_after_core_reset();
+    join
+    start_ns = $realtime - release_ns;
+  endtask
+
+  task automatic write_case(input logic [15:0] addr, input int c);
+    reg_write(addr, (addr == ADDR_CHANNEL) ? case_channel[c] : case_decoder[c]);
+  endtask
+
+  task automatic write_in_reset(input int c, output real start_ns);
+    logic [15:0] first;
+
+    wait_core($urandom_range(300, 1));
+    #(($urandom_range(90, 10) / 100.0) * core_period_ns);
+    assert_core_reset();
+    first = $urandom_range(1) ? ADDR_CHANNEL : ADDR_DECODER;
+    fork
+      hold_reset_minimum();
+      begin
+        write_case(first, c);
+        write_case((first == ADDR_CHANNEL) ? ADDR_DECODER : ADDR_CHANNEL, c);
+      end
+    join
+    release_with_frame(c, start_ns);
+  endtask
+
+  // The reset follows the acknowledge of the second write by 1 to 3.5 clk_reg periods. The
+  // transfer is launched one period after the acknowledge, so slot 0 asserts the reset before
+  // the core has copied it, slot 1 while its acknowledge is on the way back and slot 2 about
+  // when the acknowledge arrives.
+  task automatic write_in_flight(input int c, input real after_ack, output real start_ns);
+    logic [15:0] first;
+
+    first = $urandom_range(1) ? ADDR_CHANNEL : ADDR_DECODER;
+    write_case(first, c);
+    fork
+      write_case((first == ADDR_CHANNEL) ? ADDR_DECODER : ADDR_CHANNEL, c);
+      begin
+        @(posedge reg_ack);
+        #(after_ack * reg_period_ns);
+        assert_core_reset();
+        hold_reset_minimum();
+      end
+    join
+    release_with_frame(c, start_ns);
+  endtask
+
+  // Every configuration of the pool differs from the others and from the reset values in both
+  // registers, so each write launches one transfer. The writes in reset then always meet a
+  // request toggle at 1, which a core that clears its acknowledge in reset takes for a new
+  // transfer.
+  task automatic test_core_reset_write();
+    int  pool [6] = '{11, 13, 14, 24, 25, 26};
+    int  old_case;
+    int  new_case;
+    real after_ack;
+    real start_ns;
+
+    new_case = -1;
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      old_case = pool[$urandom_range(5)];
+      while (old_case == new_case)
+        old_case = pool[$urandom_range(5)];
+      new_case = pool[$urandom_range(5)];
+      while (new_case == old_case)
+        new_case = pool[$urandom_range(5)];
+
+      send_frame(old_case);
+      drain(30000);
+
+      if (round % 2 == 0) begin
+        write_in_reset(new_case, start_ns);
+        $display("core reset write: round %0d, f%02d then f%02d written in reset, frame start taken %0.1f ns after the release",
+                 round, old_case, new_case, start_ns);
+      end else begin
+        case (round / 2)
+          0:       after_ack = 1.05 + $urandom_range(45) / 100.0;
+          1:       after_ack = 1.6 + $urandom_range(90) / 100.0;
+          default: after_ack = 2.5 + $urandom_range(100) / 100.0;
+        endcase
+        write_in_flight(new_case, after_ack, start_ns);
+        $display("core reset write: round %0d, f%02d then f%02d with the reset %0.2f clk_reg periods after reg_ack, frame start taken %0.1f ns after the release",
+                 round, old_case, new_case, after_ack, start_ns);
+      end
+      drain(30000);
+    end
+
+    if (frames_checked != 2 * RESET_ROUNDS)
+      fail($sformatf("core reset write: %0d of %0d frames checked", frames_checked, 2 * RESET_ROUNDS));
+    check_idle();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1504,15 +1707,17 @@ module walleye_teq_tb;
     start_bench();
 
     case (test_name)
-      "workload":     test_workload();
-      "half_rate":    test_half_rate();
-      "backpressure": test_backpressure();
-      "lone":         test_lone();
-      "config":       test_config();
-      "core_reset":   test_core_reset();
-      "reg_reset":    test_reg_reset();
-      "reset_min":    test_reset_min();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "half_rate":        test_half_rate();
+      "backpressure":     test_backpressure();
+      "lone":             test_lone();
+      "config":           test_config();
+      "core_reset":       test_core_reset();
+      "reg_reset":        test_reg_reset();
+      "reset_min":        test_reset_min();
+      "config_race":      test_config_race();
+      "core_reset_write": test_core_reset_write();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("frames checked %0d, frames with unchecked content %0d, frames lost in resets %0d, cycles %0d",
