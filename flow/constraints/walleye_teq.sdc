@@ -71,7 +71,11 @@ if {$signoff && $mode eq "shift"} {
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views take no driver, because write_timing_model adds its delay to
+# every arc of the model.
+if {![info exists ::walleye_timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 set_load 10 [all_outputs]
 set_load 20 [get_ports {dec_valid dec_sof dec_data[*]}]
