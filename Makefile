@@ -36,6 +36,30 @@ bench:
 
 include flow/flow.mk
 
+include flow/checks.mk
+include flow/gatesim.mk
+include flow/views.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage to GDS, the hand-off views, the sign-off command and the
+# project's own checks. The checks run even when one before them failed, and
+# the target fails at the end if any of them did.
+SIGNOFF_OUT  := build/signoff/full
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	$(MAKE) views
+	status=0; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in check-stack check-layout check-ir scan-shift four-state; do \
+	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
