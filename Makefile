@@ -51,7 +51,7 @@ SIGNOFF_OUT  := build/signoff/full
 
 .PHONY: signoff
 signoff:
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \

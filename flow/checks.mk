@@ -2,8 +2,8 @@
 # checks.mk    Own layout checks beside sign-off
 # ----------------------------------------------------------------------------
 
-LAYOUT_ODB      ?= $(FLOW_RESULTS)/6_final.odb
-LAYOUT_GDS      ?= $(FLOW_RESULTS)/6_final.gds
+LAYOUT_ODB      ?= $(FINAL_RESULTS)/6_final.odb
+LAYOUT_GDS      ?= $(FINAL_RESULTS)/6_final.gds
 SIGNOFF_REPORT  ?= build/signoff/full/report.json
 
 # The stack check needs the klayout module, which the ORFS interpreter has.

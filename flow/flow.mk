@@ -104,3 +104,34 @@ synth-paths: floorplan
 feed-points: floorplan
 	ODB=$(FLOW_RESULTS)/2_floorplan.odb OUT=signoff/feed_points.toml \
 	  openroad -exit -no_init -no_splash scripts/feed_points.tcl
+
+# ============================================================================
+# Hold ECO on the routed database
+# ============================================================================
+
+# The last hold misses are mended on the routed database of the base run,
+# in a flow variant of its own, whose final report and GDS then follow the
+# stock final stages. Sign-off, the views and the own checks read it.
+ECO_VARIANT    = eco
+ECO_RESULTS    = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_VARIANT)
+FINAL_RESULTS  = $(ECO_RESULTS)
+
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             FLOW_HOME=$(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+             WORK_HOME=$(FLOW_WORK) \
+             FLOW_VARIANT=$(ECO_VARIANT) \
+             PLATFORM_DIR=$(PLATFORM7_DIR) \
+             NUM_CORES=$(NUM_CORES) \
+             DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: eco
+eco: final
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc  $(ECO_RESULTS)/6_0_start.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds

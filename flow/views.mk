@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR          ?= $(CURDIR)/build/views
-VIEWS_SOURCE       ?= $(FLOW_RESULTS)
+VIEWS_SOURCE       ?= $(FINAL_RESULTS)
 VIEWS_STAGE        ?= 6_final
 VIEWS_ODB          ?= $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb
 VIEWS_GDS          ?= $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds

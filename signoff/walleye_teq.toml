@@ -5,10 +5,15 @@
 include = ["signoff/walleye_teq.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
+# The final layout is the hold ECO's (make eco). -D variant=base judges the
+# routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/walleye_teq/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/walleye_teq/base/6_final.odb"
-gds   = "build/flow/results/asap7/walleye_teq/base/6_final.gds"
+odb   = "build/flow/results/asap7/walleye_teq/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/walleye_teq/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
