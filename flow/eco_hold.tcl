@@ -21,7 +21,7 @@ if {[file exists $spef]} {
 } elseif {[info exists ::env(ECO_ESTIMATE)]} {
   estimate_parasitics -placement
 } else {
-  utl::error FLW 951 "eco: $spef is missing"
+  utl::error FLW 981 "eco: $spef is missing"
 }
 set ::clock_tree_built 1
 source $::env(WALLEYE_SDC)
@@ -68,7 +68,7 @@ proc ::eco_slack {pin kind} {
 }
 
 set ends [::eco_hold_ends $hold_margin]
-utl::info FLW 952 "eco: [llength $ends] hold endpoints below [expr {$hold_margin * 1000}] ps"
+utl::info FLW 982 "eco: [llength $ends] hold endpoints below [expr {$hold_margin * 1000}] ps"
 
 set added   0
 set skipped {}
@@ -99,9 +99,9 @@ foreach pin $ends {
     incr added
   }
 }
-utl::info FLW 953 "eco: $added delay buffers at [llength $ends] endpoints"
+utl::info FLW 983 "eco: $added delay buffers at [llength $ends] endpoints"
 foreach entry $skipped {
-  utl::warn FLW 954 "eco: left $entry"
+  utl::warn FLW 984 "eco: left $entry"
 }
 
 if {[info exists ::env(ECO_DRY_RUN)]} {
@@ -151,7 +151,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 955 "eco: [dict size $touched] nets to route again"
+utl::info FLW 985 "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
