@@ -91,18 +91,30 @@ on VSS. The logic power is measured on the workload run.
 9 Hand-off views
 ================
 
-The Makefile builds the views listed below from a clean checkout and the
-installed tools.
+``make views`` builds the views listed below into ``build/views`` from the
+final database, after ``make eco``.
 
 ============================  ====================================================
 View                          Contents
 ============================  ====================================================
-GDS                           routed layout, no shape on M8, M9, V7 or V8
-LEF abstract                  seven-metal outline, pins, M7 feed points, blockages
-Liberty                       timing models at SS and FF
-Netlist                       routed gate-level netlist with scan chains
-SPEF                          extracted parasitics
-SDC                           constraints by mode (func, shift)
-Seven-metal set-up            script that derives the LEF, layer RC and GDS layer
-                              map from the installed kit
+``walleye_teq.gds``           routed layout, no shape on M8, M9, V7 or V8
+``walleye_teq.lef``           seven-metal outline, signal pins, VDD and VSS pins at
+                              the M7 feed points, obstructions on M1 to M7
+``walleye_teq_ss.lib``        timing model at SS, functional mode
+``walleye_teq_ff.lib``        timing model at FF, functional mode
+``walleye_teq.v``             routed gate-level netlist with scan chains
+``walleye_teq.spef``          extracted parasitics of the routed layout
+``walleye_teq.sdc``           functional-mode constraints as the flow wrote them
+Seven-metal set-up            ``scripts/platform7.py``, which derives the LEF,
+                              layer RC and GDS layer map from the installed kit
 ============================  ====================================================
+
+Each timing model is written in a session that loads only its own corner,
+from constraints without a driving cell on the inputs. The models leave out
+the 5% OCV and the 10% SRAM derate, which the parent applies. The shift-mode
+constraints are ``flow/constraints/shift.sdc`` and have no model of their
+own. A model keeps one arc per output, the latest. At FF the arcs of
+``dec_valid`` and ``smp_ready`` come from the reset release through the
+output gate, and on the clock-tree database they were 80 to 100 ps later
+than the earliest data arrival, so
+hold at the parent on these two outputs must be judged on flat timing.

@@ -1066,6 +1066,10 @@ the scan plan (utilization, keep-out, pin edges, macro orientation and pin
 facing, chains and routing layers), and runs the flow through global
 placement and the early signoff. The full signoff runs outside CI.
 
+The RTL is frozen at commit ``aff83f8``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is made as an ECO
+patch so that the frozen design still rebuilds.
+
 14 Verification
 ===============
 

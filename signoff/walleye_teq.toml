@@ -5,6 +5,10 @@
 include = ["signoff/walleye_teq.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
+# About 176,000 instances and 22 macros: the decks, the gate-level runs and
+# the proofs get four times the tools' usual time-outs.
+patience = 4
+
 # The final layout is the hold ECO's (make eco). -D variant=base judges the
 # routed database before it.
 [vars]
