@@ -28,6 +28,28 @@ source $::env(WALLEYE_SDC)
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# Incremental routing from here
+# ============================================================================
+
+# Routing layers and capacities as in the global route stage. The global
+# router records every change from here on and routes only those nets.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# Sign-off's extraction puts a few pins just over the Liberty slew limit
+# that the flow's estimate left under it, so slew is repaired with a margin.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+repair_design -slew_margin 10 -cap_margin 10
+
+# ============================================================================
 # Hold endpoints
 # ============================================================================
 
@@ -110,7 +132,15 @@ if {[info exists ::env(ECO_DRY_RUN)]} {
 }
 
 # Nothing to place or route
-if {$added == 0} {
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+if {$changed == 0} {
+  filler_placement $::env(FILL_CELLS)
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -120,22 +150,15 @@ if {$added == 0} {
 # Placement and routing of the new cells
 # ============================================================================
 
-# Only the new buffers and the cells that legalization moves lose their
-# wires, so the rest of the routing stays as it is.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
-
-remove_fillers
-global_route -start_incremental
+# Only new, resized and moved cells lose the wires of their nets, so the
+# rest of the routing stays as it is.
 detailed_placement
 check_placement -verbose
 
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -157,8 +180,7 @@ global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
 # ============================================================================
 # Result
