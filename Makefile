@@ -51,10 +51,10 @@ SIGNOFF_OUT  := build/signoff/full
 
 .PHONY: signoff
 signoff:
-	$(MAKE) eco
+	$(MAKE) final
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	for check in check-stack check-layout check-ir scan-shift four-state; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

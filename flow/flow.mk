@@ -109,12 +109,13 @@ feed-points: floorplan
 # Hold ECO on the routed database
 # ============================================================================
 
-# The last hold misses are mended on the routed database of the base run,
-# in a flow variant of its own, whose final report and GDS then follow the
-# stock final stages. Sign-off, the views and the own checks read it.
+# The last hold and slew misses are mended on the routed database of the
+# base run, in a flow variant of its own, whose final report and GDS then
+# follow the stock final stages. Sign-off, the views and the own checks read
+# the base layout until the ECO routes cleanly (FINAL_RESULTS).
 ECO_VARIANT    = eco
 ECO_RESULTS    = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_VARIANT)
-FINAL_RESULTS  = $(ECO_RESULTS)
+FINAL_RESULTS  = $(FLOW_RESULTS)
 
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              FLOW_HOME=$(FLOW_HOME) \

@@ -9,10 +9,10 @@ design  = "design.json"
 # the proofs get four times the tools' usual time-outs.
 patience = 4
 
-# The final layout is the hold ECO's (make eco). -D variant=base judges the
-# routed database before it.
+# The final layout of the flow; -D variant=eco judges the hold ECO's
+# layout (make eco).
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/walleye_teq/base/1_2_yosys.v"
