@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000              # twice the 50,000-instance estimate: a ceiling, not the size
+cells = 300000              # twice the corrected estimate of about 150,000 logic cells at W = 8: a ceiling, not the size
 
 [limits]
 ir_drop_pct = 3             # static drop per rail
@@ -74,3 +74,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 2048
+
+# outline at RTL freeze: 1.6:1 from 52% starting utilization (357.7 x 223.6 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 79000
+max    = 80000
