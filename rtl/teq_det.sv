@@ -444,10 +444,10 @@ module teq_det #(
 
   // Lookup stage
   logic [2:0] lookup_valid;
-  logic [2:0] lookup_window [3];
-  logic [6:0] lookup_sub    [3];
+  logic [2:0] lookup_window [2];
+  logic [6:0] lookup_sub    [2];
   logic [1:0] lookup_slot   [3];
-  logic [2:0] lookup_odd;
+  logic [1:0] lookup_odd;
 
   always_ff @(posedge control_clk) begin
     if (!rst_n)
@@ -465,10 +465,8 @@ module teq_det #(
     lookup_window[1] <= backward_window;
     lookup_sub[1]    <= backward_req_hit[1] ? backward_req_sub[1] : backward_req_sub[0];
     lookup_slot[1]   <= backward_req_hit[1] ? context_sslot[1] : context_sslot[0];
-    lookup_window[2] <= forward_window;
-    lookup_sub[2]    <= 7'h7f;
     lookup_slot[2]   <= acquire_req_hit[1] ? context_sslot[1] : context_sslot[0];
-    lookup_odd       <= {forward_odd, backward_odd, forward_odd};
+    lookup_odd       <= {backward_odd, forward_odd};
   end
 
   // Request stage
@@ -484,10 +482,14 @@ module teq_det #(
   assign read_valid = read_request & {3{!hold_block}};
 
   always_ff @(posedge control_clk) begin
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < 2; b++) begin
       read_bank[3*b +: 3] <= {lookup_slot[b], lookup_odd[b]};
       read_addr[8*b +: 8] <= start_table[lookup_window[b]] + {lookup_sub[b][6], lookup_sub[b]};
     end
+
+    // The acquisition read takes the row before the forward stream's start
+    read_bank[8:6]   <= {lookup_slot[2], lookup_odd[0]};
+    read_addr[23:16] <= start_table[lookup_window[0]] - 8'd1;
   end
 
   // ==========================================================================
@@ -662,8 +664,8 @@ module teq_det #(
   // and stay frozen with the detector, so a held slot is judged again on the
   // same bounds.
   logic       need_active [2];
-  logic [5:0] need_old    [2];
-  logic [5:0] need_new    [2];
+  logic [4:0] need_old    [2];
+  logic [2:0] need_new    [2];   // bound in groups of four stripes
   logic       hold_next;
 
   for (genvar c = 0; c < 2; c++) begin : g_need
@@ -684,15 +686,15 @@ module teq_det #(
     always_ff @(posedge control_clk) begin
       if (sphase == 5'd30) begin
         if (older > 7'd31)
-          need_old[c] <= 6'd0;
+          need_old[c] <= 5'd0;
         else if (older[2:0] == 3'd7)
-          need_old[c] <= 6'd30;
+          need_old[c] <= 5'd30;
         else
-          need_old[c] <= {1'b0, older[2:0], 2'b11};
+          need_old[c] <= {older[2:0], 2'b11};
         if (newer > 7'd31 || newer[2:0] == 3'd7)
-          need_new[c] <= 6'd0;
+          need_new[c] <= 3'd0;
         else
-          need_new[c] <= {1'b0, newer[2:0] + 3'd1, 2'b00};
+          need_new[c] <= newer[2:0] + 3'd1;
       end
     end
   end
@@ -708,7 +710,7 @@ module teq_det #(
       hold_next = 1'b0;
       for (int c = 0; c < 2; c++) begin
         if (need_active[c] && context_xslot[c] == release_xslot &&
-            (release_stripes < need_old[c] || release_stripes < need_new[c]))
+            (release_stripes < {1'b0, need_old[c]} || release_stripes < {1'b0, need_new[c], 2'b00}))
           hold_next = 1'b1;
       end
     end
