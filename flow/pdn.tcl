@@ -16,16 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# Each pitch below is per net, with VDD and VSS straps spread evenly. The
-# 30 um feed pitch is a multiple of the M6 and M7 pitches, so that every feed
-# point lands on a crossing of its net's M6 and M7 straps. M6 stays at 15 um
-# to leave the east-west buses over the macro columns their tracks. The
-# offsets centre the strap lattice on the core, so that the outermost feed
-# points sit about equally far from opposite edges.
+# Each pitch below is per net, with VDD and VSS straps spread evenly. Supply
+# enters at the crossings of a net's M7 straps (every 10 um) with every other
+# M6 strap of that net (every 15 um). M6 runs at 7.5 um, so that no cell and
+# no SRAM lies more than about 4 um of M5 from an M6 crossing. The offsets
+# centre the strap lattice on the core, so that the outermost feed points sit
+# about equally far from opposite edges.
 set m5_width   0.504
 set m5_pitch  10.8
 set m6_width   0.544
-set m6_pitch  15.0
+set m6_pitch   7.5
 set m7_width   0.544
 set m7_pitch  10.0
 set feed_step 15.0
