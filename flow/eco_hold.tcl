@@ -150,17 +150,41 @@ if {$changed == 0} {
 # Placement and routing of the new cells
 # ============================================================================
 
-# Only new, resized and moved cells lose the wires of their nets, so the
-# rest of the routing stays as it is.
+# New, resized and moved cells lose the wires of their nets, and so do the
+# cells right around them. A new cell can take the only access point of a
+# neighbour's pin, and the router then stops on that pin (DRT-1231) although
+# its net was never touched. The rest of the routing stays as it is.
 detailed_placement
 check_placement -verbose
 
-set touched {}
+set changed_boxes {}
+set halo [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+set touched {}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near || [$inst isBlock]} {
+    continue
+  }
+  incr neighbours
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -168,6 +192,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+utl::info FLW 986 "eco: [llength $changed_boxes] cells changed, $neighbours cells in and around them"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

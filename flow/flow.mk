@@ -133,6 +133,7 @@ eco: final
 	cp $(FLOW_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc  $(ECO_RESULTS)/6_0_start.sdc
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
+	cp $(FLOW_RESULTS)/1_2_yosys.v  $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report
 	$(ORFS_ECO) do-gds

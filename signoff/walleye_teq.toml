@@ -15,7 +15,7 @@ patience = 4
 variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/walleye_teq/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/walleye_teq/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/walleye_teq/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/walleye_teq/$variant/6_final.gds"
 
