@@ -55,7 +55,7 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
-	for check in check-stack check-layout check-ir scan-shift four-state; do \
+	for check in check-stack check-layout check-ir check-clock-slew scan-shift four-state; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -64,12 +64,51 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci
-ci: model-check
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) ci-place
-	$(MAKE) check-floorplan
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(CI_PLACED_ODB) --out build/signoff/early
+# CI places in a flow variant of its own, so the base stages of a working
+# tree are never taken over by its quicker placement. Timing-driven placement
+# only adds repair buffers, which no CI check reads, and it took 16 of the 18
+# minutes of global placement. Its net reweighting is set below the 10%
+# overflow at which placement stops, so it never runs, while the buffer
+# removal ahead of it still does. The stage reports are skipped because
+# their timing summaries took another 3.5 minutes and no CI check reads them.
+CI_VARIANT        := ci
+CI_ODB            := $(FLOW_WORK)/results/asap7/walleye_teq/$(CI_VARIANT)/3_3_place_gp.odb
+CI_LOGS           := build/ci
+CI_FLOW_THREADS   := 2
+CI_CHECK_THREADS  := $(shell echo $$(( $(THREADS) > $(CI_FLOW_THREADS) + 1 ? $(THREADS) - $(CI_FLOW_THREADS) : 1 )))
+CI_EARLY_THREADS  := $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) - 1 : 1 )))
+CI_FLOW            = FLOW_VARIANT=$(CI_VARIANT) THREADS=$(CI_FLOW_THREADS) SKIP_REPORT_METRICS=1 \
+                     GLOBAL_PLACEMENT_ARGS='-timing_driven_net_reweight_overflow 5'
+
+# The flow up to global placement is mostly single-threaded, so the model
+# tests and function checks run beside it on the other threads. The early
+# run waits for them, to keep within THREADS, and then runs beside the own
+# checks of the placed database.
+.PHONY: ci ci-odb
+ci:
+	@mkdir -p $(CI_LOGS)
+	@failed=""; \
+	{ $(MAKE) --no-print-directory model-check && \
+	  signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \
+	placed=yes; \
+	$(MAKE) ci-odb $(CI_FLOW) || { failed="$$failed flow"; placed=no; }; \
+	wait $$function || failed="$$failed function"; \
+	cat $(CI_LOGS)/function.log; \
+	if [ $$placed = yes ]; then \
+	  signoff run $(SIGNOFF_CFG) -j $(CI_EARLY_THREADS) --early $(CI_ODB) \
+	    --out build/signoff/early > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	  $(MAKE) ci-place $(CI_FLOW) || failed="$$failed ci-place"; \
+	  $(MAKE) check-floorplan $(CI_FLOW) || failed="$$failed check-floorplan"; \
+	  wait $$early || failed="$$failed early"; \
+	  cat $(CI_LOGS)/early.log; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "make ci: FAIL ($${failed# })"; exit 1; fi; \
+	echo "make ci: PASS"
+
+ci-odb: platform
+	$(ORFS) $(CI_PLACED_ODB)
 
 .PHONY: help
 help:
