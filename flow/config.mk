@@ -52,6 +52,7 @@ export ABC_AREA           = 1
 # set below 943 ps to leave room for wires, scan muxes and clock skew.
 export ABC_CLOCK_PERIOD_IN_PS = 850
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
 
 # ============================================================================
 # Floorplan
@@ -85,6 +86,11 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Leaf clusters small enough that no leaf wire sets the edge rate: the
+# SDC's 70 ps clock-path limit at SS holds the typical corner under 60 ps.
+export CTS_CLUSTER_SIZE        = 12
+export CTS_CLUSTER_DIAMETER    = 25
+export CTS_BUF_DISTANCE        = 50
 export SETUP_SLACK_MARGIN      = 5
 export HOLD_SLACK_MARGIN       = 15
 
@@ -110,6 +116,7 @@ export USE_FILL                     = 0
 # added so that a changed script reruns its stage and everything after it.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
 
+$(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.mk $(POST_FLOORPLAN_TCL) \
     $(wildcard $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/keepout.tcl)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)

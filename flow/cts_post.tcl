@@ -92,6 +92,89 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
+# Port registers near the mean arrival
+# ============================================================================
+
+# The port budgets count from the mean clock arrival at the port registers,
+# and sign-off holds each of them within 5% of the period of that mean. The
+# tree builder balances gated subtrees against the free tree only coarsely,
+# so a port register that arrives well ahead of the median gets clock buffers
+# of its own at its pin. Moving late registers up the tree was tried and
+# loaded the trunk nets, which made most port registers late.
+
+proc ::port_registers {inputs outputs} {
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -scenes slow \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set pins [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -scenes slow \
+                  -group_path_count 100000 -endpoint_path_count 1000] {
+    set pin [get_property $path startpoint]
+    dict set pins [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set clocks {}
+  foreach name [dict keys $pins] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin ne ""} {
+      lappend clocks $pin
+    }
+  }
+  return $clocks
+}
+
+proc ::clock_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc ::balance_port_registers {inputs outputs tolerance buffer_cell} {
+  set block    [ord::get_db_block]
+  set dbu      [$block getDbUnitsPerMicron]
+  set pins     [::port_registers $inputs $outputs]
+  set arrivals [::clock_arrivals $pins]
+  set target   [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set buffered 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach pin $pins arrival $arrivals {
+      lassign [sta::sta_to_db_pin $pin] iterm
+      if {$arrival < $target - $tolerance} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr buffered
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name port_clock_$buffered -net_name port_clock_net_$buffered
+        [$iterm getNet] setSigType CLOCK
+        incr changed
+      }
+    }
+
+    utl::info FLW 933 [format "cts: port registers round %d, target %.1f ps, spread %.1f to %.1f ps, %d changed" \
+      $round $target [expr {[tcl::mathfunc::min {*}$arrivals] - $target}] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $target}] $changed]
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set arrivals [::clock_arrivals $pins]
+  }
+  utl::info FLW 934 "cts: [llength $pins] port registers, $buffered clock buffers added"
+}
+
+set port_inputs  [get_ports {smp_valid smp_sof smp_data[*] dec_ready}]
+set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*]}]
+# A BUFx4 at a register pin adds about 70 ps at SS, so one goes in per round
+# to registers more than half of that ahead of the median.
+if {[catch {::balance_port_registers $port_inputs $port_outputs 35.0 BUFx4_ASAP7_75t_L} message]} {
+  utl::warn FLW 935 "cts: port register balancing stopped: $message"
+}
+
+# ============================================================================
 # Repair at both corners
 # ============================================================================
 

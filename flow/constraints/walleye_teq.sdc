@@ -33,6 +33,10 @@ create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock edges at SS stay under 70 ps, so that the typical corner holds the
+# 60 ps that sign-off allows at the register clock pins.
+set_max_transition 70 -clock_path [all_clocks]
+
 # ============================================================================
 # Derates
 # ============================================================================
