@@ -57,8 +57,8 @@ Beats are handled as follows.
   counted in FRAMES_IN, and the frame takes the configuration in effect at
   that moment (section 5).
 - A beat with ``smp_sof`` low while no frame is open is accepted and
-  dropped. This includes every beat between a reset and the first frame
-  start.
+  dropped. This includes every beat taken between a reset and the first
+  frame start.
 - A beat with ``smp_sof`` high inside a frame (beats 2 to 1,024) is taken as
   data and counted in SOF_ERRORS. It does not start a new frame.
 
@@ -76,6 +76,11 @@ cycle. It is low in these cases:
   to be written, for every beat whatever its ``smp_sof``,
 - inside a frame, on the second beat of a word while all four entries of
   the write queue are full.
+
+The last word of a frame is written one cycle after its last beat at the
+earliest, so ``smp_ready`` is low in the cycle after the 1,024th beat of
+every frame, and a frame start follows the last beat of the frame before by
+two cycles or more.
 
 Frames take the sample slots 0, 1 and 2 in turn. At W = 8 the block takes
 one frame every 2,048 cycles while ``dec_ready`` is high during the output
@@ -180,19 +185,35 @@ the row half-iteration R. Their meaning is given in the Walleye-TEQ
 Turbo Equalizer Specification, sections 3 and 4.
 
 STATUS bit 1 is high when FRAMES_IN and FRAMES_OUT of the same snapshot
-differ. STATUS bit 0 falls within three ``clk_reg`` periods of a core reset
-and rises once the core has loaded its first configuration after it.
+differ, which is the case while a frame is in flight. STATUS bit 0 rises with
+the first snapshot taken after the core has loaded its first configuration
+after a core reset. Section 4.3 gives when the counters and STATUS read 0
+after each reset.
 
 4.3 Status snapshots
 --------------------
 
 FRAMES_IN, FRAMES_OUT, SOF_ERRORS and STATUS are copies of core counters
-that cross to ``clk_reg`` as one snapshot in a continuous handshake. A read
-returns the latest snapshot, which is never older than 8 ``clk_reg`` periods
-at the read edge. The three counters and STATUS of one snapshot are
-consistent with each other, but two reads may see two snapshots. While the
-core is in reset and until the first snapshot after it, the counters and
-STATUS read 0.
+that cross to ``clk_reg`` as one snapshot in a continuous handshake, about
+one snapshot every three ``clk_reg`` periods. A read returns the latest
+snapshot. Once both resets have been released for 8 ``clk_reg`` periods, that
+snapshot is never older than 8 ``clk_reg`` periods at the read edge, so a
+read at least 8 periods after a counter changed returns the new count. The
+three counters and STATUS of one snapshot are consistent with each other,
+but two reads may see two snapshots.
+
+The register block sees a core reset through a two-stage synchronizer.
+STATUS bit 0 reads 0 from the third ``clk_reg`` edge after ``rst_core_n``
+falls, and the counters and STATUS bit 1 read 0 from the fourth. Each takes
+one edge more when the fall meets the first edge inside the synchronizer's
+resolution window, and a read before then returns the values from before
+the reset. They read 0 until the first snapshot taken after the core has
+left reset, which holds the counts since the reset.
+
+A register block reset clears the copies but not the core counters. After
+``rst_reg_n`` the counters and STATUS read 0 until the first snapshot after
+the release, which arrives about six ``clk_reg`` edges after it and returns
+the counts that the core kept through the reset.
 
 5 Configuration
 ===============
@@ -240,16 +261,19 @@ below.
 ==============  ===============================================  ===============================================
 Reset           While asserted                                   After release
 ==============  ===============================================  ===============================================
-``rst_core_n``  Every core flop is cleared. Frames in flight     ``smp_ready`` stays low until the first
-                are lost, ``smp_ready`` and ``dec_valid`` fall   configuration transfer that ends after the
-                with the pin. The register block keeps its       reset, which the register block always sends
-                registers and accepts accesses, the counters     when it sees the core come out of reset. The
-                and STATUS read 0.                               core then uses the register values.
-``rst_reg_n``   The register block is cleared and ``reg_ack``    The register block sends the whole
-                falls with the pin. The core keeps running       configuration, which is the reset values unless
-                with its current configuration, and frames in    a write came first, within 12 ``clk_reg``
-                flight keep their own copies.                    periods. Frames in flight keep their own
-                                                                 copies.
+``rst_core_n``  The core's control flops are cleared at every    ``smp_ready`` stays low until the first
+                ``clk_core`` edge. Frames in flight are lost,    configuration transfer that ends after the
+                ``smp_ready`` and ``dec_valid`` fall with the    reset. The register block always sends one
+                pin. The register block keeps its registers      when it sees the core come out of reset,
+                and accepts accesses, and the counters and       once it is out of reset itself. The core then
+                STATUS read 0 after a few ``clk_reg`` edges      uses the register values.
+                (section 4.3).
+``rst_reg_n``   The register block is cleared, ``reg_ack``       The register block sends the whole
+                falls with the pin and ``reg_rdata`` reads 0     configuration, which is the reset values unless
+                from the first ``clk_reg`` edge. The core        a write came first, within 12 ``clk_reg``
+                keeps running with its current configuration     periods. Frames in flight keep their own
+                and counters, and frames in flight keep their    copies. The counters read 0 until the first
+                own copies.                                      snapshot after the release (section 4.3).
 ==============  ===============================================  ===============================================
 
 6.2 Minimum length
@@ -284,7 +308,8 @@ below. A reset ends when its pin rises.
 Reset           First access
 ==============  ============================================================================
 ``rst_core_n``  A sample beat offered at once waits with ``smp_ready`` low. It is taken
-                once the configuration has arrived, within 30 ns of the release, and is
+                once the configuration has arrived, within 30 ns of the release when the
+                register block has been out of reset for 8 ``clk_reg`` periods, and is
                 then handled by the rules of section 2.1 (dropped unless it is a frame
                 start). ``dec_valid`` stays low until a frame has been decoded. A register
                 access is performed normally, and the counters read 0.
@@ -317,11 +342,13 @@ Read of a counter while it changes       Returns a snapshot value (section 4.3),
                                          counts.
 Read just after a write                  Returns the written value (section 5.2).
 Access while ``rst_core_n`` is low       Performed normally. Writes take effect in the core after its
-                                         reset, and counters and STATUS read 0.
+                                         reset, and counters and STATUS read 0 (section 4.3).
 ``rst_reg_n`` during an access           ``reg_ack`` falls with the pin and the access is lost. A write
-                                         that was acknowledged is undone by the reset. A host that keeps
-                                         ``reg_req`` high sees it performed again after the reset
-                                         (section 6.3).
+                                         that was acknowledged is undone in the register block, but its
+                                         transfer may already be on its way, so a frame started before the
+                                         reset values arrive may use it (see ``rst_reg_n`` while frames
+                                         flow). A host that keeps ``reg_req`` high sees it performed again
+                                         after the reset (section 6.3).
 ``rst_reg_n`` during a configuration     The core completes any copy it has started with the bus value,
 transfer                                 which does not change under it. It then receives the reset values.
 ``rst_core_n`` during a configuration    The core drops the transfer without a copy. The register block
@@ -337,14 +364,25 @@ output                                   short, and the next beat to leave is th
                                          assertion and 12 ``clk_reg`` periods after the release uses
                                          either the earlier configuration or the reset values, and the
                                          order is free.
-Both resets together                     As a power-on reset.
+Both resets, in either order and with    As a power-on reset once both are released. ``smp_ready`` rises
+any overlap                              when the register block is out of reset and its first transfer
+                                         has reached the core.
+``rst_core_n`` during a counter          The snapshot in flight is dropped. The first snapshot after the
+snapshot                                 reset holds the counts since the reset (section 4.3).
+``rst_reg_n`` during a counter           The snapshot in flight is dropped. The counters read 0 until the
+snapshot                                 first snapshot after the release, which holds the counts that the
+                                         core kept (section 4.3).
 ``smp_sof`` inside a frame               Taken as data and counted in SOF_ERRORS (section 2.1).
 Frame start while no sample slot is      ``smp_ready`` stays low until a slot is released, and the beat is
 free                                     then taken.
+Last beat of a frame and the next        ``smp_ready`` is low in the cycle after the last beat, so the
+frame start                              frame start is taken two cycles after it at the earliest
+                                         (section 2.2).
 Frame start and a counter snapshot       FRAMES_IN counts the frame in the first snapshot taken after the
                                          beat, and the order between the two is free.
-Frame start in the cycle the core        The frame takes the configuration from before the load. This case
-loads a new configuration                lies inside the free window of section 5.2.
+Frame start in the cycle the core        The frame takes the configuration that the core holds after the
+loads a new configuration                edge that accepts its first beat, so a load on that same edge is
+                                         included. This case lies inside the free window of section 5.2.
 Two owners on one extrinsic bank         Cannot occur. Each bank cycle belongs to one owner by a fixed
                                          table (Turbo Equalizer Specification, section 7).
 Next frame's input and the backward      The input cannot reach a word before the tail has read it, with

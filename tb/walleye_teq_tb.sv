@@ -36,6 +36,8 @@ module walleye_teq_tb;
   localparam int          SETTLE_RESET     = 12;      // clk_reg periods
   localparam real         CORE_START_NS    = 30.0;    // frame start taken after rst_core_n
   localparam int          REG_FIRST_EDGE   = 3;       // first access after rst_reg_n
+  localparam int          SNAPSHOT_AGE     = 8;       // clk_reg periods
+  localparam int          CLEARED_EDGE     = 5;       // read edge after rst_core_n falls, counters at 0
   localparam int          STEADY_FRAME     = 6;       // first frame of the throughput figure
   localparam int          HALF_RATE_FRAME  = 2;       // first frame of the half-rate checks
   localparam int          GOAL_CYCLES      = 2048;
@@ -57,6 +59,7 @@ module walleye_teq_tb;
   localparam int          STRAY_STARTS     = 3;       // most smp_sof beats inside one frame
   localparam int          RACE_FRAMES      = 12;
   localparam int          RESET_ROUNDS     = 6;
+  localparam int          DESIGNS          = 3;       // designed frames, numbered from CASES
 
   // ==========================================================================
   // Ports and design
@@ -125,8 +128,14 @@ module walleye_teq_tb;
   logic [48:0] sample_mem   [CASES*BEATS_IN];
   logic [16:0] decision_mem [CASES*BEATS_OUT];
   logic [32:0] config_mem   [CASES*2];
-  logic [31:0] case_channel [CASES];
-  logic [31:0] case_decoder [CASES];
+  logic [31:0] case_channel [CASES+DESIGNS];
+  logic [31:0] case_decoder [CASES+DESIGNS];
+
+  // designed frames
+  int          syndrome_table [128];
+  bit          design_code [128][128];
+  logic [5:0]  design_samples [BEATS_IN*8];
+  logic [15:0] design_decisions [DESIGNS][BEATS_OUT];
 
   // run control
   string       test_name;
@@ -157,6 +166,7 @@ module walleye_teq_tb;
   bit          sof_pending;
   bit          queue_flushed;
   bit          half_check;
+  bit          frame_closed;
   int          half_stalls;
   int          half_first_frame;
   int          inside_stalls;
@@ -200,6 +210,9 @@ module walleye_teq_tb;
   real         cfg_settle_ns;
   real         last_ack_ns;
   real         reg_release_ns;
+  real         core_release_ns;
+  real         core_fall_ns;
+  real         last_count_ns;
   real         min_margin_periods;
   bit          reg_prev_valid;
   logic        reg_prev_req;
@@ -344,6 +357,7 @@ module walleye_teq_tb;
     open_beats = 1;
     open_case  = c;
     frames_in_model++;
+    last_count_ns = $realtime;
     sof_cycles.push_back(core_cycle);
 
     if (c >= 0) begin
@@ -375,22 +389,33 @@ module walleye_teq_tb;
     end
 
     open_beats++;
-    if (beat.sof)
+    if (beat.sof) begin
       sof_errors_model++;
+      last_count_ns = $realtime;
+    end
     if (beat.tag >= 0 && beat.index == 0)
       fail($sformatf("bench: f%02d began inside an open frame", beat.tag));
     if (open_case >= 0 && (beat.tag != open_case || beat.index != open_beats - 1))
       fail($sformatf("bench: beat order broken in f%02d", open_case));
-    if (open_beats == BEATS_IN)
-      frame_open = 0;
+    if (open_beats == BEATS_IN) begin
+      frame_open   = 0;
+      frame_closed = 1;
+    end
   endfunction
 
   always @(posedge clk_core) begin : sample_driver
     bit    taken;
     bit    offer;
     beat_t head;
+    logic  ready_seen;
+    logic  reset_seen;
 
     taken = smp_valid === 1'b1 && smp_ready === 1'b1 && rst_core_n === 1'b1;
+
+    // The last word of a frame is written one cycle after its last beat at the earliest
+    if (frame_closed && smp_ready === 1'b1 && rst_core_n === 1'b1)
+      fail("smp_ready high in the cycle after the last beat of a frame");
+    frame_closed = 1'b0;
 
     if (half_check && smp_valid === 1'b1 && smp_ready !== 1'b1 && rst_core_n === 1'b1) begin
       if (half_stalls == 0)
@@ -440,9 +465,16 @@ module walleye_teq_tb;
 
     // Inputs change after the edge to avoid races with gated clocks inside the design
     #(core_drive_ns);
-    smp_valid = offer;
-    smp_sof   = offer ? head.sof : 1'($urandom_range(1));
-    smp_data  = offer ? head.data : 48'({$urandom, $urandom});
+    ready_seen = smp_ready;
+    reset_seen = rst_core_n;
+    smp_valid  = offer;
+    smp_sof    = offer ? head.sof : 1'($urandom_range(1));
+    smp_data   = offer ? head.data : 48'({$urandom, $urandom});
+
+    // smp_ready must not follow the new inputs within the cycle
+    #(0.3 * core_period_ns);
+    if (core_judged && reset_seen === 1'b1 && rst_core_n === 1'b1 && smp_ready !== ready_seen)
+      fail("smp_ready changed with smp_valid, smp_sof or smp_data in the same cycle");
   end
 
   function automatic void push_beat(logic sof, logic [47:0] data, int tag, int index);
@@ -478,7 +510,7 @@ module walleye_teq_tb;
     if ($isunknown(dec_data))
       fail($sformatf("frame %0d beat %0d: dec_data has unknown bits", frame_number[0], out_beat));
     if (c >= 0) begin
-      want = decision_mem[c * BEATS_OUT + out_beat][15:0];
+      want = (c >= CASES) ? design_decisions[c - CASES][out_beat] : decision_mem[c * BEATS_OUT + out_beat][15:0];
       if (dec_data !== want)
         fail($sformatf("frame %0d (f%02d) beat %0d, tile a %0d b %0d: dec_data %04h, expected %04h",
                        frame_number[0], c, out_beat, out_beat % STRIPES, out_beat / STRIPES, dec_data, want));
@@ -490,6 +522,7 @@ module walleye_teq_tb;
       frame_case.delete(0);
       frame_number.delete(0);
       frames_out_model++;
+      last_count_ns = $realtime;
       frames_done++;
       if (c >= 0)
         frames_checked++;
@@ -505,9 +538,10 @@ module walleye_teq_tb;
       // dec_sof comes from a flop with synchronous reset, so it is judged after a few edges in reset
       if (core_reset_edges >= 4 && $isunknown(dec_sof))
         fail("dec_sof unknown after reset");
+      // A fall on this very edge is judged by the negedge check, to avoid an evaluation race
       if (rst_core_n === 1'b0) begin
         core_reset_edges++;
-        if (smp_ready !== 1'b0 || dec_valid !== 1'b0)
+        if ($realtime > core_fall_ns && (smp_ready !== 1'b0 || dec_valid !== 1'b0))
           fail($sformatf("smp_ready %b dec_valid %b while rst_core_n is low", smp_ready, dec_valid));
       end
     end
@@ -533,6 +567,7 @@ module walleye_teq_tb;
   end
 
   always @(negedge rst_core_n) begin
+    core_fall_ns = $realtime;
     #(0.001);
     if (smp_ready !== 1'b0 || dec_valid !== 1'b0)
       fail("smp_ready or dec_valid did not fall with rst_core_n");
@@ -552,7 +587,9 @@ module walleye_teq_tb;
   end
 
   always @(posedge clk_core) begin : ready_driver
-    bit ready;
+    bit   ready;
+    logic valid_seen;
+    logic reset_seen;
 
     if (ready_mode == READY_BURSTS && core_cycle >= ready_change_cycle) begin
       case ($urandom_range(4))
@@ -580,7 +617,14 @@ module walleye_teq_tb;
       ready = $urandom_range(99) < ready_percent;
 
     #(core_drive_ns);
-    dec_ready = ready;
+    valid_seen = dec_valid;
+    reset_seen = rst_core_n;
+    dec_ready  = ready;
+
+    // dec_valid must not follow dec_ready within the cycle
+    #(0.3 * core_period_ns);
+    if (core_judged && reset_seen === 1'b1 && rst_core_n === 1'b1 && dec_valid !== valid_seen)
+      fail("dec_valid changed with dec_ready in the same cycle");
   end
 
   // ==========================================================================
@@ -776,6 +820,7 @@ module walleye_teq_tb;
       beat_queue.delete(0);
     queue_flushed = 1'b1;
     sof_pending   = 1'b0;
+    frame_closed  = 1'b0;
   endfunction
 
   task automatic assert_core_reset();
@@ -785,7 +830,8 @@ module walleye_teq_tb;
   endtask
 
   task automatic release_core_reset();
-    rst_core_n = 1'b1;
+    rst_core_n      = 1'b1;
+    core_release_ns = $realtime;
   endtask
 
   // A frame start must not fall between the assertion of rst_reg_n and SETTLE_RESET periods
@@ -884,6 +930,173 @@ module walleye_teq_tb;
     pushed_cases.push_back(c);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Designed frames
+  // --------------------------------------------------------------------------
+
+  // A designed frame is built in the bench: a product codeword of chosen information bits, the
+  // noise-free channel of the Turbo Equalizer Specification (section 2.4), and samples replaced
+  // on chosen symbols. Each one decodes to its information bits in the reference model, while a
+  // decoder with the fault it aims at leaves decision errors. Designed frames take the case
+  // numbers after the vector files (f32 on).
+
+  function automatic void build_syndrome_table();
+    int p;
+    p = 0;
+    for (int value = 1; value < 128; value++)
+      if ((value & (value - 1)) != 0)
+        syndrome_table[p++] = value;
+    for (int k = 0; k < 7; k++)
+      syndrome_table[120 + k] = 1 << k;
+    syndrome_table[127] = 0;
+  endfunction
+
+  function automatic int symbol_of(int row, int column);
+    return 8 * (32 * (row / 4) + column / 4) + 4 * ((column % 4) / 2) + row % 4;
+  endfunction
+
+  function automatic void place(int row, int column, int sample);
+    design_samples[symbol_of(row, column)] = 6'(sample);
+  endfunction
+
+  // Rows 0 to 119 first, then every column, as in the Turbo Equalizer Specification (section 4.1)
+  function automatic void encode_design();
+    for (int row = 0; row < 120; row++) begin
+      for (int k = 0; k < 7; k++)
+        for (int p = 0; p < 120; p++)
+          design_code[row][120 + k] ^= design_code[row][p] & syndrome_table[p][k];
+      for (int p = 0; p < 127; p++)
+        design_code[row][127] ^= design_code[row][p];
+    end
+    for (int column = 0; column < 128; column++) begin
+      for (int k = 0; k < 7; k++)
+        for (int p = 0; p < 120; p++)
+          design_code[120 + k][column] ^= design_code[p][column] & syndrome_table[p][k];
+      for (int p = 0; p < 127; p++)
+        design_code[127][column] ^= design_code[p][column];
+    end
+  endfunction
+
+  // y = LEVEL * (x + H1/16 * x_previous), rounded half up and clipped
+  function automatic void transmit_design(logic [31:0] channel);
+    int levels [4] = '{-3, -1, 1, 3};
+    int level;
+    int h1;
+    int row;
+    int column;
+    int x;
+    int previous;
+    int sample;
+
+    level    = int'(channel[3:0]);
+    h1       = int'($signed(channel[12:8]));
+    previous = 0;
+    for (int k = 0; k < BEATS_IN * 8; k++) begin
+      row    = 4 * (k / 256) + k % 4;
+      column = 4 * ((k / 8) % 32) + 2 * ((k % 8) / 4);
+      case ({design_code[row][column], design_code[row][column + 1]})
+        2'b00:   x = levels[0];
+        2'b01:   x = levels[1];
+        2'b11:   x = levels[2];
+        default: x = levels[3];
+      endcase
+      sample = (16 * level * x + level * h1 * previous + 8) >>> 4;
+      sample = (sample > 31) ? 31 : (sample < -32) ? -32 : sample;
+      design_samples[k] = 6'(sample);
+      previous = x;
+    end
+  endfunction
+
+  // Design 0: a column whose second tile brings three weak errors below a strong first tile,
+  // so the tracker must merge three new entries ahead of all kept ones. BETA = 0 and four
+  // weaker positions in each of those rows keep R from writing anything back over them.
+  // Design 1: rows 4a and 4a + 1 where R corrects a position outside its four tracked ones,
+  // by the syndrome of a single flip. The correction is column 1 (syndrome 5) in rows 4a and
+  // column 21 in rows 4a + 1, each seen by eight rows, so a lost correction shows in C.
+  // Design 2: a level 2 symbol 11 below its expected sample opens sub-windows 225 and 233, and
+  // a level 1 symbol ends sub-windows 224 and 232, so the backward acquisition over the first
+  // decides the second bit of the last. Weak positions in lower rows and columns keep those
+  // bits out of the least reliable positions of R and C.
+  function automatic void make_design(input int number, output logic [31:0] channel, output logic [31:0] decoder);
+    int info_rows [4] = '{112, 115, 116, 119};
+    int weak_rows [6] = '{3, 7, 11, 19, 115, 119};
+
+    design_code = '{default: '{default: 1'b0}};
+    case (number)
+      0: begin
+        channel = 32'h0000_0006;
+        decoder = 32'h0000_0000;
+      end
+      1: begin
+        channel = 32'h0000_0006;
+        decoder = 32'h0000_0F03;
+      end
+      default: begin
+        channel = 32'h0000_000D;
+        decoder = 32'h0000_0000;
+        foreach (info_rows[i])
+          for (int column = 15; column <= 17; column++)
+            design_code[info_rows[i]][column] = 1'b1;
+      end
+    endcase
+    encode_design();
+    transmit_design(channel);
+
+    // samples replaced
+    case (number)
+      0: begin
+        place(4, 3, -11);
+        place(5, 3, -11);
+        place(6, 3, -10);
+        for (int row = 4; row <= 6; row++)
+          for (int column = 41; column <= 53; column += 4)
+            place(row, column, -12);
+      end
+      1: begin
+        for (int a = 0; a < 8; a++) begin
+          for (int j = 0; j < 2; j++) begin
+            place(4 * a + j, 3, -11);
+            place(4 * a + j, (j == 0) ? 1 : 21, -9);
+            for (int column = 41; column <= 49; column += 4)
+              place(4 * a + j, column, -14);
+          end
+        end
+      end
+      default: begin
+        place(112, 16, 2);
+        place(116, 16, 2);
+        place(115, 14, -25);
+        place(119, 14, -25);
+        foreach (weak_rows[i]) begin
+          for (int column = 0; column <= 6; column += 2)
+            place(weak_rows[i], column, -26);
+          if (i < 4)
+            place(weak_rows[i], 14, -26);
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic send_designed(input int number);
+    int          c;
+    logic [47:0] data;
+
+    c = CASES + number;
+    make_design(number, case_channel[c], case_decoder[c]);
+    for (int beat = 0; beat < BEATS_OUT; beat++)
+      for (int i = 0; i < 16; i++)
+        design_decisions[number][beat][i] = design_code[4 * (beat % STRIPES) + i / 4][4 * (beat / STRIPES) + i % 4];
+
+    if (!config_is(c, reg_channel, reg_decoder))
+      set_config(case_channel[c], case_decoder[c]);
+    for (int beat = 0; beat < BEATS_IN; beat++) begin
+      for (int i = 0; i < 8; i++)
+        data[6 * i +: 6] = design_samples[8 * beat + i];
+      push_beat(beat == 0, data, c, beat);
+    end
+    pushed_cases.push_back(c);
+  endtask
+
   task automatic wait_queue_empty(input int timeout);
     int count;
     count = 0;
@@ -925,14 +1138,20 @@ module walleye_teq_tb;
     end
   endtask
 
+  // The first read falls just past the snapshot age after the last count and both releases
   task automatic check_idle();
+    real settled_ns;
+
     drain(60000);
-    wait_reg(40);
-    check_config_registers();
+    settled_ns = max_real(last_count_ns + core_period_ns, max_real(reg_release_ns, core_release_ns)) +
+                 SNAPSHOT_AGE * reg_period_ns;
+    while ($realtime < settled_ns)
+      @(posedge clk_reg);
     reg_check_value(ADDR_FRAMES_IN,  frames_in_model,  "FRAMES_IN");
     reg_check_value(ADDR_FRAMES_OUT, frames_out_model, "FRAMES_OUT");
     reg_check_value(ADDR_SOF_ERRORS, sof_errors_model, "SOF_ERRORS");
     reg_check_value(ADDR_STATUS,     STATUS_IDLE,      "STATUS");
+    check_config_registers();
   endtask
 
   task automatic wait_smp_ready(input int timeout);
@@ -1111,6 +1330,10 @@ module walleye_teq_tb;
 
   task automatic test_lone();
     send_frame(4);
+    while (frames_opened == 0)
+      @(posedge clk_core);
+    wait_reg(SNAPSHOT_AGE);
+    reg_check_value(ADDR_STATUS, 32'h0000_0003, "STATUS with a frame in flight");
     check_stream(1, 30000);
     wait_core(3000);
     check_idle();
@@ -1119,6 +1342,11 @@ module walleye_teq_tb;
     send_frame(13);
     send_frame(8);
     check_stream(4, 40000);
+    check_idle();
+
+    for (int number = 0; number < DESIGNS; number++)
+      send_designed(number);
+    check_stream(4 + DESIGNS, 40000);
     check_idle();
   endtask
 
@@ -1237,6 +1465,9 @@ module walleye_teq_tb;
     beat_queue.delete();
     pushed_cases.delete();
     assert_core_reset();
+    wait_reg(CLEARED_EDGE - 2);
+    reg_check_value(ADDR_FRAMES_IN, 0, "FRAMES_IN at the fifth clk_reg edge of a core reset");
+    reg_check_value(ADDR_STATUS,    0, "STATUS early in a core reset");
     next = pick_case(1'b0);
     while (config_is(next, reg_channel, reg_decoder))
       next = pick_case(1'b0);
@@ -1297,6 +1528,8 @@ module walleye_teq_tb;
     #(0.5 * reg_period_ns);
     assert_reg_reset();
     hold_reset_minimum();
+    if (reg_rdata !== 32'd0)
+      fail($sformatf("reg_rdata %08h in a register block reset", reg_rdata));
     wait_reg($urandom_range(3));
     #(0.3 * reg_period_ns);
     release_reg_reset();
@@ -1323,6 +1556,12 @@ module walleye_teq_tb;
     hold_reset_minimum();
     #(0.3 * reg_period_ns);
     release_reg_reset();
+
+    // the counters read 0 until the first snapshot after the release, and check_idle then
+    // finds the counts that the core kept through the reset
+    reg_access(1'b0, ADDR_FRAMES_IN, '0, 1'b1, value, done);
+    if (!done || value !== 32'd0)
+      fail($sformatf("FRAMES_IN reads %0d at once after rst_reg_n, before the first snapshot", value));
     check_config_registers();
     send_frame(pick_case(1'b1));
     check_stream(6, 30000);
@@ -1648,6 +1887,7 @@ module walleye_teq_tb;
     sof_pending        = 1'b0;
     queue_flushed      = 1'b0;
     half_check         = 1'b0;
+    frame_closed       = 1'b0;
     half_stalls        = 0;
     half_first_frame   = -1;
     inside_stalls      = 0;
@@ -1678,6 +1918,9 @@ module walleye_teq_tb;
     cfg_settle_ns      = 0.0;
     last_ack_ns        = -1.0e9;
     reg_release_ns     = -1.0e9;
+    core_release_ns    = -1.0e9;
+    core_fall_ns       = -1.0e9;
+    last_count_ns      = -1.0e9;
     min_margin_periods = 1.0e9;
     reg_prev_valid     = 1'b0;
     reg_prev_req       = 1'b0;
@@ -1704,6 +1947,7 @@ module walleye_teq_tb;
     $display("test %s, seed %0d, clk_core %0.3f ns, clk_reg %0.3f ns", test_name, seed, core_period_ns, reg_period_ns);
 
     load_vectors();
+    build_syndrome_table();
     start_bench();
 
     case (test_name)
