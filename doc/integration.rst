@@ -2,119 +2,433 @@
 Walleye-TEQ Integration Notes
 ==============================
 
-1 Placement in the DSP
-======================
-
-Walleye-TEQ is one hardened block. The FFE abuts its west edge, where the
-``smp_`` pins are, and the RS decoder of the lane is reached from the
-``dec_`` pins on the east edge. The register port, clocks, resets and test
-pins are on the south edge. The block uses M1 to M7 over its whole outline,
-so no parent routing crosses it. The northeast corner (one fifth of the
-width by one fifth of the height) is left free of cells and of M1 to M4
-routing for the lane's process and thermal monitor.
-
-2 Clocks
-========
-
-``clk_core`` (1.06 GHz) and ``clk_reg`` (200 MHz) need no phase or frequency
-relation. Both must run while a reset is asserted and for 8 ``clk_reg``
-periods after it. In scan shift both clocks run at 100 MHz.
-
-3 Resets
-========
-
-``rst_core_n`` and ``rst_reg_n`` may be asserted at any time and are
-synchronized inside the block. Each must be held low for at least 3
-``clk_reg`` periods plus 3 ``clk_core`` periods (17.8 ns at the functional
-clocks). They may be driven from one
-system reset. ``rst_core_n`` reaches ``smp_ready`` and ``dec_valid``, and
-``rst_reg_n`` reaches ``reg_ack``, through one gate each, so these outputs
-fall with their reset pins. The effect of each reset alone is given in the
-Interface Specification, section 6.
-
-4 Sample source
-===============
-
-The sample port has 380 ps of the cycle outside the block. A source must
-mark the first beat of every frame with ``smp_sof`` and send 1,024 beats per
-frame. Beats sent before the first frame start are dropped. At W = 8 the
-block takes a frame every 2,048 cycles, which is one beat every second
-cycle, as long as the sink keeps ``dec_ready`` high during the output burst.
-A source at that rate is not held off in steady state, but it must still
-wait on ``smp_ready``, which falls under back-pressure and after a reset.
-
-5 Decision sink
-===============
-
-The decision port has 470 ps of the cycle outside the block and drives a 20
-fF load. The rate of one frame every 2,048 cycles needs ``dec_ready`` high
-during the output burst of each frame (900 beats in about 1,020 cycles). A
-sink that holds ``dec_ready`` low slows the whole pipeline and, after a few
-frames, the sample input, but loses no beat. FRAMES_OUT counts a frame one
-``clk_core`` cycle after the handshake of its last beat. After a core reset
-the sink must wait for ``dec_sof``, because a frame on the port is cut short
-by the reset.
-
-6 Register host
-===============
-
-The register port has no synchronizer on ``reg_req``, so the host must be
-synchronous to ``clk_reg``. Its inputs and outputs each have 2.25 ns of the
-period outside the block. An access takes four ``clk_reg`` periods with a
-synchronous host. A configuration write is in effect for frames that start
-12 ``clk_reg`` periods after its acknowledge, and reading it back does not
-show that the core has it.
-
-7 Test
-======
-
-In functional mode ``scan_en`` and ``test_mode`` are tied low and
-``scan_in`` may be tied low. For scan shift, ``scan_en`` and ``test_mode``
-are high, both clocks run at 100 MHz and both resets are held high. The 8
-chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched in the
-layout, so ``scan_out`` is tied low in the RTL and is driven only in the
-netlist that is handed off. SRAM contents are lost in shift mode.
-
-8 Power
+1 Block
 =======
 
-VDD and VSS enter at M7 feed points, which the LEF abstract shows as pins.
-The VDD points are on a 30 um grid (96 points), and the VSS points on the
-same grid moved 15 um east and 7.5 um north (84 points). Every feed point
-must be connected. The static drop limit of 3% per rail is used entirely
-inside the block, so the parent's own drop to the feed points comes on top
-of it and must be budgeted by the parent. For analysis the macros draw 3.0
-mW per 256x128 and 0.8 mW per 64x28 at 1.06 GHz (48.4 mW at W = 8). With
-70 mW of logic assumed, the drop is estimated at 12.0 mV on VDD and 9.9 mV
-on VSS. The logic power is measured on the workload run.
+Walleye-TEQ is a hardened block of the DSP, placed 104 times. It is closed
+flat in ASAP7 on the seven metals M1 to M7 and holds 22 SRAM macros. It runs
+on ``clk_core`` at 1.06 GHz (943 ps) and ``clk_reg`` at 200 MHz, and it
+leaves M8 and M9 to the parent.
 
-9 Hand-off views
+Every figure below was measured on the layout of run 3 (flow variant
+``base``, commit ``5c7edd7``, RTL ``aff83f8``), described in the run record
+Run 3: First Full Pass to GDS, unless a row says otherwise. The figures come
+from the reports of ``make views`` and change when the views are rebuilt
+from the closure layout.
+
+2 Hand-off views
 ================
 
-``make views`` builds the views listed below into ``build/views`` from the
-final database, after ``make eco``.
+2.1 Contents
+------------
 
-============================  ====================================================
-View                          Contents
-============================  ====================================================
-``walleye_teq.gds``           routed layout, no shape on M8, M9, V7 or V8
-``walleye_teq.lef``           seven-metal outline, signal pins, VDD and VSS pins at
-                              the M7 feed points, obstructions on M1 to M7
-``walleye_teq_ss.lib``        timing model at SS, functional mode
-``walleye_teq_ff.lib``        timing model at FF, functional mode
-``walleye_teq.v``             routed gate-level netlist with scan chains
-``walleye_teq.spef``          extracted parasitics of the routed layout
-``walleye_teq.sdc``           functional-mode constraints as the flow wrote them
-Seven-metal set-up            ``scripts/platform7.py``, which derives the LEF,
-                              layer RC and GDS layer map from the installed kit
-============================  ====================================================
+The views are listed below. ``make views`` writes them into ``build/views``
+and copies the abstract and both timing models into ``views/`` of the
+repository.
 
-Each timing model is written in a session that loads only its own corner,
-from constraints without a driving cell on the inputs. The models leave out
-the 5% OCV and the 10% SRAM derate, which the parent applies. The shift-mode
-constraints are ``flow/constraints/shift.sdc`` and have no model of their
-own. A model keeps one arc per output, the latest. At FF the arcs of
-``dec_valid`` and ``smp_ready`` come from the reset release through the
-output gate, and on the clock-tree database they were 80 to 100 ps later
-than the earliest data arrival, so
-hold at the parent on these two outputs must be judged on flat timing.
+============================  ==================================================  ==================================
+View                          Contents                                            Made by
+============================  ==================================================  ==================================
+``walleye_teq.gds``           routed layout, no shape on V7, M8, V8 or M9         copy of the flow's final GDS
+``walleye_teq.lef``           outline, signal pins, VDD and VSS pins at the M7    ``flow/views/abstract.tcl``
+                              feed points, obstructions on M1 to M7
+``walleye_teq_ss.lib``        timing model at SS (0.63 V), functional mode        ``flow/views/timing_model.tcl``
+``walleye_teq_ff.lib``        timing model at FF (0.77 V), functional mode        ``flow/views/timing_model.tcl``
+``walleye_teq.v``             routed netlist with the scan chains, without        ``flow/views/abstract.tcl``
+                              physical-only cells
+``walleye_teq.spef``          parasitics extracted by the flow, one file for      copy
+                              both corners
+``walleye_teq.sdc``           functional constraints as the flow wrote them       copy with a generated line
+============================  ==================================================  ==================================
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+after which the supply pins are replaced by one square per feed point. Each
+model is written by ``write_timing_model`` in an OpenROAD session that loads
+only the libraries of its own corner, with the extracted SPEF and the
+functional constraints read without a driving cell. The writer leaves out
+input and output delays, port loads and derates, so the models carry neither
+the 5% OCV derate nor the 10% SRAM derate of the block's constraints. The
+parent applies its own.
+
+2.2 Building the views
+----------------------
+
+The views are built from the flow's results and no flow stage is run again.
+The closure layout of the hold ECO is handed off as follows.
+
+::
+
+  make views VIEWS_SOURCE=build/flow/results/asap7/walleye_teq/eco
+
+``VIEWS_SOURCE`` defaults to the layout that sign-off reads, ``VIEWS_STAGE``
+to ``6_final`` and ``VIEWS_DIR`` to ``build/views``. The feed points are
+found on the database by ``scripts/feed_points.tcl``, the script that also
+writes the sign-off list ``signoff/feed_points.toml``. A layout built before
+a change of the grid needs both files of its own time, given as
+``VIEWS_FEED_SCRIPT`` and ``VIEWS_FEED_SIGNOFF``. The run 3 views were built
+that way, with both files as of commit ``73a0cb9``.
+
+``make views`` checks the views as listed below and copies them into
+``views/`` only when every check has passed. Sign-off compares the copies
+in ``views/`` with those in ``build/views`` through ``signoff/views.toml``.
+
+==================================  ==========================================================  ==============================
+Script                              Compares                                                    Run 3
+==================================  ==========================================================  ==============================
+``scripts/check_abstract.tcl``      the LEF as OpenROAD reads it against the database:          pass
+                                    outline, each signal pin by name, direction, layer and
+                                    box, the supply pins against the feed points of the
+                                    database and of sign-off, obstructions on M1 to M7 and
+                                    over the keep-out, no layer above M7
+``scripts/compare_timing_model.*``  every setup and hold constraint, clock-to-output arc and    pass, 482 figures per corner,
+                                    clock tree arc of a model against flat timing of the        largest difference 0.01 ps
+                                    routed database in a session of the same corner, in the
+                                    writer's conditions, within 1 ps
+``scripts/clock_latency.tcl``       insertion delay at the register clock pins (section 5)      report only
+==================================  ==========================================================  ==============================
+
+The model and the flat figures come from the same timer in the same
+conditions, so they differ only by the Liberty's rounding and the linear
+reading of each output table at the pin's own load. A session with the
+wrong corner, a lost SPEF or a kept derate moves them by 10 ps or more,
+which the 1 ps tolerance catches.
+
+2.3 Seven-metal set-up
+----------------------
+
+The block was built, and its abstract is checked, on a seven-metal
+technology that ``make platform`` derives from the installed ASAP7
+platform.
+
+::
+
+  make platform
+  # runs: python3 scripts/platform7.py --kit $FLOW_HOME/platforms/asap7 --out build/platform7
+
+The script removes the layers V7, M8, V8, M9, V9 and Pad as listed below and
+links every other file of the kit, the OpenRCX rules included. It keeps a
+hash of its inputs in ``build/platform7/inputs.sha256`` and rewrites nothing
+while they are unchanged.
+
+==================================  ====================================================
+File                                Change
+==================================  ====================================================
+``lef/asap7_tech_1x_201209.lef``    the six layers and every via and via rule using them
+``setRC.tcl``                       lines naming the six layers
+``openRoad/make_tracks.tcl``        lines naming the six layers
+``config.mk``                       ``MAX_ROUTING_LAYER`` set to M7
+``KLayout/asap7.lyt``, ``.lyp``     layer map entries and GDS layers 75, 80, 85, 90, 95
+==================================  ====================================================
+
+Every layer that the abstract names exists in the full kit too, so a parent
+on the nine-metal stack reads it unchanged.
+
+3 Outline, pins and keep-out
+============================
+
+3.1 Outline
+-----------
+
+The outline is 357.696 x 223.560 um with its origin at the lower left
+corner, and the core is 350.892 x 219.240 um. M1 to M7 and the Vt implant
+layers are obstructed over the whole outline, so the parent reaches the
+block only at its pins and routes across it on M8 and M9.
+
+3.2 Pins
+--------
+
+The 175 signal pins are 0.024 x 0.084 um rectangles on the die edge, as
+listed below.
+
+=====  =====  =====  ==========================================================  =========================
+Edge   Layer  Count  Ports                                                       Span (um)
+=====  =====  =====  ==========================================================  =========================
+West   M4     51     ``smp_valid``, ``smp_sof``, ``smp_data``, ``smp_ready``     y 109.356 to 114.156
+East   M4     19     ``dec_valid``, ``dec_sof``, ``dec_data``, ``dec_ready``     y 103.116 to 104.844
+South  M5     105    register port, clocks, resets, scan and test pins           x 75.852 to 179.244
+=====  =====  =====  ==========================================================  =========================
+
+The FFE abuts the west edge and the RS decoder of the lane is reached from
+the east edge. On the south edge ``clk_core`` is at x = 161.964 um and
+``clk_reg`` at x = 162.252 um.
+
+3.3 Keep-out
+------------
+
+The northeast corner from (284.116, 177.552) um to the die corner is kept
+for the lane's process and thermal monitor. Inside the block it holds no
+cell and no M1 to M4 shape, and only the M5 to M7 grid crosses it. The
+abstract obstructs it on M1 to M7 like the rest of the outline, so a monitor
+placed there needs the M1 to M4 obstruction cut out of the abstract over the
+keep-out, which the views do not do.
+
+4 Power
+=======
+
+VDD and VSS enter only at M7 feed points, which the LEF abstract shows as
+pins, one 0.544 um square on the M7 strap at each point. The VDD points are
+on a 30 um grid (96 points, the first at 6.076, 6.508 um), and the VSS points
+on the same grid moved 15 um east and 7.5 um north (84 points). Every feed
+point must be connected by the parent's grid from above.
+
+The static drop limit of 3% per rail is used entirely inside the block, so
+the parent's own drop to the feed points comes on top of it and must be
+budgeted by the parent. For analysis the macros draw 3.0 mW per 256x128 and
+0.8 mW per 64x28 at 1.06 GHz (48.4 mW at W = 8). With 70 mW of logic assumed,
+the drop is estimated at 12.0 mV on VDD and 9.9 mV on VSS. Sign-off of run 3
+measured 178.7 mW in all on the workload, which is 284 mA at 0.63 V, or 3.0
+mA per VDD point and 3.4 mA per VSS point on average.
+
+5 Clocks
+========
+
+``clk_core`` and ``clk_reg`` need no phase or frequency relation. Both must
+run while a reset is asserted and for 8 ``clk_reg`` periods after it, and
+both run at 100 MHz in scan shift.
+
+The insertion delay from the clock pin to the register clock pins is given
+below for the rising edge, without derate, as the timing models carry it in
+their clock tree arcs. Port registers are the registers behind the
+functional ports, which set the port timing of section 6.
+
+======  ============  ==========  ======  ========  =========  ========  ===========
+Corner  Clock         Sinks       Count   Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
+======  ============  ==========  ======  ========  =========  ========  ===========
+SS      ``clk_core``  registers   19,379  392.0     445.7      572.2     180.2
+SS      ``clk_core``  port regs   306     438.7     478.1      567.3     128.6
+SS      ``clk_reg``   registers   172     63.4      68.8       74.5      11.0
+SS      ``clk_reg``   port regs   49      63.4      68.0       72.5      9.0
+FF      ``clk_core``  registers   19,379  246.4     276.9      375.4     129.0
+FF      ``clk_core``  port regs   306     270.6     295.5      371.0     100.4
+FF      ``clk_reg``   registers   172     38.1      42.6       46.9      8.8
+FF      ``clk_reg``   port regs   49      38.7      41.9       44.9      6.2
+======  ============  ==========  ======  ========  =========  ========  ===========
+
+The parent balances its tree against the mean. The spread of the
+``clk_core`` port registers is what sign-off of run 3 flagged as clock skew
+(up to 119 ps from the mean at SS, against 47 ps allowed), and the tree is
+to be rebuilt with the port registers clustered.
+
+6 Port timing
+=============
+
+6.1 Budgets
+-----------
+
+The constraints give each port the share of the period that lies outside
+the block, counted from the mean clock arrival at the block's registers
+(section 5). The budgets are listed below. Outputs are loaded with 10 fF,
+the ``dec_`` outputs with 20 fF.
+
+=====================================  ============  ==========  ==========
+Ports                                  Clock         Max (ps)    Min (ps)
+=====================================  ============  ==========  ==========
+``smp_valid``, ``smp_sof``,            ``clk_core``  380         0
+``smp_data``, ``smp_ready``
+``dec_ready``, ``dec_valid``,          ``clk_core``  470         0
+``dec_sof``, ``dec_data``
+``reg_*``                              ``clk_reg``   2,250       0
+``scan_in``, ``scan_out`` 0 to 6       ``clk_core``  0.3 period  0
+``scan_in[7]``, ``scan_out[7]``        ``clk_reg``   0.3 period  0
+=====================================  ============  ==========  ==========
+
+The resets count from the clock edge and are bounded to 943 ps into their
+synchronizers, with no removal check.
+
+6.2 Slack at the budgets
+------------------------
+
+The worst slack of each group of ports in flat timing of run 3 is given
+below, setup at SS and hold at FF, with the derates, loads and budgets of
+the constraints.
+
+=======================================  ============  ===============  ==============
+Ports                                    Clock         Setup SS (ps)    Hold FF (ps)
+=======================================  ============  ===============  ==============
+``smp_valid``                            ``clk_core``  45.7             32.8
+``smp_sof``                              ``clk_core``  74.4             19.3
+``smp_data``                             ``clk_core``  208.3            25.4
+``smp_ready``                            ``clk_core``  69.1             146.1
+``dec_ready``                            ``clk_core``  72.8             9.6
+``dec_valid``                            ``clk_core``  36.5             106.1
+``dec_sof``                              ``clk_core``  160.7            124.8
+``dec_data``                             ``clk_core``  186.0            104.6
+``reg_req``, ``reg_we``, ``reg_addr``,   ``clk_reg``   2,319.2          10.6
+``reg_wdata``
+``reg_ack``, ``reg_rdata``               ``clk_reg``   2,512.6          51.6
+``scan_en``                              ``clk_core``  99.3             4.5
+``scan_in`` 0 to 6                       ``clk_core``  394.2            7.5
+``scan_out`` 0 to 6                      ``clk_core``  252.2            105.2
+``scan_in[7]``, ``scan_out[7]``          ``clk_reg``   3,288.5          15.0
+``rst_core_n``, ``rst_reg_n``            own clock     937.0 (bound)    none
+=======================================  ============  ===============  ==============
+
+The setup slack of ``dec_valid`` belongs to the reset release through its
+output gate, which is the long path of this port.
+
+6.3 Earliest clock-to-output
+----------------------------
+
+A model has one clock-to-output arc per output and edge, and it is the
+latest arrival. The parent's hold check uses the same arc, so it sees each
+output later than it can come. This follows from ``write_timing_model``,
+which takes the largest arrival at each output (``findClkedOutputPaths`` in
+``MakeTimingModel.cc`` of OpenSTA) and has no option but the scene, library
+name and cell name. A model written with the analysis type single
+or bc_wc keeps the latest arc too, and a second clock-to-output group in the
+same Liberty is dropped by OpenSTA's reader, which keeps the first group of
+a pin pair. A separate FF library with the earliest arcs, read by the parent
+with ``read_liberty -min``, did give the earliest arrival in OpenSTA on a
+small test, but it is not built.
+
+Hold at the parent on the outputs below must therefore be judged against
+the flat figures, which are arrivals at the pin from the clock edge at
+``clk_core`` or ``clk_reg``, without derate or port load, as in the models.
+
+===============  =====  ===========  ===========  =========  ===========  ===========  =========
+Output           Edge   SS model     SS earliest  SS gap     FF model     FF earliest  FF gap
+===============  =====  ===========  ===========  =========  ===========  ===========  =========
+``dec_valid``    rise   842.1        648.5        193.6      545.2        392.4        152.8
+``dec_valid``    fall   840.7        660.6        180.2      535.6        398.5        137.1
+``smp_ready``    rise   896.8        746.3        150.6      545.0        434.4        110.6
+``smp_ready``    fall   882.9        744.0        138.9      537.5        437.2        100.3
+``reg_ack``      rise   268.1        198.5        69.6       146.3        108.6        37.6
+``reg_ack``      fall   270.9        200.5        70.5       146.7        111.9        34.8
+===============  =====  ===========  ===========  =========  ===========  ===========  =========
+
+All figures are in ps. The late arc of ``dec_valid`` comes from the core
+reset synchronizer through the output gate and its earliest arrival from
+the ``dec_valid`` register. The other outputs differ by at most 25 ps at SS
+and 15 ps at FF (``dec_data``, ``dec_sof``, ``reg_rdata``, ``scan_out``),
+which is their spread of clock latency and wire. The full list per output
+is in ``build/views/logs/compare_ss.rpt`` and ``compare_ff.rpt``.
+
+7 Ports in operation
+====================
+
+A sample beat is taken at a rising edge of ``clk_core`` with ``smp_valid``
+and ``smp_ready`` high. A frame is 1,024 beats and its first beat has
+``smp_sof`` high. At W = 8 the block takes a frame every 2,048 cycles, one
+beat every second cycle, as long as the sink keeps ``dec_ready`` high during
+the output burst of 900 beats in about 1,020 cycles. A source at that rate
+is not held off in steady state, but it must still wait on ``smp_ready``.
+
+A decision beat leaves at a rising edge of ``clk_core`` with ``dec_valid``
+and ``dec_ready`` high. A sink that holds ``dec_ready`` low slows the
+pipeline and, after a few frames, the sample input, but loses no beat.
+
+The register port has no synchronizer on ``reg_req``, so the host must be
+synchronous to ``clk_reg``. An access takes four ``clk_reg`` periods in the
+four-phase handshake of the Interface Specification, section 4.
+
+8 Resets and configuration
+==========================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own domain. The sequence at the ports is summarised
+below. The Interface Specification, sections 5 and 6, has the full rules.
+
+=======================================  ==========================================================
+Step                                     At the ports
+=======================================  ==========================================================
+Assert ``rst_core_n`` or ``rst_reg_n``   ``smp_ready`` and ``dec_valid`` fall with ``rst_core_n``,
+                                         ``reg_ack`` with ``rst_reg_n``, through one gate each
+Hold                                     at least 3 ``clk_reg`` plus 3 ``clk_core`` periods
+                                         (17.8 ns), both clocks running
+Release ``rst_reg_n``                    a request raised at once is performed at the third
+                                         ``clk_reg`` edge, and the register values go to the core
+Release ``rst_core_n``                   ``smp_ready`` stays low until the first configuration
+                                         transfer after the reset, within 30 ns of the release
+                                         once the register block has been out of reset for 8
+                                         ``clk_reg`` periods
+Write a configuration register           in effect for frames that start at least 12 ``clk_reg``
+                                         periods after its ``reg_ack``
+=======================================  ==========================================================
+
+The two resets may come from one system reset, in either order and with any
+overlap. After a core reset the sink must wait for ``dec_sof``, because a
+frame on the port is cut short by the reset. Reading a configuration
+register back does not show that the core has it.
+
+9 Test
+======
+
+The layout flow stitches 19,525 scan flops into 8 chains, from
+``scan_in[i]`` to ``scan_out[i]``, so that no chain crosses between the
+clocks. The chains of run 3 are listed below.
+
+======  ============  ======  ================
+Chain   Clock         Length  ``scan_out``
+======  ============  ======  ================
+0 to 6  ``clk_core``  2,765   inverted
+7       ``clk_reg``   170     true
+======  ============  ======  ================
+
+Each stage shifts SI to QN, so the data are inverted once per flop and a
+chain of odd length returns ``scan_in`` inverted. ``scan_out`` is tied low
+in the RTL and is driven only in the handed-off netlist.
+
+The test pins are held as listed below. ``flow/constraints/shift.sdc``
+times the shift mode, which has no model of its own.
+
+===============  =========================  ======================================
+Pin              Functional mode            Scan shift
+===============  =========================  ======================================
+``scan_en``      tied low                   high
+``test_mode``    tied low                   high, reset synchronizers bypassed
+``clk_core``     1.06 GHz                   100 MHz
+``clk_reg``      200 MHz                    100 MHz
+Resets           as section 8               held high
+``scan_in``      may be tied low            0.3 of the 10 ns period outside
+===============  =========================  ======================================
+
+SRAM contents are lost in shift mode.
+
+10 SRAM views
+=============
+
+The SRAM macros have typical views only (0.7 V, 25 C), which serve both
+corners with 10% added to or taken from their delays. Their clock-to-output
+is 218 ps, and their setup and hold times are 50 ps at any slew or load. No
+port reaches an SRAM pin through logic, so the timing models do not rest on
+these views. The margins inside the block do, as estimated below from run 3.
+
+In the kit's own libraries the clock-to-output of ``DFFHQNx1`` at SS is 1.40
+to 1.51 times the typical one, and at FF 0.71 to 0.76 times. If the SRAMs
+scale alike, their reads at SS are 65 to 89 ps slower than the 240 ps timed,
+and at FF 30 to 41 ps faster than the 196 ps timed. The table compares these
+estimates with the worst slack of the SRAM paths in flat timing.
+
+=============================  ======  ============  ==============
+Paths                          Corner  Slack (ps)    Estimated loss
+=============================  ======  ============  ==============
+from SRAM outputs, setup       SS      185.5         65 to 89
+from SRAM outputs, hold        FF      126.5         30 to 41
+to SRAM inputs, setup          SS      84.0          not known
+to SRAM inputs, hold           FF      -0.017        not known
+=============================  ======  ============  ==============
+
+The reads keep their margin under this estimate. The setup and hold times
+at the SRAM inputs have no corner basis, and any error in them moves the
+input slack by the same amount. The hold at 1,644 SRAM inputs in use, with
+its worst case already 0.017 ps short, rests on the 50 ps of the typical
+view.
+
+11 Not checked
+==============
+
+- The views and figures are those of run 3. The closure layout, with the
+  hold ECO and the new grid, needs ``make views`` and this document's
+  figures again. The feed-point script and the sign-off list in the
+  repository already follow the new grid, so the run 3 views were built with
+  those of commit ``73a0cb9`` (section 2.2).
+- Run 3 sign-off measured a static drop of 3.76% on VDD and 3.57% on VSS,
+  over the 3% limit. The grid figures of section 4 change with the new grid.
+- The models hold no earliest clock-to-output arc (section 6.3), no shift
+  mode and no typical corner. Their constraints are scalar at zero input
+  slew, and the resistance of the parent's wires at the pins is not in them.
+- The abstract was read back in OpenROAD only. No parent DRC or LVS was run
+  with it, and no parent placement of the monitor in the keep-out was tried.
+- The SPEF, SDC and GDS copies are checked for nothing but the stack of the
+  GDS (``make check-stack``, which passed on the handed-off GDS of run 3).
+- The scan budgets in shift mode were not timed by the view scripts.

@@ -3,17 +3,19 @@
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR          ?= $(CURDIR)/build/views
+VIEWS_COMMITTED    ?= $(CURDIR)/views
 VIEWS_SOURCE       ?= $(FINAL_RESULTS)
 VIEWS_STAGE        ?= 6_final
 VIEWS_ODB          ?= $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb
 VIEWS_GDS          ?= $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds
 VIEWS_SDC          ?= $(VIEWS_SOURCE)/$(VIEWS_STAGE).sdc
 VIEWS_CONSTRAINTS  ?= $(CURDIR)/flow/constraints/walleye_teq.sdc
+VIEWS_FEED_SCRIPT  ?= $(CURDIR)/scripts/feed_points.tcl
+VIEWS_FEED_SIGNOFF ?= $(CURDIR)/signoff/feed_points.toml
+VIEWS_TECH_LEF     ?= $(PLATFORM7_DIR)/lef/asap7_tech_1x_201209.lef
 VIEWS_KIT_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-# The flow extracts one SPEF, which serves both corners. An empty name makes
-# the timing models estimate parasitics from placement, for databases that
-# are not routed yet.
+# The flow extracts one SPEF, which serves both corners.
 VIEWS_SPEF         ?= $(VIEWS_SOURCE)/$(VIEWS_STAGE).spef
 VIEWS_SPEF_SS      ?= $(VIEWS_SPEF)
 VIEWS_SPEF_FF      ?= $(VIEWS_SPEF)
@@ -21,13 +23,20 @@ VIEWS_SPEF_FF      ?= $(VIEWS_SPEF)
 VIEWS_LOGS          = $(VIEWS_DIR)/logs
 VIEWS_WORK          = $(VIEWS_DIR)/work
 VIEWS_SCRIPTS       = $(CURDIR)/flow/views
-VIEWS_INPUTS        = $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_SDC) $(VIEWS_CONSTRAINTS) \
-                      $(VIEWS_KIT_TECH_LEF) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF)
+VIEWS_INPUTS        = $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_SDC) $(VIEWS_CONSTRAINTS) $(VIEWS_FEED_SCRIPT) $(VIEWS_FEED_SIGNOFF) \
+                      $(VIEWS_TECH_LEF) $(VIEWS_KIT_TECH_LEF) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF)
 
 VIEWS_FILES         = $(addprefix $(VIEWS_DIR)/walleye_teq,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+VIEWS_CHECKS        = $(VIEWS_LOGS)/check_abstract.rpt $(VIEWS_LOGS)/compare_ss.rpt $(VIEWS_LOGS)/compare_ff.rpt
+VIEWS_CLOCKS        = $(VIEWS_LOGS)/clock_latency_ss.rpt $(VIEWS_LOGS)/clock_latency_ff.rpt
+VIEWS_KEPT          = $(addprefix $(VIEWS_COMMITTED)/walleye_teq,.lef _ss.lib _ff.lib)
 
 # OpenROAD with the platform loaded
 VIEWS_RUN           = $(ORFS) run LOG_DIR=$(VIEWS_LOGS)
+
+# ss and ff of a file name to the corner names of the platform
+views_corner        = $(if $(filter ss,$(1)),slow,fast)
+views_spef          = $(if $(filter ss,$(1)),$(VIEWS_SPEF_SS),$(VIEWS_SPEF_FF))
 
 # Shows the log of a failed step and removes what it wrote.
 views_failed = { tail -n 25 $(VIEWS_LOGS)/$(1).log; rm -f $(2); \
@@ -37,25 +46,28 @@ views_failed = { tail -n 25 $(VIEWS_LOGS)/$(1).log; rm -f $(2); \
 # Inputs
 # ============================================================================
 
-# Every input comes from the flow or the kit, so a missing one stops make.
+# Every input comes from the flow, the kit or sign-off, so a missing one
+# stops make.
 $(sort $(VIEWS_INPUTS)):
 	@echo "views: input $@ is missing, run the flow to $(VIEWS_STAGE) first" >&2
 	@exit 1
 
 # ============================================================================
-# Copies of the flow's files
+# Views
 # ============================================================================
 
 .PHONY: views
-views: $(VIEWS_FILES) $(VIEWS_LOGS)/check_views.rpt
-	@cat $(VIEWS_LOGS)/check_views.rpt
+views: $(VIEWS_FILES) $(VIEWS_CHECKS) $(VIEWS_CLOCKS) $(VIEWS_KEPT)
+	@grep -h -E '^(PASS|ABSTRACT CHECK|TIMING MODEL)' $(VIEWS_CHECKS)
+	@cat $(VIEWS_CLOCKS)
+
+.SECONDARY: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_WORK)/flat_ff.tsv
 
 $(VIEWS_DIR)/walleye_teq.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 $(VIEWS_DIR)/walleye_teq.spef: $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF)
-	@test -n "$(VIEWS_SPEF_SS)" || { echo "views: no SPEF to hand off (VIEWS_SPEF is empty)" >&2; exit 1; }
 	@cmp -s $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) || { echo "views: the corners have their own SPEF, hand off both by name" >&2; exit 1; }
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SPEF_SS) $@
@@ -69,9 +81,12 @@ $(VIEWS_DIR)/walleye_teq.sdc: $(VIEWS_SDC)
 # Abstract and netlist
 # ============================================================================
 
-$(VIEWS_WORK)/feed_points.toml: $(VIEWS_ODB) $(CURDIR)/scripts/feed_points.tcl
+# The feed points are found on the database by the script that makes the
+# sign-off list, and the abstract check holds the two lists against each
+# other. A layout built before the grid changed needs both of its own time.
+$(VIEWS_WORK)/feed_points.toml: $(VIEWS_ODB) $(VIEWS_FEED_SCRIPT)
 	mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
-	ODB=$(VIEWS_ODB) OUT=$@ openroad -exit -no_init -no_splash $(CURDIR)/scripts/feed_points.tcl \
+	ODB=$(VIEWS_ODB) OUT=$@ openroad -exit -no_init -no_splash $(VIEWS_FEED_SCRIPT) \
 	  > $(VIEWS_LOGS)/feed_points.log 2>&1 || \
 	  { cat $(VIEWS_LOGS)/feed_points.log; rm -f $@; exit 1; }
 
@@ -83,34 +98,58 @@ $(VIEWS_DIR)/walleye_teq.lef $(VIEWS_DIR)/walleye_teq.v &: $(VIEWS_ODB) $(VIEWS_
 	  $(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract > /dev/null \
 	  || $(call views_failed,abstract,$(VIEWS_DIR)/walleye_teq.lef $(VIEWS_DIR)/walleye_teq.v)
 
+$(VIEWS_LOGS)/check_abstract.rpt: $(VIEWS_ODB) $(VIEWS_DIR)/walleye_teq.lef $(VIEWS_DIR)/walleye_teq.v \
+    $(VIEWS_WORK)/feed_points.toml $(VIEWS_FEED_SIGNOFF) $(VIEWS_TECH_LEF) $(VIEWS_KIT_TECH_LEF) \
+    $(CURDIR)/scripts/check_abstract.tcl
+	mkdir -p $(VIEWS_LOGS)
+	ABSTRACT_ODB=$(VIEWS_ODB) ABSTRACT_LEF=$(VIEWS_DIR)/walleye_teq.lef ABSTRACT_NETLIST=$(VIEWS_DIR)/walleye_teq.v \
+	ABSTRACT_FEED_POINTS=$(VIEWS_WORK)/feed_points.toml ABSTRACT_SIGNOFF_FEED_POINTS=$(VIEWS_FEED_SIGNOFF) \
+	ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF) ABSTRACT_KIT_TECH_LEF=$(VIEWS_KIT_TECH_LEF) ABSTRACT_REPORT=$@ \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(CURDIR)/scripts/check_abstract.tcl \
+	  > $(VIEWS_LOGS)/check_abstract.log 2>&1 || $(call views_failed,check_abstract,$@)
+
 # ============================================================================
 # Timing models, one session a corner
 # ============================================================================
 
-$(VIEWS_DIR)/walleye_teq_ss.lib: $(VIEWS_ODB) $(VIEWS_SPEF_SS) $(VIEWS_CONSTRAINTS) $(VIEWS_SCRIPTS)/timing_model.tcl
+$(VIEWS_DIR)/walleye_teq_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) $(VIEWS_CONSTRAINTS) \
+    $(VIEWS_SCRIPTS)/timing_model.tcl
 	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
-	VIEWS_CORNER=slow VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF_SS) VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) \
-	VIEWS_LIB=$@ VIEWS_LIB_NAME=walleye_teq_ss \
-	  $(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_ss > /dev/null \
-	  || $(call views_failed,timing_model_ss,$@)
+	VIEWS_CORNER=$(call views_corner,$*) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call views_spef,$*) \
+	VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) VIEWS_LIB=$@ VIEWS_LIB_NAME=walleye_teq_$* \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$* > /dev/null \
+	  || $(call views_failed,timing_model_$*,$@)
 
-$(VIEWS_DIR)/walleye_teq_ff.lib: $(VIEWS_ODB) $(VIEWS_SPEF_FF) $(VIEWS_CONSTRAINTS) $(VIEWS_SCRIPTS)/timing_model.tcl
-	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
-	VIEWS_CORNER=fast VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF_FF) VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) \
-	VIEWS_LIB=$@ VIEWS_LIB_NAME=walleye_teq_ff \
-	  $(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_ff > /dev/null \
-	  || $(call views_failed,timing_model_ff,$@)
+# Flat port timing of the routed block in a session of its own, then the
+# model against it.
+$(VIEWS_WORK)/flat_%.tsv: $(VIEWS_ODB) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) $(VIEWS_CONSTRAINTS) \
+    $(CURDIR)/scripts/compare_timing_model.tcl
+	mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	COMPARE_CORNER=$(call views_corner,$*) COMPARE_ODB=$(VIEWS_ODB) COMPARE_SPEF=$(call views_spef,$*) \
+	COMPARE_CONSTRAINTS=$(VIEWS_CONSTRAINTS) COMPARE_TABLE=$@ \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/compare_timing_model.tcl RUN_LOG_NAME_STEM=flat_$* > /dev/null \
+	  || $(call views_failed,flat_$*,$@)
 
-# ============================================================================
-# Checks
-# ============================================================================
+$(VIEWS_LOGS)/compare_%.rpt: $(VIEWS_DIR)/walleye_teq_%.lib $(VIEWS_WORK)/flat_%.tsv \
+    $(CURDIR)/scripts/compare_timing_model.py
+	$(PYTHON) $(CURDIR)/scripts/compare_timing_model.py --model $< --flat $(VIEWS_WORK)/flat_$*.tsv --report $@ \
+	  > $(VIEWS_LOGS)/compare_$*.log 2>&1 || $(call views_failed,compare_$*,$@)
 
-$(VIEWS_LOGS)/check_views.rpt: $(VIEWS_DIR)/walleye_teq.lef $(VIEWS_DIR)/walleye_teq.v \
-    $(VIEWS_DIR)/walleye_teq_ss.lib $(VIEWS_DIR)/walleye_teq_ff.lib \
-    $(VIEWS_WORK)/feed_points.toml $(VIEWS_KIT_TECH_LEF) $(VIEWS_SCRIPTS)/check_views.tcl
+$(VIEWS_LOGS)/clock_latency_%.rpt: $(VIEWS_ODB) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) $(VIEWS_CONSTRAINTS) \
+    $(CURDIR)/scripts/clock_latency.tcl
 	mkdir -p $(VIEWS_LOGS)
-	VIEWS_LEF=$(VIEWS_DIR)/walleye_teq.lef VIEWS_NETLIST=$(VIEWS_DIR)/walleye_teq.v \
-	VIEWS_LIB_SS=$(VIEWS_DIR)/walleye_teq_ss.lib VIEWS_LIB_FF=$(VIEWS_DIR)/walleye_teq_ff.lib \
-	VIEWS_FEED_POINTS=$(VIEWS_WORK)/feed_points.toml VIEWS_KIT_TECH_LEF=$(VIEWS_KIT_TECH_LEF) VIEWS_REPORT=$@ \
-	  $(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/check_views.tcl RUN_LOG_NAME_STEM=check_views > /dev/null \
-	  || $(call views_failed,check_views,$@)
+	LATENCY_CORNER=$(call views_corner,$*) LATENCY_ODB=$(VIEWS_ODB) LATENCY_SPEF=$(call views_spef,$*) \
+	LATENCY_CONSTRAINTS=$(VIEWS_CONSTRAINTS) LATENCY_REPORT=$@ \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency_$* > /dev/null \
+	  || $(call views_failed,clock_latency_$*,$@)
+
+# ============================================================================
+# Committed copies
+# ============================================================================
+
+# The abstract and the models are kept in the repository for the DSP, and
+# only once every view check has passed. Sign-off compares them with the
+# ones in build/views ([[rebuilt]] in signoff/views.toml).
+$(VIEWS_COMMITTED)/%: $(VIEWS_DIR)/% $(VIEWS_CHECKS)
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $< $@

@@ -2,7 +2,7 @@
 # walleye_teq.toml    Sign-off configuration of walleye_teq
 # ----------------------------------------------------------------------------
 
-include = ["signoff/walleye_teq.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/walleye_teq.limits.toml", "signoff/feed_points.toml", "signoff/views.toml"]
 design  = "design.json"
 
 # About 176,000 instances and 22 macros: the decks, the gate-level runs and
