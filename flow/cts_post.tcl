@@ -114,8 +114,13 @@ proc ::port_registers {inputs outputs} {
     set pin [get_property $path startpoint]
     dict set pins [get_full_name [get_cells -of_objects $pin]] 1
   }
+  # Clock gates end enable paths from the ports too, but they are no port
+  # registers, and a buffer ahead of one would delay its whole branch.
   set clocks {}
   foreach name [dict keys $pins] {
+    if {![string match *DF* [get_property [get_cells $name] ref_name]]} {
+      continue
+    }
     set pin [get_pins -quiet $name/CLK]
     if {$pin ne ""} {
       lappend clocks $pin
