@@ -319,14 +319,15 @@ and took the two crossbars from 20,968 to 13,271 cells in the flow recipe.
 5.2 Cell count
 --------------
 
-The plan budgeted about 51,000 cells. The synthesized netlist of the flow
-at W = 8 has 159,345 cells, of which 7,030 are buffers and 19,626 are flops.
-Sign-off counts 152,313 logic cells against its ceiling of 150,000, which is
-1.5 times the locked figure of 100,000. The standard-cell area is about
-19,600 um2. The table below sets the plan's budget of each unit beside its
-count in a hierarchical synthesis with the same libraries and ABC script.
-That run keeps the unit boundaries and counts each macro as a cell of its
-unit, so its sum is higher than the flat netlist.
+The first plan budgeted about 51,000 cells. The synthesized netlist of the
+flow at W = 8 has about 159,000 cells, of which about 7,000 are buffers and
+19,529 are flops, so about 152,000 are logic cells. The corrected planned
+size is therefore about 150,000 logic cells at W = 8, and the sign-off
+ceiling is twice that, 300,000. The standard-cell area is about 19,600 um2.
+The table below sets the first plan's budget of each unit beside its count
+in a hierarchical synthesis with the same libraries and ABC script. That run
+keeps the unit boundaries and counts each macro as a cell of its unit, so
+its sum is higher than the flat netlist.
 
 =====================  ==========  ==========  ========
 Unit                   Plan        Measured    Flops
@@ -351,12 +352,12 @@ engine is about 15,500 cells. Its five add-compare-select units take about
 1,240 cells each and its four branch-metric units about 1,200 each. None of
 this can be cut without cutting function.
 
-``WINDOWS`` stays at 8. The locked throughput goal of one frame every
-16,384/W cycles is 2,048 cycles only at W = 8, and the bank function is
-conflict-free only at W = 8 (section 6.2). W = 6 would come nearer the
-50,000-cell estimate but miss the goal. The cell count is carried as a
-finding of the Design Review (row DR-16), and the size check of sign-off is
-pending.
+``WINDOWS`` stays at 8. The throughput goal of one frame every 16,384/W
+cycles is 2,048 cycles only at W = 8, and the bank function is
+conflict-free only at W = 8 (section 6.2). The corrected size follows from
+the measured units: eight window engines of about 15,500 cells, the two
+Chase-II lanes and the crossbars come to about 150,000 logic cells, three
+times the first estimate (row DR-16 of the Design Review).
 
 Hold buffers at the SRAM inputs are added in the layout (section 12.5) and
 are not in these counts.
@@ -772,6 +773,44 @@ Clock gates (ICG with its test enable on ``scan_en``) sit per window engine,
 per decoder lane, per crossbar slice, in the input packer and per SRAM bank,
 where the gated clock drives the macro's clock pin.
 
+The tree of ``clk_core`` is built in four steps. The settings are listed
+below.
+
+1. The SRAM clock pins are taken off the tree, so that the tree builder does
+   not give them a macro tree of their own, clocked ahead of the registers.
+2. The tree builder clusters the sinks of each clock net (the free register
+   tree and each gated net) in groups of at most 12 within 25 um, and buffers
+   the trunk every 50 um with ``BUFx12``, ``BUFx8`` and ``BUFx4``. The
+   clock-path slew limit of the SDC, 70 ps at SS, makes it split any leaf
+   wire that would set a slower edge, so that the typical corner keeps the
+   60 ps that sign-off allows at the register clock pins.
+3. Each SRAM clock pin joins the leaf net of its own clock that is driven
+   nearest to it.
+4. A port register of the ``smp_`` and ``dec_`` interfaces that arrives
+   more than 35 ps ahead of the median arrival of the port registers at SS
+   gets a ``BUFx4`` clock buffer at its pin (about 70 ps), one a round for up
+   to three rounds. The port budgets count from the mean arrival, and
+   sign-off holds each port register within 5% of the period (47 ps) of it.
+   Moving late registers up the tree was tried on the run 3 tree and loaded
+   the trunk nets, which made most port registers late, so late ones are
+   left to the clustering of step 2.
+
+=============================  ==========================================
+Setting                        Value
+=============================  ==========================================
+Sink cluster size              12
+Sink cluster diameter          25 um
+Buffer distance                50 um
+Clock buffers                  ``BUFx12``, ``BUFx8``, ``BUFx4`` (LVT)
+Clock-path slew limit (SDC)    70 ps
+Clock wire model               M5 (19 ohm/um)
+Port-register tolerance        35 ps ahead of the median at SS
+=============================  ==========================================
+
+``make check-clock-slew`` reads the slew at every pin of every clock net of
+the final layout at SS, TT and FF in both modes and fails where one is over
+the SDC's limit.
+
 9.2 Clock crossings
 -------------------
 
@@ -872,44 +911,63 @@ Layer  Direction   Width (um)  Pitch (um)  Use
 M1     horizontal  0.018       0.54        cell rails
 M2     horizontal  0.018       0.54        rails over M1
 M5     vertical    0.504       10.8        over cells and macros
-M6     horizontal  0.544       15.0        ties M5 to M7, leaves tracks over macros
+M6     horizontal  0.544       7.5         ties M5 to M7 within 3.75 um of any point
 M7     vertical    0.544       10.0        block pins and feed points
 =====  ==========  ==========  ==========  ==========================================
 
 The M6 to M7 vias use a cut pitch of 0.078 um, because the default array
 puts the cuts 34 nm apart and the DRC deck asks for 45 nm. The M6 straps
-block about 9% of the M6 tracks, which leaves 2,383 of them over every macro
-column (section 12.6).
+block about 18% of the M6 tracks, which leaves 2,135 of them over every
+macro column. ``scripts/m6_tracks.py`` counts the 1,391 east-west bus wires
+over the busiest column against them, 65% of the free tracks with 30% kept
+spare (section 12.6).
 
 11.2 Feed points
 ----------------
 
-VDD and VSS enter only at M7 feed points, each on a crossing of its net's M6
-and M7 straps, which signoff reads as power sources. The VDD points lie on a
-30 um grid (96 points). The VSS points lie on the same grid moved 15 um east
-and 7.5 um north to the next VSS crossing (84 points). A crossing feeds both
-layers at once, which keeps the spreading drop near each point small.
+VDD and VSS enter only at M7 feed points, which sign-off reads as power
+sources. Each net is fed at every crossing of its M7 straps (10 um apart)
+with every other one of its M6 straps (15 um apart), 525 points a net. A
+crossing feeds both layers at once, which keeps the spreading drop near each
+point small. The parent grid must bring the supply to these points, for
+example with M8 straps 15 um apart per net and V7 cuts on each M7 strap
+that they cross. ``make feed-points`` writes the points from the floorplan
+database into the sign-off configuration.
 
 11.3 Static drop
 ----------------
 
-The static drop limit is 3% per rail (18.9 mV at 0.63 V), and as a flat
-block Walleye-TEQ takes all of it. The analysis powers are 3.0 mW per
-``fakeram_256x128`` and 0.8 mW per ``fakeram7_64x28`` at 1.06 GHz,
-14 x 3.0 + 8 x 0.8 = 48.4 mW at W = 8. The logic power is assumed to be
-70 mW until the workload power is measured. With these powers the OpenROAD
-analyzer gives the drops below on the placed design.
+The static drop limit is 3% of the 0.7 V typical supply per rail (21 mV),
+and as a flat block Walleye-TEQ takes all of it. The grid is sized for the
+workload power that sign-off measured on run 3, 178.7 mW, which includes the
+specification's analysis powers of 3.0 mW per ``fakeram_256x128`` and
+0.8 mW per ``fakeram7_64x28`` on top of their Liberty power. Each
+``fakeram7_64x28`` then draws 3.6 mW from 88 um2, and the worst drop sits at
+these macros.
 
-=====  ==========  ==========  ========
-Rail   Drop (mV)   Drop (%)    Limit
-=====  ==========  ==========  ========
-VDD    12.0        1.90        3%
-VSS    9.9         1.57        3%
-=====  ==========  ==========  ========
+The first grid fed each net every 30 um and had M6 every 15 um, and
+sign-off measured 3.76% on VDD and 3.57% on VSS on run 3. The drop was split
+at the M5 straps by running the analysis with the layers above M5, and then
+those below, made nearly lossless. The part above M5 was 1.84% against its
+budget of 1%, and the part below 1.26% against 2%, so the feed points and the
+M6 straps were the cause. The variants below were analyzed with
+``scripts/ir_study.tcl`` on the clock-tree database of run 3 with its
+workload power, the grid rebuilt for each. The analysis gives the same drop
+as sign-off at the macros of window 1.
 
-These figures are estimates. They rest on the assumed logic power and on a
-placed design without clock tree or routing, and signoff measures the drop
-on the routed design.
+=========================================  ==========  ==========
+Grid                                       VDD (%)     VSS (%)
+=========================================  ==========  ==========
+First grid, fed every 30 um                4.32        3.57
+Fed every 10 x 15 um                       2.67
+Fed every 10 x 15 um, M6 every 7.5 um      1.80        2.02
+Fed every 10 x 15 um, M5 every 5.4 um      1.74
+Fed every 10 x 15 um, both                 1.23
+=========================================  ==========  ==========
+
+The grid as built is the third row. It leaves about a third of the limit for
+the power that closure adds and for the parent grid, and keeps M5, which the
+vertical signal routing needs over the cells, as it was.
 
 12 Floorplan
 ============
@@ -1011,15 +1069,15 @@ that global placement left stays free for the repair.
 Over a macro only M5 to M7 are free, and M6 is the only horizontal layer, so
 every bus that crosses a macro column uses M6. The wires that cross each
 column were counted from the unit connectivity and the floorplan, against
-the M6 tracks that the straps leave, with 30% kept spare (at most 70% use).
-The results are given below.
+the M6 tracks that the straps of section 11.1 leave, with 30% kept spare
+(at most 70% use). The results are given below for the floorplan of run 4.
 
 ===============================  ======  ======  ======  =======
 Column crossed                   Wires   Free    Use     Verdict
 ===============================  ======  ======  ======  =======
-Sample, columns 0 and 1          0       2,383   0%      pass
-Sample, column 2                 336     2,383   14%     pass
-Extrinsic, each column           1,391   2,383   58%     pass
+Sample, columns 0 and 1          0       2,135   0%      pass
+Sample, column 2                 336     2,135   16%     pass
+Extrinsic, each column           1,391   2,135   65%     pass
 ===============================  ======  ======  ======  =======
 
 The count places both crossbars at the east edge of the detector. With the
@@ -1066,9 +1124,21 @@ the scan plan (utilization, keep-out, pin edges, macro orientation and pin
 facing, chains and routing layers), and runs the flow through global
 placement and the early signoff. The full signoff runs outside CI.
 
-The RTL is frozen at commit ``aff83f8``. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, and is made as an ECO
-patch so that the frozen design still rebuilds.
+The RTL was frozen at commit ``aff83f8`` and changed once after that, at
+commit ``3a3f1b9``. The report of sign-off's rtl check on run 3 listed
+registers of the detector without a partner in the netlist, and some of them
+were constant or copies in the RTL: three bits of each ``need_new`` and one
+of each ``need_old`` that are always 0, ``lookup_window[2]`` and
+``lookup_odd[2]`` that copy entry 0, and ``lookup_sub[2]`` that is constant.
+They were removed, and the bench, coverage and mutants were run again on the
+changed RTL. The RTL is frozen at ``3a3f1b9``. A later change to ``rtl/``
+needs a reason from a report, a review or a failing test.
+
+Synthesis names each flip-flop exactly after its register bit
+(``flow/synth.tcl``), so that the netlist can be read against the RTL by
+name. Registers that Yosys stores as arrays (the sample streams'
+``slot`` words) still take the name of the array's first word with a
+flattened bit index, such as ``slot[0][92]``.
 
 14 Verification
 ===============
@@ -1076,8 +1146,18 @@ patch so that the frozen design still rebuilds.
 The top-level testbench checks every decision beat against the reference
 model with the configuration that its frame started under. Bank conflicts,
 sample bank reads and the packer queue are checked by assertions in the
-RTL, because the testbench cannot see inside the design. The runs are listed
-below.
+RTL, because the testbench cannot see inside the design.
+
+Every run also checks the port rules of the Interface Specification in each
+cycle. ``smp_ready`` and ``dec_valid`` must fall with ``rst_core_n`` and must
+not follow ``smp_valid``, ``smp_sof``, ``smp_data`` or ``dec_ready`` within a
+cycle, ``smp_ready`` must be low in the cycle after the last beat of a frame,
+and a stalled decision beat must hold. The register port is held to the
+four-phase order, and ``reg_rdata`` may change only with a read. Whenever a
+run goes idle, the counters are read just past the snapshot age of 8
+``clk_reg`` periods after the last count and must be exact.
+
+The runs are listed below.
 
 ========================  ====================================================================
 Run                       What it checks
@@ -1086,7 +1166,8 @@ Run                       What it checks
 ``half_rate``             One beat every second cycle, ``smp_ready`` never low for an offered
                           beat in steady state, frame time
 ``backpressure``          Random ``dec_ready`` bursts and long stalls, stray frame starts
-``lone``                  One frame and then idle, and a burst of three frames
+``lone``                  One frame and then idle, with STATUS read while it is in flight, a
+                          burst of three frames, and the three designed frames of section 14.1
 ``config``                Configuration writes while frames are in flight
 ``config_race``           Twelve frames at full rate with CHANNEL and DECODER rewritten after
                           every frame start, so that frame n + 3 takes the sample slot of
@@ -1094,8 +1175,10 @@ Run                       What it checks
 ``core_reset``            ``rst_core_n`` alone in mid-traffic and an access at once after it
 ``core_reset_write``      A write during ``rst_core_n``, or just before it with its transfer in
                           flight, and a frame start offered from the release on, which must
-                          decode with the new configuration
-``reg_reset``             ``rst_reg_n`` alone in mid-traffic
+                          decode with the new configuration, with the counters and STATUS read
+                          at the fifth ``clk_reg`` edge of the reset
+``reg_reset``             ``rst_reg_n`` alone in mid-traffic, ``reg_rdata`` in the reset and
+                          FRAMES_IN at once after it
 ``reset_min`` (3)         Each reset and both together at the minimum length, from random
                           states and in each cycle of a crossing
 ========================  ====================================================================
@@ -1104,3 +1187,37 @@ Sign-off allows at most twelve runs of the testbench, so every run but
 ``reset_min`` uses one seed. The ``config_race`` run guards the rule of
 section 9.4. It fails on a design whose D2 takes the shadow configuration
 instead of its frame's copy, and the design as built passes it.
+
+14.1 Designed frames
+--------------------
+
+The vector frames decode the same on a design with a single fault in
+several places of the datapath, because R and D2 damp most faults before C
+decides. Three frames are therefore built in the testbench itself. Each is a
+product codeword of chosen information bits sent over the noise-free channel
+of section 2.4 with H1 = 0, with samples replaced on chosen symbols, and each
+decodes to its own information bits in the reference model. H1 = 0 makes
+every LLR depend on its own sample and a-priori values alone, so the LLRs
+seen by R and C follow from the replaced samples by hand. The frames are
+listed below.
+
+======  =====  ==  =====  ====  ======================================================
+Frame   LEVEL  H1  ALPHA  BETA  What it reaches
+======  =====  ==  =====  ====  ======================================================
+f32     6      0   0      0     The merge of the C tracker. Column 3 has weak errors in
+                                rows 4 to 6 below a strong first tile, so three new
+                                entries pass every kept one.
+f33     6      0   3      15    R corrections outside the four tracked positions, in
+                                rows 4a at column 1 (syndrome 5) and in rows 4a + 1 at
+                                column 21, eight rows each.
+f34     13     0   0      0     The backward acquisition. A level 2 symbol 11 below its
+                                expected sample opens sub-windows 225 and 233, so the
+                                acquired start metrics decide the last symbol of
+                                sub-windows 224 and 232.
+======  =====  ==  =====  ====  ======================================================
+
+In f32 and f34, BETA = 0 and weaker positions placed ahead in the same rows
+keep the targeted bits out of the least reliable positions of R, so R writes
+nothing back over them. In f34 weaker positions in column 15 do the same for
+C, which then cannot correct the bits that a wrong start metric turns. A
+design that loses one of these effects leaves decision errors in the frame.

@@ -1,0 +1,124 @@
+=========================================
+Run 4: Power Grid, Clock Tree and Names
+=========================================
+
+1 What was run
+==============
+
+Run 4 is the flow from synthesis on the RTL of commit ``3a3f1b9`` (the
+detector without its constant and duplicate registers) and the flow of
+commit ``a05c4aa``, eight threads, in the flow variant ``r4``. Against run 3
+it changes four things: the power grid and its feed points, the clock tree
+settings with a clock-path slew limit, the port-register step after the
+tree, and the flip-flop names of synthesis.
+
+2 Static drop
+=============
+
+Sign-off measured 3.76% on VDD and 3.57% on VSS on run 3 at the workload
+power of 178.7 mW, against 3%. The worst points were the ``fakeram7_64x28``
+macros of windows 1 and 3, which draw 3.6 mW each once the specification's
+0.8 mW is added to their Liberty power.
+
+::
+
+  u_det.u_win\[1\].u_win.u_metric_ram.u_ram,VDD,M1,194.0510,44.1600,0.673653
+  Worstcase IR drop: 2.63e-02 V
+  Percentage drop  : 3.76 %
+
+``scripts/ir_study.tcl`` was written to split and vary the drop. It sets the
+power of each instance from sign-off's ``power/instances.tsv`` of run 3,
+adds the SRAM analysis powers, feeds the net at M7 points and runs the
+OpenROAD analyzer. On the routed database of run 3 it gives 0.673646 V at the
+same macro (sign-off 0.673653 V) and 3.57% on VSS (sign-off 3.57%). Making
+the layers from M5 up nearly lossless left 1.26% (the part below M5, budget
+2%), and making those below M5 nearly lossless left 1.84% (the part above,
+budget 1%). The feed pitch and the M6 straps were therefore the cause, not
+the macros' own M4 stripes. The grid variants were then rebuilt on the
+clock-tree database of run 3:
+
+=========================================  ==========  ==========
+Grid                                       VDD (%)     VSS (%)
+=========================================  ==========  ==========
+Run 3, fed every 30 um, M6 every 15 um     4.32        3.57
+Fed every 10 x 15 um                       2.67        not run
+Fed every 10 x 15 um, M6 every 7.5 um      1.80        2.02
+Fed every 10 x 15 um, M5 every 5.4 um      1.74        not run
+Fed every 10 x 15 um, both                 1.23        not run
+=========================================  ==========  ==========
+
+Run 4 uses the third row: 525 feed points a net and M6 every 7.5 um. M6 over
+the busiest macro column keeps 2,135 free tracks for 1,391 bus wires (65%,
+``scripts/m6_tracks.py`` on the run 4 floorplan).
+
+3 Clock tree
+============
+
+Run 3 missed sign-off's port skew (118.5 ps against 47.2 ps) and the
+clock-pin slew at TT (123.5 ps against 60 ps). The new clock-slew check
+(``make check-clock-slew``) found the cause of the slew on run 3's layout:
+
+::
+
+  clock slew TT func: 196.0 ps at clkbuf_leaf_7_clk_core_regs/A (limit 70.0), 360 of 26557 pins over: FAIL
+
+The tree of run 4 clusters sinks by 12 within 25 um, buffers every 50 um and
+works to a 70 ps clock-path slew limit from the SDC. After the tree, the
+port registers that arrive more than 35 ps ahead of their median get a clock
+buffer.
+
+The first tree of run 4 was discarded. The port-path endpoints included the
+clock gates of the sample buffer and the output packer, and the step put
+buffers ahead of them, which delayed whole gated branches:
+
+::
+
+  [INFO FLW-0933] cts: port registers round 0, target 495.2 ps, spread -129.5 to 102.2 ps, 26 changed
+  [INFO RSZ-0032] Inserted 8256 hold buffers.
+  worst slack max -28.67
+
+With flip-flops only, the tree stage ended as follows:
+
+::
+
+  [INFO FLW-0933] cts: port registers round 0, target 496.9 ps, spread -39.1 to 100.5 ps, 6 changed
+  [INFO FLW-0933] cts: port registers round 1, target 496.9 ps, spread -28.8 to 100.5 ps, 0 changed
+  [INFO FLW-0934] cts: 306 port registers, 6 clock buffers added
+  [INFO RSZ-0032] Inserted 29 hold buffers.
+  worst slack max 5.41
+  worst slack min -39.49
+
+The early side is closed, but about twenty sample-buffer control registers
+(``u_sbuf.word_index``, ``entry_valid``, ``frame_open``) still arrive about
+85 ps after the median. Their leaf buffer ``clkbuf_leaf_10_clk_core_regs``
+at (52, 106) um is fed from ``clkbuf_2_1_0_clk_core_regs`` at (124, 61) um,
+a wire of about 117 um. Moving such registers to a nearer leaf of the same
+branch was tried on the run 4 tree: within 40 um only 2 found a leaf near
+the median, so that step was not kept. Moving late registers up the tree
+was tried on run 3's tree and loaded the trunk nets, which made most port
+registers late.
+
+4 Register names
+================
+
+The stock synthesis names each flop after its register with the cell type
+appended (``u_ctrl.cfg_ack$_DFFE_PP_``). ``flow/synth.tcl`` now names 19,524
+of the 19,529 flops exactly after their register bit. Sign-off's rtl check
+on the floorplan database of run 4 still leaves registers unpaired:
+
+::
+
+  fail registers: 6530 of 18587 registers' next states differ from the RTL
+  note: 1759 registers of the RTL have no partner: u_ctrl.r_finished[0], ...
+
+``u_ctrl.r_finished[0]`` is the name of a flop in that netlist, so name
+matching alone does not explain it. Of the 105 points that differ and the
+233 that are undecided, 102 and 233 are the sample streams' ``slot`` arrays,
+whose flops take the name of the array's first word with a flattened bit
+index (``slot[0][92]``). The cause of the rest was not found.
+
+5 Not run
+=========
+
+Sign-off has not run on the routed layout of run 4. The ECO, the views, the
+own checks and the whole sign-off run remain for the routed database.

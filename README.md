@@ -14,55 +14,62 @@ northeast keep-out).
 
 ## Status
 
-The design is **not signed off**. It has been taken to a routed GDS (run 3) and the sign-off
-command has run every check on it in both modes. The RTL is frozen at commit `aff83f8`. The misses
-below stand in `signoff/pending` with their figures.
+The design is **not signed off**. Run 3 (RTL `aff83f8`, flow `5c7edd7`) is the last layout that
+the sign-off command has judged in full: it passed every check but the ones listed under Open. Run 4
+(RTL `3a3f1b9`, flow `a05c4aa`) carries the fixes for those misses: a power grid sized for the
+measured power, a designed clock tree with a clock-path slew limit, register names kept through
+synthesis, an ECO that reroutes around its new cells, and a testbench that kills every mutant.
+Run 4 has been judged at global route; sign-off has not run on its routed layout yet. The RTL was
+frozen at `aff83f8` and changed once, at `3a3f1b9`, to remove constant and duplicate detector
+registers that the rtl check's report listed; it is frozen there.
 
-The table gives each target with its measured figure. Layout figures come from run 3 (RTL of
-`aff83f8`, flow and sign-off configuration of commit `5c7edd7`), sign-off figures from
-`signoff run signoff/walleye_teq.toml -D variant=base` on that layout, recorded in
-`runs/r03_first_full_pass.rst`. Testbench figures come from the same run.
+The table gives each target with its measured figure and the run that gave it. Sign-off figures of
+run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that layout
+(`runs/r03_first_full_pass.rst`); run 4 figures from `runs/r04_grid_tree_names.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench (bench_frame_cycles) |
-| clk_core setup | 943 ps at SS with OCV | +1.6 ps worst slack, every mode and corner | sign-off, run 3 |
-| Hold at FF | met | -0.017 ps on one SRAM data input (1 of 40,760 endpoints); open | sign-off, run 3 |
+| Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
+| Function | bench, coverage, mutants | bench 16/16; lines 100%, branches 99.8%; mutants 30/30 and 20/20 | sign-off, RTL `3a3f1b9` |
+| clk_core setup | 943 ps at SS with OCV | run 3: +1.6 ps (sign-off); run 4: -25.5 ps at global route (flow), open | run 3, run 4 |
+| Hold at FF | met | run 3: -0.017 ps on one SRAM data input (sign-off); run 4: +4.4 ps at global route (flow) | run 3, run 4 |
 | clk_reg | 5.0 ns | met | sign-off, run 3 |
-| Uncertainty | 28 ps setup, 8 ps hold | in the SDC; sdc check passes | sign-off, run 3 |
-| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; port registers of clk_core up to 118.5 ps from the mean arrival against 47.2 ps; open | sign-off clocks, run 3 |
-| Modes | func and shift, full scan, clock gating | both timed; 8 chains of 2,765 x 7 and 170 flops, shift simulation passes | sign-off, `make scan-shift` |
-| SLVT share | at most 25% of instances | 16.1% | `make check-layout`, run 3 |
-| Outline | rectangle 1.6:1, 52% starting utilization | 357.696 x 223.560 um die; 52.0% on the synthesized netlist, 56.1% routed | run 3 |
+| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; port registers of clk_core up to 118.5 ps from the mean arrival against 47.2 ps (run 3), up to 100.5 ps after the median at the tree of run 4; open | sign-off clocks, run 3; flow, run 4 |
+| Clock slew | 60 ps at TT on clock pins | run 3: 123.5 ps (sign-off), 196.0 ps on a buffer input (`make check-clock-slew`); open | run 3 |
+| Modes | func and shift, full scan, clock gating | both timed; 8 chains of 2,765 x 7 and 170 flops, shift simulation passes | sign-off, `make scan-shift`, run 3 |
+| SLVT share | at most 25% of instances | 16.1% (run 3), 18.6% after the tree of run 4 | `make check-layout`, flow |
+| Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
 | Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 3 |
 | Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 3 |
-| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7; one M3 spacing marker left; open | sign-off routing, run 3 |
-| Static IR drop | 3% per rail | 3.76% VDD, 3.57% VSS at 178.7 mW of workload power; open | sign-off ir, `make check-ir` |
+| Layers | signals M2 to M7, nothing above M7 | run 3 routed on M2 to M7 with one M3 spacing marker; open | sign-off routing, run 3 |
+| Static IR drop | 3% per rail | run 3: 3.76% VDD, 3.57% VSS at 178.7 mW (sign-off); new grid: 1.80% VDD, 2.02% VSS in the grid study at the same power | sign-off ir, run 3; `scripts/ir_study.tcl` |
 | Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 3 |
 | DRC and LVS | clean | DRC passes (stock-block rule classes aside), LVS passes | sign-off, run 3 |
-| Cells | about 50,000 (estimate), sign-off ceiling 150,000 logic cells | 159,620 cells, 152,540 without buffers; open | sign-off size |
+| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 152,540 logic cells (run 3) | sign-off size, run 3 |
 
 ## Open
 
-- Static IR drop: the grid was sized for about 118 mW and the workload draws 178.7 mW. A denser
-  feed grid or wider straps over the detector is the next change.
-- Clock tree: port-register skew and clock-pin slew at the typical corner (60 ps limit) miss on the
-  ungated register tree of `clk_core`.
-- One hold endpoint (0.017 ps), two slew pins just over 320 ps and one routing marker. The hold ECO
-  (`make eco`) found and fixed them in the database, but its detailed route stopped with DRT-1231,
-  so it has not produced a layout yet.
-- The `rtl` check cannot pair 1,766 RTL registers with the netlist and reports 6,541 next states as
-  differing. The proof from the synthesized to the final netlist and the bench on both netlists pass.
-- The synthesized netlist is 2% over the sign-off cell ceiling and three times the 50,000-cell
-  estimate. `WINDOWS` stays at 8 because the throughput target needs it.
-- `runs/signoff.csv` is not written yet (a whole run with `--record`).
+- Sign-off on run 4. The routed layout, the ECO on it, the views from it, the own checks and one
+  whole sign-off run with `--record` (which writes `runs/signoff.csv`) remain. The committed views
+  in `views/` are still those of run 3, whose feed points were on the old 30 um grid.
+- Static IR drop: the grid of run 4 (feed points every 10 x 15 um, M6 straps every 7.5 um) measured
+  1.80% and 2.02% in the grid study on run 3's database; sign-off has not measured it yet.
+- Clock tree: about twenty sample-buffer control registers arrive about 85 ps after the median of
+  the port registers in run 4. Their leaf buffer is fed over a 117 um wire from its level-2 buffer,
+  whose net also shows 92.9 ps of slew at SS against the SDC's 70 ps, so the tree builder did not
+  hold the clock-path limit there. The same late launch costs 25.5 ps of setup on `dec_valid`.
+- Hold and slew of run 3 (one endpoint at -0.017 ps, two pins just over 320 ps): the flow's final
+  report read the same -0.02 ps at FF, because the flow repairs hold at global route on estimated
+  parasitics. `make eco` repairs them on the routed database and now reroutes the nets around each
+  new cell; it has not yet run on a routed layout since that change.
+- The `rtl` check still leaves 1,759 RTL registers unpaired and 6,530 next states differing on
+  run 4's floorplan netlist, although flops now carry their register names. The sample streams'
+  `slot` arrays take the first word's name with a flattened bit index, which accounts for 102 of
+  the 105 differing and all 233 undecided points; the cause of the rest was not found.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
-  these two outputs must be judged flat (integration notes, section 9).
+  these two outputs must be judged flat (integration notes, section 6.3).
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
-  passed on the clock-tree netlist but is not part of `make signoff`.
-- Surviving mutants are listed in the sign-off log (sbuf done_pending, a BMU saturation bit, Chase
-  corner cases). The bench has twelve runs, the most sign-off allows, so the backpressure and
-  core_reset runs use one seed each.
+  passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
 
 ## Use
 
@@ -82,8 +89,8 @@ supply checks, the floorplan check, and the early sign-off run on the placed dat
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout flow by stage, each stage saved under `build/flow` |
 | `make eco` | hold and slew ECO on the routed database, in the flow variant `eco` |
-| `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF and SDC in `build/views` |
-| `make check-stack`, `make check-layout`, `make check-ir` | own checks of the GDS, the final layout and the drop figures |
+| `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, checked against the layout, LEF and Liberty copied to `views/` |
+| `make check-stack`, `make check-layout`, `make check-ir`, `make check-clock-slew` | own checks of the GDS, the final layout, the drop figures and the clock-path slew at SS, TT and FF |
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state run after reset |
 | `make feed-points` | regenerates `signoff/feed_points.toml` from the floorplan |
 | `make ci-place`, `make check-floorplan` | synthesis through global placement with its checks, floorplan check |
@@ -103,7 +110,8 @@ NumPy. The vectors depend on NumPy's random generator streams (NumPy 2.4).
 | `tests/cases/` | generated vectors (32 frames) |
 | `tb/` | top-level testbench, unit testbenches (`tb/unit`) and gate-level benches (`tb/gate`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan, stage hooks, hold ECO, views and check targets |
-| `scripts/` | seven-metal platform derivation, floorplan and layout checks, stack and IR checks, feed points, M6 track count, gate-level netlist and cell models, layout picture |
+| `scripts/` | seven-metal platform derivation, floorplan and layout checks, stack, IR and clock-slew checks, grid study, feed points, M6 track count, view checks, gate-level netlist and cell models, layout picture |
 | `signoff/` | locked limits, sign-off configuration and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | table of runs, run records and the placement picture |
+| `runs/` | table of runs, run records and the layout pictures |
+| `views/` | LEF abstract and SS and FF Liberty of the block, written by `make views` |
