@@ -966,8 +966,10 @@ Fed every 10 x 15 um, both                 1.23
 =========================================  ==========  ==========
 
 The grid as built is the third row. It leaves about a third of the limit for
-the power that closure adds and for the parent grid, and keeps M5, which the
-vertical signal routing needs over the cells, as it was.
+the power that closure adds, and keeps M5, which the vertical signal routing
+needs over the cells, as it was. On the global-route database of run 4, with
+run 3's power carried over by instance and cell type (174.6 mW), the study
+gives 1.80% on VDD and 1.99% on VSS.
 
 12 Floorplan
 ============

@@ -49,7 +49,21 @@ Fed every 10 x 15 um, both                 1.23        not run
 
 Run 4 uses the third row: 525 feed points a net and M6 every 7.5 um. M6 over
 the busiest macro column keeps 2,135 free tracks for 1,391 bus wires (65%,
-``scripts/m6_tracks.py`` on the run 4 floorplan).
+``scripts/m6_tracks.py`` on the run 4 floorplan). Global routing had no
+overflow. On the global-route database of run 4, with run 3's power by
+instance name and, for the renamed flops and new buffers, by cell type
+(174.6 mW), the study gives:
+
+::
+
+  ir_study: power set on 156647 instances by name and 27610 by cell type, 174.6 mW
+  ir_study: 525 feed points on VDD
+  Percentage drop  : 1.80 %
+  ir_study: 525 feed points on VSS
+  Percentage drop  : 1.99 %
+
+Sign-off's power and ir checks need extracted parasitics, which the
+global-route database does not have, so they wait for the routed layout.
 
 3 Clock tree
 ============

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # ir_study.tcl    Static drop of a grid variant at measured power
 # ----------------------------------------------------------------------------
-# Usage: ODB=<placed database> POWER=<instance power TSV> NET=VDD|VSS
+# Usage: ODB=<placed database> POWER=<sign-off power/instances.tsv> NET=VDD|VSS
 #        FEED_PITCH=<um> [PDN=<grid script>] [IDEAL=low|high]
 #        openroad -exit -no_init ir_study.tcl
 #
@@ -67,26 +67,45 @@ set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 # The specification adds its analysis power to each SRAM's Liberty power.
 set macro_watts {fakeram_256x128 3.0e-3 fakeram7_64x28 0.8e-3}
+
+# Power by instance name, and by cell type for instances of another run
+# whose names differ (tree and repair buffers, renamed flops)
 set handle [open $::env(POWER)]
 gets $handle
-set matched 0
+set by_name [dict create]
+set by_type [dict create]
 while {[gets $handle line] >= 0} {
-  set fields [split $line "\t"]
-  set inst [$block findInst [lindex $fields 0]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $fields 0]]]
-  }
-  if {$inst eq "NULL"} { continue }
-  set watts [lindex $fields 5]
+  lassign [split $line "\t"] name type internal switching leakage total
+  dict set by_name $name $total
+  dict lappend by_type $type $total
+}
+close $handle
+dict for {type values} $by_type {
+  dict set by_type $type [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set named 0
+set typed 0
+set total 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
+  if {[dict exists $by_name $name]} {
+    set watts [dict get $by_name $name]
+    incr named
+  } elseif {[dict exists $by_type $master]} {
+    set watts [dict get $by_type $master]
+    incr typed
+  } else {
+    continue
+  }
   if {[dict exists $macro_watts $master]} {
     set watts [expr {$watts + [dict get $macro_watts $master]}]
   }
   psm::set_inst_power $inst [sta::cmd_scene] $watts
-  incr matched
+  set total [expr {$total + $watts}]
 }
-close $handle
-puts "ir_study: power set on $matched instances"
+puts [format "ir_study: power set on %d instances by name and %d by cell type, %.1f mW" $named $typed [expr {$total * 1e3}]]
 
 # ============================================================================
 # Feed points at M6 and M7 crossings

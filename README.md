@@ -42,7 +42,7 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 | Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 3 |
 | Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 3 |
 | Layers | signals M2 to M7, nothing above M7 | run 3 routed on M2 to M7 with one M3 spacing marker; open | sign-off routing, run 3 |
-| Static IR drop | 3% per rail | run 3: 3.76% VDD, 3.57% VSS at 178.7 mW (sign-off); new grid: 1.80% VDD, 2.02% VSS in the grid study at the same power | sign-off ir, run 3; `scripts/ir_study.tcl` |
+| Static IR drop | 3% per rail | run 3: 3.76% VDD, 3.57% VSS at 178.7 mW (sign-off); run 4 at global route: 1.80% VDD, 1.99% VSS at an estimated 174.6 mW (grid study) | sign-off ir, run 3; `scripts/ir_study.tcl`, run 4 |
 | Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 3 |
 | DRC and LVS | clean | DRC passes (stock-block rule classes aside), LVS passes | sign-off, run 3 |
 | Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 152,540 logic cells (run 3) | sign-off size, run 3 |
@@ -53,7 +53,8 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
   whole sign-off run with `--record` (which writes `runs/signoff.csv`) remain. The committed views
   in `views/` are still those of run 3, whose feed points were on the old 30 um grid.
 - Static IR drop: the grid of run 4 (feed points every 10 x 15 um, M6 straps every 7.5 um) measured
-  1.80% and 2.02% in the grid study on run 3's database; sign-off has not measured it yet.
+  1.80% on VDD and 1.99% on VSS in the grid study on run 4's global-route database, with run 3's
+  power carried over by instance and cell type; sign-off has not measured it yet.
 - Clock tree: about twenty sample-buffer control registers arrive about 85 ps after the median of
   the port registers in run 4. Their leaf buffer is fed over a 117 um wire from its level-2 buffer,
   whose net also shows 92.9 ps of slew at SS against the SDC's 70 ps, so the tree builder did not
