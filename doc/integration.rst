@@ -166,18 +166,24 @@ keep-out, which the views do not do.
 =======
 
 VDD and VSS enter only at M7 feed points, which the LEF abstract shows as
-pins, one 0.544 um square on the M7 strap at each point. The VDD points are
-on a 30 um grid (96 points, the first at 6.076, 6.508 um), and the VSS points
-on the same grid moved 15 um east and 7.5 um north (84 points). Every feed
-point must be connected by the parent's grid from above.
+pins, one 0.544 um square on the M7 strap at each point. Each net is fed at
+every crossing of its M7 straps (10 um apart) with every other one of its M6
+straps (15 um apart), 525 points a net. The first VDD point lies at the
+crossing of the westmost VDD M7 strap with the southmost VDD M6 strap, and
+the VSS points sit on the VSS straps between them. ``signoff/feed_points.toml``
+lists every point. The parent grid must connect each point from above, for
+example with M8 straps 15 um apart per net and V7 cuts on each M7 strap that
+they cross.
 
-The static drop limit of 3% per rail is used entirely inside the block, so
-the parent's own drop to the feed points comes on top of it and must be
-budgeted by the parent. For analysis the macros draw 3.0 mW per 256x128 and
-0.8 mW per 64x28 at 1.06 GHz (48.4 mW at W = 8). With 70 mW of logic assumed,
-the drop is estimated at 12.0 mV on VDD and 9.9 mV on VSS. Sign-off of run 3
-measured 178.7 mW in all on the workload, which is 284 mA at 0.63 V, or 3.0
-mA per VDD point and 3.4 mA per VSS point on average.
+The static drop limit of 3% per rail (21 mV at 0.7 V) is used inside the
+block, so the parent's own drop to the feed points comes on top of it and
+must be budgeted by the parent. The block was judged at the workload power
+that sign-off measured on run 3, 178.7 mW, which includes 3.0 mW per 256x128
+and 0.8 mW per 64x28 on top of the macros' Liberty power. That is 255 mA at
+0.7 V, or about 0.49 mA per feed point. On the global-route database of run 4
+the grid study (``scripts/ir_study.tcl``, 174.6 mW) gives 1.80% on VDD and
+1.99% on VSS. Sign-off has not yet measured the grid of run 4; the views in
+``views/`` are still those of run 3, whose points were on a 30 um grid.
 
 5 Clocks
 ========
