@@ -399,8 +399,10 @@ proc trace_chain {index} {
         }
       }
     }
+    # The last flop can also feed a functional output through an inverter or
+    # buffer (reg_rdata), so only the scan outputs it reaches are judged.
     if {[llength $next] == 0} {
-      if {$ends eq [list "scan_out\[$index\]"]} { return [list $flops ""] }
+      if {[lsearch -all -inline -glob $ends scan_out*] eq [list "scan_out\[$index\]"]} { return [list $flops ""] }
       return [list -1 "chain $index ends at {$ends} after $flops flops"]
     }
     if {[llength $next] > 1} { return [list -1 "chain $index forks after $flops flops"] }
