@@ -16,7 +16,7 @@ northeast keep-out).
 
 The design is **not signed off**. Run 3 (RTL `aff83f8`, flow `5c7edd7`) is the last layout that
 the sign-off command has judged in full: it passed every check but the ones listed under Open. Run 4
-(RTL `3a3f1b9`, flow `a05c4aa`) carries the fixes for those misses: a power grid sized for the
+(RTL `3a3f1b9`, flow `a05c4aa`) carries the changes aimed at those misses: a power grid sized for the
 measured power, a designed clock tree with a clock-path slew limit, register names kept through
 synthesis, an ECO that reroutes around its new cells, and a testbench that kills every mutant.
 Run 4 has been judged at global route; sign-off has not run on its routed layout yet. The RTL was
