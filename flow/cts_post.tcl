@@ -96,11 +96,11 @@ estimate_parasitics -placement
 # ============================================================================
 
 # The port budgets count from the mean clock arrival at the port registers,
-# and sign-off holds each of them within 5% of the period of that mean. The
-# tree builder balances gated subtrees against the free tree only coarsely,
-# so a port register that arrives well ahead of the median gets clock buffers
-# of its own at its pin. Moving late registers up the tree was tried and
-# loaded the trunk nets, which made most port registers late.
+# and sign-off holds each of them within 5% of the period (47 ps) of that
+# mean. Some port registers sit on leaves fed over long wires and arrive up
+# to 85 ps after the rest, and neither a nearer leaf nor a repeater brought
+# them earlier. The others are therefore delayed toward them, a clock buffer
+# at a time.
 
 proc ::port_registers {inputs outputs} {
   set pins {}
@@ -137,45 +137,47 @@ proc ::clock_arrivals {pins} {
   return $arrivals
 }
 
-proc ::balance_port_registers {inputs outputs tolerance buffer_cell} {
+proc ::balance_port_registers {inputs outputs spread buffer_cell} {
   set block    [ord::get_db_block]
   set dbu      [$block getDbUnitsPerMicron]
   set pins     [::port_registers $inputs $outputs]
   set arrivals [::clock_arrivals $pins]
-  set target   [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set goal     [expr {[tcl::mathfunc::max {*}$arrivals] - $spread}]
   set buffered 0
   for {set round 0} {$round < 3} {incr round} {
-    set changed 0
+    set early {}
     foreach pin $pins arrival $arrivals {
-      lassign [sta::sta_to_db_pin $pin] iterm
-      if {$arrival < $target - $tolerance} {
-        lassign [[$iterm getInst] getLocation] x y
-        incr buffered
-        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name port_clock_$buffered -net_name port_clock_net_$buffered
-        [$iterm getNet] setSigType CLOCK
-        incr changed
+      if {$arrival < $goal - 20.0} {
+        lappend early $pin
       }
     }
-
-    utl::info FLW 933 [format "cts: port registers round %d, target %.1f ps, spread %.1f to %.1f ps, %d changed" \
-      $round $target [expr {[tcl::mathfunc::min {*}$arrivals] - $target}] \
-      [expr {[tcl::mathfunc::max {*}$arrivals] - $target}] $changed]
-    if {$changed == 0} {
+    foreach pin $early {
+      lassign [sta::sta_to_db_pin $pin] iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr buffered
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_clock_$buffered -net_name port_clock_net_$buffered
+      [$iterm getNet] setSigType CLOCK
+    }
+    if {[llength $early] == 0} {
       break
     }
     estimate_parasitics -placement
     set arrivals [::clock_arrivals $pins]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    utl::info FLW 933 [format "cts: port registers round %d, %d buffered, %.1f to %.1f ps around the mean of %.1f ps" \
+      $round [llength $early] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
   }
   utl::info FLW 934 "cts: [llength $pins] port registers, $buffered clock buffers added"
 }
 
 set port_inputs  [get_ports {smp_valid smp_sof smp_data[*] dec_ready}]
 set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*]}]
-# A BUFx4 at a register pin adds about 70 ps at SS, so one goes in per round
-# to registers more than half of that ahead of the median.
-if {[catch {::balance_port_registers $port_inputs $port_outputs 35.0 BUFx4_ASAP7_75t_L} message]} {
+# Registers more than 65 ps ahead of the latest port register get a BUFx4
+# at their clock pin each round, which brings them toward the late ones.
+if {[catch {::balance_port_registers $port_inputs $port_outputs 45.0 BUFx4_ASAP7_75t_L} message]} {
   utl::warn FLW 935 "cts: port register balancing stopped: $message"
 }
 

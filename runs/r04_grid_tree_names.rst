@@ -106,11 +106,36 @@ The early side is closed, but about twenty sample-buffer control registers
 (``u_sbuf.word_index``, ``entry_valid``, ``frame_open``) still arrive about
 85 ps after the median. Their leaf buffer ``clkbuf_leaf_10_clk_core_regs``
 at (52, 106) um is fed from ``clkbuf_2_1_0_clk_core_regs`` at (124, 61) um,
-a wire of about 117 um. Moving such registers to a nearer leaf of the same
-branch was tried on the run 4 tree: within 40 um only 2 found a leaf near
-the median, so that step was not kept. Moving late registers up the tree
-was tried on run 3's tree and loaded the trunk nets, which made most port
-registers late.
+a wire of about 117 um, and that level-2 net shows 92.9 ps of slew at SS
+against the SDC's 70 ps. The same late launch from ``u_core_reset.stage2``
+costs the ``dec_valid`` output 25.5 ps of setup at global route.
+
+Four ways to close the late side were tried on the clock-tree database of
+run 4 (flow parasitics at SS, arrivals against the port registers' median
+or mean):
+
+==============================================  ===============================
+Attempt                                         Result
+==============================================  ===============================
+Late registers to a nearer leaf of the branch   2 of about 20 found one in 40 um
+Repeater on leaf wires over 60 um (7)           late side 79.1 -> 94.8 ps
+``-balance_levels``, branch buffers at 25 um    median 718 ps, late side 128 ps
+Buffer the others toward the late group         -24.3 to +40.6 ps of the mean
+==============================================  ===============================
+
+Moving late registers up the tree had been tried on run 3's tree, where it
+loaded the trunk nets and made most port registers late. The last row delays
+every port register that arrives more than 65 ps ahead of the latest one by
+a ``BUFx4`` at its clock pin, three rounds at most, and used 227 buffers:
+
+::
+
+  BEFORE target 536.6 min -38.7 max 79.1
+  ROUND 0: 199 buffers so far, min -39.3 max 43.0 around mean 572.7, 0 over 47.15
+  ROUND 1: 227 buffers so far, min -24.3 max 40.6 around mean 575.1, 0 over 47.15
+
+It replaces the step in ``flow/cts_post.tcl``, and run 4c takes run 4's
+placement through the tree and global route with it (section 5).
 
 4 Register names
 ================
