@@ -786,14 +786,14 @@ below.
    60 ps that sign-off allows at the register clock pins.
 3. Each SRAM clock pin joins the leaf net of its own clock that is driven
    nearest to it.
-4. A port register of the ``smp_`` and ``dec_`` interfaces that arrives
-   more than 35 ps ahead of the median arrival of the port registers at SS
-   gets a ``BUFx4`` clock buffer at its pin (about 70 ps), one a round for up
-   to three rounds. The port budgets count from the mean arrival, and
-   sign-off holds each port register within 5% of the period (47 ps) of it.
-   Moving late registers up the tree was tried on the run 3 tree and loaded
-   the trunk nets, which made most port registers late, so late ones are
-   left to the clustering of step 2.
+4. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
+   together at SS, because the port budgets count from their mean arrival
+   and sign-off holds each one within 5% of the period (47 ps) of it. A few
+   of them sit on leaves fed over long wires and arrive up to 85 ps after
+   the rest, and no nearer leaf or repeater brought them earlier. So every
+   port register that arrives more than 65 ps ahead of the latest one gets
+   a ``BUFx4`` clock buffer at its pin, for up to three rounds. Registers
+   never leave the branch of their clock gate.
 
 =============================  ==========================================
 Setting                        Value
@@ -804,7 +804,7 @@ Buffer distance                50 um
 Clock buffers                  ``BUFx12``, ``BUFx8``, ``BUFx4`` (LVT)
 Clock-path slew limit (SDC)    70 ps
 Clock wire model               M5 (19 ohm/um)
-Port-register tolerance        35 ps ahead of the median at SS
+Port-register spread           within 65 ps of the latest at SS
 =============================  ==========================================
 
 ``make check-clock-slew`` reads the slew at every pin of every clock net of

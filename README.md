@@ -19,7 +19,9 @@ the sign-off command has judged in full: it passed every check but the ones list
 (RTL `3a3f1b9`, flow `a05c4aa`) carries the changes aimed at those misses: a power grid sized for the
 measured power, a designed clock tree with a clock-path slew limit, register names kept through
 synthesis, an ECO that reroutes around its new cells, and a testbench that kills every mutant.
-Run 4 has been judged at global route; sign-off has not run on its routed layout yet. The RTL was
+Run 4 has been judged at global route, and run 4c (flow `f359a82`) takes run 4's placement
+through a clock-tree step that balances the port registers; sign-off has not run on a routed
+layout of either yet. The RTL was
 frozen at `aff83f8` and changed once, at `3a3f1b9`, to remove constant and duplicate detector
 registers that the rtl check's report listed; it is frozen there.
 
@@ -34,7 +36,7 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 | clk_core setup | 943 ps at SS with OCV | run 3: +1.6 ps (sign-off); run 4: -25.5 ps at global route (flow), open | run 3, run 4 |
 | Hold at FF | met | run 3: -0.017 ps on one SRAM data input (sign-off); run 4: +4.4 ps at global route (flow) | run 3, run 4 |
 | clk_reg | 5.0 ns | met | sign-off, run 3 |
-| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; port registers of clk_core up to 118.5 ps from the mean arrival against 47.2 ps (run 3), up to 100.5 ps after the median at the tree of run 4; open | sign-off clocks, run 3; flow, run 4 |
+| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; port registers of clk_core up to 118.5 ps from the mean arrival against 47.2 ps (run 3); -18.9 to +28.1 ps around the mean after the tree of run 4c (flow parasitics); open until sign-off measures it | sign-off clocks, run 3; flow, run 4c |
 | Clock slew | 60 ps at TT on clock pins | run 3: 123.5 ps (sign-off), 196.0 ps on a buffer input (`make check-clock-slew`); open | run 3 |
 | Modes | func and shift, full scan, clock gating | both timed; 8 chains of 2,765 x 7 and 170 flops, shift simulation passes | sign-off, `make scan-shift`, run 3 |
 | SLVT share | at most 25% of instances | 16.1% (run 3), 18.6% after the tree of run 4 | `make check-layout`, flow |
@@ -55,10 +57,11 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 - Static IR drop: the grid of run 4 (feed points every 10 x 15 um, M6 straps every 7.5 um) measured
   1.80% on VDD and 1.99% on VSS in the grid study on run 4's global-route database, with run 3's
   power carried over by instance and cell type; sign-off has not measured it yet.
-- Clock tree: about twenty sample-buffer control registers arrive about 85 ps after the median of
-  the port registers in run 4. Their leaf buffer is fed over a 117 um wire from its level-2 buffer,
-  whose net also shows 92.9 ps of slew at SS against the SDC's 70 ps, so the tree builder did not
-  hold the clock-path limit there. The same late launch costs 25.5 ps of setup on `dec_valid`.
+- Clock tree: in run 4 about twenty sample-buffer control registers arrived about 85 ps after the
+  median of the port registers, on a leaf fed over a 117 um wire whose level-2 net showed 92.9 ps
+  of slew at SS against the SDC's 70 ps. The tree step now delays the other port registers toward
+  them (run 4c: -18.9 to +28.1 ps around the mean at the tree); sign-off's port skew and clock slew
+  are not yet measured on a routed layout.
 - Hold and slew of run 3 (one endpoint at -0.017 ps, two pins just over 320 ps): the flow's final
   report read the same -0.02 ps at FF, because the flow repairs hold at global route on estimated
   parasitics. `make eco` repairs them on the routed database and now reroutes the nets around each
@@ -78,7 +81,7 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `0cf0e10` it passed in 39 minutes with six threads and an empty HOME.
+On a clean checkout of commit `54e9e38` it passed in 10 minutes with six threads and an empty HOME.
 It runs the model's unit tests and checks the committed vectors, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through global placement with its constraint, macro and
 supply checks, the floorplan check, and the early sign-off run on the placed database.
