@@ -156,8 +156,38 @@ matching alone does not explain it. Of the 105 points that differ and the
 whose flops take the name of the array's first word with a flattened bit
 index (``slot[0][92]``). The cause of the rest was not found.
 
-5 Not run
+5 Routed layout
+===============
+
+Run 4 was routed and written to GDS with the tree of section 3 (before the
+port-register change). Global routing had no overflow (1.41 m), detailed
+routing took 54 minutes and left one marker, and the flow's final report
+reads:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 1.
+  violation type: Metal Spacing
+          srcs: net:net15111 net:VSS
+          bbox = (134.2800, 46.9970) - (134.2980, 47.0110) on Layer M3
+  worst slack max -12.15
+  worst slack min -16.38
+  tns max -233.97
+
+The setup miss ends at ``u_pdec.u_row.g_extrinsic.u_out.bank_wdata[625]``
+and the hold miss at ``u_xbuf.g_bank[3].u_sram.u_ram/wd_in[76]``. The marker
+is of the same kind as run 3's (M3 spacing to VSS, about 47 um up, at the top
+edge of the ``fakeram7_64x28`` row). The total wire length is 1.133 m.
+
+Run 4c takes run 4's placement through the new port-register step and
+global route (two threads). After the tree the port registers are within
+-18.9 to +28.1 ps of their mean, setup is +6.35 ps and hold -22.8 ps before
+the repair at global route.
+
+6 Not run
 =========
 
-Sign-off has not run on the routed layout of run 4. The ECO, the views, the
-own checks and the whole sign-off run remain for the routed database.
+Sign-off has not run on run 4 or 4c. The ECO on the routed database, the
+views from it, the own checks and the whole sign-off run remain, as do the
+causes of the routing marker and of the setup miss on the row decoder's
+extrinsic path.

@@ -14,7 +14,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 1b   addb30c     detailed placement           0 (+15.6)    0         not run   n/a       not run    54%    ``r01_first_placement.rst``
 2    0845108     clock tree, global route     0 (+5.0)     0         -95.5     0         not run    n/a    ``r02_first_clock_tree.rst``
 3    5c7edd7     GDS, full sign-off           0 (+1.6)     0         -0.017    0         1          56%    ``r03_first_full_pass.rst``
-4    a05c4aa     global route                 -25.5        -2,596    +4.4      0         not run    56%    ``r04_grid_tree_names.rst``
+4    a05c4aa     GDS (flow figures)           -12.2        -234      -16.4     0         1          56%    ``r04_grid_tree_names.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -22,5 +22,7 @@ Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
 routed layout (extracted parasitics, worst of every mode and corner, one
 router marker); run 2's are the flow's after the clock tree. Run 3 was built
 on the RTL of ``aff83f8``. Run 4 was built on the RTL of ``3a3f1b9`` with
-the new power grid and clock tree, and its figures are the flow's at global
-route (43,184 um2 of cells).
+the new power grid and clock tree. Its figures are the flow's final report
+on the routed layout with the flow's extraction at each corner, and its DRC
+count is the router's (43,184 um2 of cells at global route, where setup was
+-25.5 ps and hold +4.4 ps). Sign-off has not judged it.

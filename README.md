@@ -9,7 +9,7 @@ closed flat in ASAP7 on a seven-metal stack (M1 to M7) at 1.06 GHz, with 22 SRAM
 
 ![Layout](runs/layout.png)
 
-The picture is the routed design of run 3 (blue: SRAM macros, shaded: standard cells, red: the
+The picture is the routed design of run 4 (blue: SRAM macros, shaded: standard cells, red: the
 northeast keep-out).
 
 ## Status
@@ -19,9 +19,8 @@ the sign-off command has judged in full: it passed every check but the ones list
 (RTL `3a3f1b9`, flow `a05c4aa`) carries the changes aimed at those misses: a power grid sized for the
 measured power, a designed clock tree with a clock-path slew limit, register names kept through
 synthesis, an ECO that reroutes around its new cells, and a testbench that kills every mutant.
-Run 4 has been judged at global route, and run 4c (flow `f359a82`) takes run 4's placement
-through a clock-tree step that balances the port registers; sign-off has not run on a routed
-layout of either yet. The RTL was
+Run 4 has been routed to GDS, and run 4c (flow `f359a82`) takes run 4's placement through a
+clock-tree step that balances the port registers; sign-off has not run on either yet. The RTL was
 frozen at `aff83f8` and changed once, at `3a3f1b9`, to remove constant and duplicate detector
 registers that the rtl check's report listed; it is frozen there.
 
@@ -33,8 +32,8 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 |---|---|---|---|
 | Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
 | Function | bench, coverage, mutants | bench 16/16; lines 100%, branches 99.8%; mutants 30/30 and 20/20 | sign-off, RTL `3a3f1b9` |
-| clk_core setup | 943 ps at SS with OCV | run 3: +1.6 ps (sign-off); run 4: -25.5 ps at global route (flow), open | run 3, run 4 |
-| Hold at FF | met | run 3: -0.017 ps on one SRAM data input (sign-off); run 4: +4.4 ps at global route (flow) | run 3, run 4 |
+| clk_core setup | 943 ps at SS with OCV | run 3: +1.6 ps (sign-off); run 4 routed: -12.2 ps (flow's final report), open | run 3, run 4 |
+| Hold at FF | met | run 3: -0.017 ps on one SRAM data input (sign-off); run 4 routed: -16.4 ps on an SRAM data input (flow's final report), for the ECO | run 3, run 4 |
 | clk_reg | 5.0 ns | met | sign-off, run 3 |
 | Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; port registers of clk_core up to 118.5 ps from the mean arrival against 47.2 ps (run 3); -18.9 to +28.1 ps around the mean after the tree of run 4c (flow parasitics); open until sign-off measures it | sign-off clocks, run 3; flow, run 4c |
 | Clock slew | 60 ps at TT on clock pins | run 3: 123.5 ps (sign-off), 196.0 ps on a buffer input (`make check-clock-slew`); open | run 3 |
@@ -43,7 +42,7 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
 | Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 3 |
 | Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 3 |
-| Layers | signals M2 to M7, nothing above M7 | run 3 routed on M2 to M7 with one M3 spacing marker; open | sign-off routing, run 3 |
+| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with one M3 spacing marker to VSS in run 3 (sign-off) and in run 4 (router); open | sign-off routing, run 3; router, run 4 |
 | Static IR drop | 3% per rail | run 3: 3.76% VDD, 3.57% VSS at 178.7 mW (sign-off); run 4 at global route: 1.80% VDD, 1.99% VSS at an estimated 174.6 mW (grid study) | sign-off ir, run 3; `scripts/ir_study.tcl`, run 4 |
 | Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 3 |
 | DRC and LVS | clean | DRC passes (stock-block rule classes aside), LVS passes | sign-off, run 3 |
