@@ -179,6 +179,20 @@ and the hold miss at ``u_xbuf.g_bank[3].u_sram.u_ram/wd_in[76]``. The marker
 is of the same kind as run 3's (M3 spacing to VSS, about 47 um up, at the top
 edge of the ``fakeram7_64x28`` row). The total wire length is 1.133 m.
 
+The clock-slew check on the routed layout of run 4 fails at every corner,
+mostly on leaf-buffer inputs of the gated detector trees, so the tree
+builder's clock-net repair did not hold the SDC's 70 ps clock-path limit:
+
+::
+
+  clock slew SS func: 254.0 ps at clkbuf_leaf_92_u_det.u_win[6].u_win.gclk/A (limit 70.0), 733 of 24695 pins over: FAIL
+  clock slew TT func: 244.0 ps at clkbuf_leaf_92_u_det.u_win[6].u_win.gclk/A (limit 70.0), 506 of 24695 pins over: FAIL
+  clock slew FF func: 241.5 ps at clkbuf_leaf_92_u_det.u_win[6].u_win.gclk/A (limit 70.0), 446 of 24695 pins over: FAIL
+
+The slew is nearly the same at FF as at SS, which points at long wires
+ahead of those leaf buffers rather than weak drivers. The GDS stack check
+passes on run 4 (no shape on M8, M9, V7 or V8).
+
 Run 4c takes run 4's placement through the new port-register step and
 global route (two threads). After the tree the port registers are within
 -18.9 to +28.1 ps of their mean, setup is +6.35 ps and hold -22.8 ps before

@@ -36,7 +36,7 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 | Hold at FF | met | run 3: -0.017 ps on one SRAM data input (sign-off); run 4 routed: -16.4 ps on an SRAM data input (flow's final report), for the ECO | run 3, run 4 |
 | clk_reg | 5.0 ns | met | sign-off, run 3 |
 | Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; port registers of clk_core up to 118.5 ps from the mean arrival against 47.2 ps (run 3); -18.9 to +28.1 ps around the mean after the tree of run 4c (flow parasitics); open until sign-off measures it | sign-off clocks, run 3; flow, run 4c |
-| Clock slew | 60 ps at TT on clock pins | run 3: 123.5 ps (sign-off), 196.0 ps on a buffer input (`make check-clock-slew`); open | run 3 |
+| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | run 3: 123.5 ps at TT (sign-off); run 4 routed: 254.0 ps at SS on a leaf-buffer input, 733 of 24,695 pins over 70 ps (`make check-clock-slew`); open | run 3, run 4 |
 | Modes | func and shift, full scan, clock gating | both timed; 8 chains of 2,765 x 7 and 170 flops, shift simulation passes | sign-off, `make scan-shift`, run 3 |
 | SLVT share | at most 25% of instances | 16.1% (run 3), 18.6% after the tree of run 4 | `make check-layout`, flow |
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
@@ -44,7 +44,7 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 | Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 3 |
 | Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with one M3 spacing marker to VSS in run 3 (sign-off) and in run 4 (router); open | sign-off routing, run 3; router, run 4 |
 | Static IR drop | 3% per rail | run 3: 3.76% VDD, 3.57% VSS at 178.7 mW (sign-off); run 4 at global route: 1.80% VDD, 1.99% VSS at an estimated 174.6 mW (grid study) | sign-off ir, run 3; `scripts/ir_study.tcl`, run 4 |
-| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 3 |
+| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, runs 3 and 4 |
 | DRC and LVS | clean | DRC passes (stock-block rule classes aside), LVS passes | sign-off, run 3 |
 | Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 152,540 logic cells (run 3) | sign-off size, run 3 |
 
@@ -59,8 +59,10 @@ run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that l
 - Clock tree: in run 4 about twenty sample-buffer control registers arrived about 85 ps after the
   median of the port registers, on a leaf fed over a 117 um wire whose level-2 net showed 92.9 ps
   of slew at SS against the SDC's 70 ps. The tree step now delays the other port registers toward
-  them (run 4c: -18.9 to +28.1 ps around the mean at the tree); sign-off's port skew and clock slew
-  are not yet measured on a routed layout.
+  them (run 4c: -18.9 to +28.1 ps around the mean at the tree); sign-off's port skew is not yet
+  measured on a routed layout. The routed layout of run 4 fails the own clock-slew check (254.0 ps
+  at SS on a leaf-buffer input of a detector window's gated tree, 733 pins over 70 ps): the tree
+  builder's clock-net repair does not hold the SDC's clock-path limit.
 - Hold and slew of run 3 (one endpoint at -0.017 ps, two pins just over 320 ps): the flow's final
   report read the same -0.02 ps at FF, because the flow repairs hold at global route on estimated
   parasitics. `make eco` repairs them on the routed database and now reroutes the nets around each
