@@ -780,10 +780,11 @@ below.
    not give them a macro tree of their own, clocked ahead of the registers.
 2. The tree builder clusters the sinks of each clock net (the free register
    tree and each gated net) in groups of at most 12 within 25 um, and buffers
-   the trunk every 50 um with ``BUFx12``, ``BUFx8`` and ``BUFx4``. The
-   clock-path slew limit of the SDC, 70 ps at SS, makes it split any leaf
-   wire that would set a slower edge, so that the typical corner keeps the
-   60 ps that sign-off allows at the register clock pins.
+   the trunk every 50 um with ``BUFx12``, ``BUFx8`` and ``BUFx4``. The SDC
+   limits the clock-path slew to 70 ps at SS, so that the typical corner
+   keeps the 60 ps that sign-off allows at the register clock pins. The tree
+   builder's clock-net repair did not hold that limit in run 4 (254 ps at a
+   leaf-buffer input), so the tree still needs a repair of its own wires.
 3. Each SRAM clock pin joins the leaf net of its own clock that is driven
    nearest to it.
 4. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
