@@ -65,12 +65,18 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # CI places in a flow variant of its own, so the base stages of a working
-# tree are never taken over by its quicker placement. Timing-driven placement
-# only adds repair buffers, which no CI check reads, and it took 16 of the 18
-# minutes of global placement. Its net reweighting is set below the 10%
+# tree are never taken over by its quicker placement. The repair inside
+# timing-driven placement took 16 of the 18 minutes of global placement and
+# its buffers are not checked here. Its net reweighting is set below the 10%
 # overflow at which placement stops, so it never runs, while the buffer
 # removal ahead of it still does. The stage reports are skipped because
 # their timing summaries took another 3.5 minutes and no CI check reads them.
+#
+# Without the repair, cells near the keep-out settle differently. On one
+# netlist two of them lay up to 0.3 um over its edge, which the floorplan
+# check reports, while the base placement left none there. Such a finding
+# is confirmed with make check-floorplan, which judges the base placement,
+# before it is treated as a fault of the floorplan.
 CI_VARIANT        := ci
 CI_ODB            := $(FLOW_WORK)/results/asap7/walleye_teq/$(CI_VARIANT)/3_3_place_gp.odb
 CI_LOGS           := build/ci

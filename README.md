@@ -82,10 +82,16 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `54e9e38` it passed in 10 minutes with six threads and an empty HOME.
-It runs the model's unit tests and checks the committed vectors, the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow through global placement with its constraint, macro and
-supply checks, the floorplan check, and the early sign-off run on the placed database.
+On clean checkouts of commits `54e9e38` and `3eeb074` it passed in 10 and 13 minutes with six
+threads and an empty HOME, on a machine shared with other runs (37 minutes before these CI
+settings). It runs the model's unit tests and checks the committed
+vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
+global placement with its constraint, macro and supply checks, the floorplan check, and the early
+sign-off run on the placed database. The model tests and function checks run on four threads beside
+the flow, which has two, and their log is kept in `build/ci`. The flow runs in the variant `ci` with
+the floorplan, macros, pins, grid, scan and constraints of the base flow, but its global placement
+leaves out the timing repair and its stages write no timing reports, so its database is not the one
+that is signed off.
 
 | Command | What it does |
 |---|---|
