@@ -195,8 +195,12 @@ passes on run 4 (no shape on M8, M9, V7 or V8).
 
 Run 4c takes run 4's placement through the new port-register step and
 global route (two threads). After the tree the port registers are within
--18.9 to +28.1 ps of their mean, setup is +6.35 ps and hold -22.8 ps before
-the repair at global route.
+-18.9 to +28.1 ps of their mean, setup is +6.35 ps and hold -22.8 ps. Global
+routing had no overflow (1.41 m), and after its repair setup is -35.71 ps
+(TNS -4,296 ps) at ``u_pdec.u_column.decide_hold[517]`` and hold +7.79 ps.
+That setup miss is worse than run 4's -25.5 ps at the same stage and lies in
+the column decoder, away from the port registers; its cause was not read
+before the session ended.
 
 6 Not run
 =========

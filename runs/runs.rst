@@ -15,6 +15,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 2    0845108     clock tree, global route     0 (+5.0)     0         -95.5     0         not run    n/a    ``r02_first_clock_tree.rst``
 3    5c7edd7     GDS, full sign-off           0 (+1.6)     0         -0.017    0         1          56%    ``r03_first_full_pass.rst``
 4    a05c4aa     GDS (flow figures)           -12.2        -234      -16.4     0         1          56%    ``r04_grid_tree_names.rst``
+4c   f359a82     global route                 -35.7        -4,296    +7.8      0         not run    56%    ``r04_grid_tree_names.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
