@@ -63,4 +63,20 @@ set naming {
 splitnets
 name_registers
 }
-eval [string range $text 0 [expr {$position - 1}]]$naming[string range $text $position end]
+# Unpacked arrays reach synthesis as memories. The coarse memory passes join
+# the write ports of a shift array into one wide word ("slot[0][92]" for
+# slot[15][2]), so each array is mapped to word registers before them, which
+# keeps the RTL's word and bit names.
+set top_anchor "hierarchy -check -top \$::env(DESIGN_NAME)\n"
+set top_end    [string first $top_anchor $text]
+if {$top_end < 0 || $top_end > $position} {
+  error "synth.tcl: the stock script has no '$top_anchor' ahead of its flip-flop mapping"
+}
+set top_end [expr {$top_end + [string length $top_anchor]}]
+
+set memories {
+# Memory words
+memory_collect
+memory_map
+}
+eval [string range $text 0 [expr {$top_end - 1}]]$memories[string range $text $top_end [expr {$position - 1}]]$naming[string range $text $position end]
