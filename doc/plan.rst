@@ -773,28 +773,38 @@ Clock gates (ICG with its test enable on ``scan_en``) sit per window engine,
 per decoder lane, per crossbar slice, in the input packer and per SRAM bank,
 where the gated clock drives the macro's clock pin.
 
-The tree of ``clk_core`` is built in four steps. The settings are listed
+The tree of ``clk_core`` is built in five steps. The settings are listed
 below.
 
 1. The SRAM clock pins are taken off the tree, so that the tree builder does
    not give them a macro tree of their own, clocked ahead of the registers.
 2. The tree builder clusters the sinks of each clock net (the free register
    tree and each gated net) in groups of at most 12 within 25 um, and buffers
-   the trunk every 50 um with ``BUFx12``, ``BUFx8`` and ``BUFx4``. The SDC
-   limits the clock-path slew to 70 ps at SS, so that the typical corner
-   keeps the 60 ps that sign-off allows at the register clock pins. The tree
-   builder's clock-net repair did not hold that limit in run 4 (254 ps at a
-   leaf-buffer input), so the tree still needs a repair of its own wires.
+   the trunk every 50 um with ``BUFx12``, ``BUFx8`` and ``BUFx4``.
 3. Each SRAM clock pin joins the leaf net of its own clock that is driven
    nearest to it.
-4. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
+4. The clock nets are repaired to the clock-path slew limit. The tree
+   builder joins the last branch points of an H-tree to their leaf buffers
+   by plain wires, up to 190 um long on the detector trees, and leaves
+   ``ICGx2`` on the clock gates that drive one SRAM (25 fF). At the wire
+   model below such nets reached 260 ps at SS. A net over 60 ps is split in
+   two along its longer side with a ``BUFx12`` for each half, a compact
+   group far from its driver gets a repeater halfway, and a net whose loads
+   all lie within 30 um of a weak driver gets ``BUFx16f`` or ``ICGx5``.
+   Nets are taken from the root down, since a slow edge slows every net
+   below it.
+5. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
    together at SS, because the port budgets count from their mean arrival
    and sign-off holds each one within 5% of the period (47 ps) of it. A few
    of them sit on leaves fed over long wires and arrive up to 85 ps after
    the rest, and no nearer leaf or repeater brought them earlier. So every
    port register that arrives more than 65 ps ahead of the latest one gets
-   a ``BUFx4`` clock buffer at its pin, for up to three rounds. Registers
+   a ``BUFx4`` clock buffer at its pin, for up to six rounds. Registers
    never leave the branch of their clock gate.
+
+The SDC limits the clock-path slew to 70 ps at SS, so that the typical
+corner keeps the 60 ps that sign-off allows at the register clock pins. The
+repair aims 10 ps below it, because routed clock wires detour.
 
 =============================  ==========================================
 Setting                        Value
@@ -805,6 +815,7 @@ Buffer distance                50 um
 Clock buffers                  ``BUFx12``, ``BUFx8``, ``BUFx4`` (LVT)
 Clock-path slew limit (SDC)    70 ps
 Clock wire model               M5 (19 ohm/um)
+Clock-net repair target        60 ps at SS (estimate)
 Port-register spread           within 65 ps of the latest at SS
 =============================  ==========================================
 
