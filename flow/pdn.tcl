@@ -49,7 +49,12 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset $m7_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# Two cuts a level keep the M3 pad of each rail stack within four M3 tracks.
+# The full-width pad reached 17 nm past the rail centre, so no signal via fit
+# on the first M2 track beside it, where every SDFH flop next to its VSS rail
+# has its SE pin, and the router left an M3 spacing marker there.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default V6 array puts cuts 34 nm apart, and the deck wants 45.
