@@ -796,11 +796,9 @@ below.
 5. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
    together at SS, because the port budgets count from their mean arrival
    and sign-off holds each one within 5% of the period (47 ps) of it. A few
-   of them sit on register-tree leaves behind the tree builder's balancing
-   delay buffers and arrive well after the rest (four sample-buffer
-   registers 51 ps after the mean in run 5), and no nearer leaf or repeater
-   brought them earlier. So every
-   port register that arrives more than 50 ps ahead of the latest one gets
+   of them sit on leaves fed over long wires and arrive up to 85 ps after
+   the rest, and no nearer leaf or repeater brought them earlier. So every
+   port register that arrives more than 65 ps ahead of the latest one gets
    a ``BUFx4`` clock buffer at its pin, for up to six rounds. Registers
    never leave the branch of their clock gate.
 
@@ -818,7 +816,7 @@ Clock buffers                  ``BUFx12``, ``BUFx8``, ``BUFx4`` (LVT)
 Clock-path slew limit (SDC)    70 ps
 Clock wire model               M5 (19 ohm/um)
 Clock-net repair target        60 ps at SS (estimate)
-Port-register spread           within 50 ps of the latest at SS
+Port-register spread           within 65 ps of the latest at SS
 =============================  ==========================================
 
 ``make check-clock-slew`` reads the slew at every pin of every clock net of

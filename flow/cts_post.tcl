@@ -377,9 +377,9 @@ proc ::balance_port_registers {inputs outputs spread buffer_cell} {
 
 set port_inputs  [get_ports {smp_valid smp_sof smp_data[*] dec_ready}]
 set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*]}]
-# Registers more than 50 ps ahead of the latest port register get a BUFx4
+# Registers more than 65 ps ahead of the latest port register get a BUFx4
 # at their clock pin each round, which brings them toward the late ones.
-if {[catch {::balance_port_registers $port_inputs $port_outputs 30.0 BUFx4_ASAP7_75t_L} message]} {
+if {[catch {::balance_port_registers $port_inputs $port_outputs 45.0 BUFx4_ASAP7_75t_L} message]} {
   utl::warn FLW 935 "cts: port register balancing stopped: $message"
 }
 
