@@ -794,13 +794,18 @@ below.
    Nets are taken from the root down, since a slow edge slows every net
    below it.
 5. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
-   together at SS, because the port budgets count from their mean arrival
-   and sign-off holds each one within 5% of the period (47 ps) of it. A few
-   of them sit on leaves fed over long wires and arrive up to 85 ps after
-   the rest, and no nearer leaf or repeater brought them earlier. So every
-   port register that arrives more than 65 ps ahead of the latest one gets
-   a ``BUFx4`` clock buffer at its pin, for up to six rounds. Registers
-   never leave the branch of their clock gate.
+   together at SS. Every port register that arrives more than 65 ps ahead
+   of the latest one gets a ``BUFx4`` clock buffer at its pin, for up to six
+   rounds. Registers never leave the branch of their clock gate.
+
+The port budgets count from the mean clock arrival of all registers of the
+clock, and sign-off holds each port register within 5% of the period
+(47 ps) of that mean. Step 5 aims at the latest port register instead, and
+in run 5 the port registers arrived up to 152 ps after the mean at SS (307
+of 320 over). They sit on the free register tree, behind the ten delay
+buffers with which the tree builder balances it against the gated trees,
+and on the sample-buffer entry trees. Step 5 must therefore be replaced by
+one that brings the port registers to the mean of all registers.
 
 The SDC limits the clock-path slew to 70 ps at SS, so that the typical
 corner keeps the 60 ps that sign-off allows at the register clock pins. The

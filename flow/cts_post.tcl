@@ -295,12 +295,11 @@ estimate_parasitics -placement
 # Port registers near the mean arrival
 # ============================================================================
 
-# The port budgets count from the mean clock arrival at the port registers,
-# and sign-off holds each of them within 5% of the period (47 ps) of that
-# mean. Some port registers sit on leaves fed over long wires and arrive up
-# to 85 ps after the rest, and neither a nearer leaf nor a repeater brought
-# them earlier. The others are therefore delayed toward them, a clock buffer
-# at a time.
+# The port registers are brought together, the early ones delayed toward
+# the late ones, a clock buffer at a time. Note that sign-off holds each of
+# them within 5% of the period (47 ps) of the mean arrival of all registers
+# of the clock, which this step does not aim at: in run 5 they ended up to
+# 152 ps after that mean.
 
 proc ::port_registers {inputs outputs} {
   set pins {}
