@@ -10,11 +10,13 @@ flat in ASAP7 on the seven metals M1 to M7 and holds 22 SRAM macros. It runs
 on ``clk_core`` at 1.06 GHz (943 ps) and ``clk_reg`` at 200 MHz, and it
 leaves M8 and M9 to the parent.
 
-Every figure below was measured on the layout of run 3 (flow variant
-``base``, commit ``5c7edd7``, RTL ``aff83f8``), described in the run record
-Run 3: First Full Pass to GDS, unless a row says otherwise. The figures come
-from the reports of ``make views`` and change when the views are rebuilt
-from the closure layout.
+The views in ``views/`` and the clock figures of section 5 were built from
+the routed layout of run 5 (flow variant ``r5``, RTL ``3a3f1b9``), described
+in the run record Run 5: Clock Nets, Register Names, Grid. The other figures
+below were measured on the layout of run 3 (flow variant ``base``, commit
+``5c7edd7``, RTL ``aff83f8``), described in the run record Run 3: First Full
+Pass to GDS, unless a row says otherwise. They change when the views are
+rebuilt from the closure layout.
 
 2 Hand-off views
 ================
@@ -180,10 +182,9 @@ block, so the parent's own drop to the feed points comes on top of it and
 must be budgeted by the parent. The block was judged at the workload power
 that sign-off measured on run 3, 178.7 mW, which includes 3.0 mW per 256x128
 and 0.8 mW per 64x28 on top of the macros' Liberty power. That is 255 mA at
-0.7 V, or about 0.49 mA per feed point. On the global-route database of run 4
-the grid study (``scripts/ir_study.tcl``, 174.6 mW) gives 1.80% on VDD and
-1.99% on VSS. Sign-off has not yet measured the grid of run 4; the views in
-``views/`` are still those of run 3, whose points were on a 30 um grid.
+0.7 V, or about 0.49 mA per feed point. Sign-off measured 1.80% on VDD and
+1.96% on VSS on the routed layout of run 5, with feed points every
+10 x 15 um.
 
 5 Clocks
 ========
@@ -200,20 +201,20 @@ functional ports, which set the port timing of section 6.
 ======  ============  ==========  ======  ========  =========  ========  ===========
 Corner  Clock         Sinks       Count   Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  ============  ==========  ======  ========  =========  ========  ===========
-SS      ``clk_core``  registers   19,379  392.0     445.7      572.2     180.2
-SS      ``clk_core``  port regs   306     438.7     478.1      567.3     128.6
-SS      ``clk_reg``   registers   172     63.4      68.8       74.5      11.0
-SS      ``clk_reg``   port regs   49      63.4      68.0       72.5      9.0
-FF      ``clk_core``  registers   19,379  246.4     276.9      375.4     129.0
-FF      ``clk_core``  port regs   306     270.6     295.5      371.0     100.4
-FF      ``clk_reg``   registers   172     38.1      42.6       46.9      8.8
-FF      ``clk_reg``   port regs   49      38.7      41.9       44.9      6.2
+SS      ``clk_core``  registers   19,374  375.0     434.4      591.9     216.9
+SS      ``clk_core``  port regs   306     499.1     535.6      591.9     92.9
+SS      ``clk_reg``   registers   172     65.1      69.7       75.0      9.9
+SS      ``clk_reg``   port regs   49      65.1      69.5       75.0      9.9
+FF      ``clk_core``  registers   19,374  229.2     265.2      365.6     136.4
+FF      ``clk_core``  port regs   306     302.3     325.5      365.6     63.4
+FF      ``clk_reg``   registers   172     40.2      43.1       47.0      6.8
+FF      ``clk_reg``   port regs   49      40.2      42.9       46.5      6.2
 ======  ============  ==========  ======  ========  =========  ========  ===========
 
-The parent balances its tree against the mean. The spread of the
-``clk_core`` port registers is what sign-off of run 3 flagged as clock skew
-(up to 119 ps from the mean at SS, against 47 ps allowed), and the tree is
-to be rebuilt with the port registers clustered.
+The parent balances its tree against the mean. The ``clk_core`` port
+registers of run 5 arrive well after the mean of all registers (sign-off:
+up to 152 ps at SS, against 47 ps allowed), and the tree step that places
+them is to be replaced.
 
 6 Port timing
 =============
@@ -423,13 +424,9 @@ view.
 11 Not checked
 ==============
 
-- The views and figures are those of run 3. The closure layout, with the
-  hold ECO and the new grid, needs ``make views`` and this document's
-  figures again. The feed-point script and the sign-off list in the
-  repository already follow the new grid, so the run 3 views were built with
-  those of commit ``73a0cb9`` (section 2.2).
-- Run 3 sign-off measured a static drop of 3.76% on VDD and 3.57% on VSS,
-  over the 3% limit. The grid figures of section 4 change with the new grid.
+- The views are those of run 5, without the hold ECO. The port timing,
+  scan and margin figures are still those of run 3 and need this
+  document's figures again from the closure layout.
 - The models hold no earliest clock-to-output arc (section 6.3), no shift
   mode and no typical corner. Their constraints are scalar at zero input
   slew, and the resistance of the parent's wires at the pins is not in them.
