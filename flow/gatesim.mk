@@ -4,7 +4,7 @@
 
 FLOW_HOME        ?= /opt/orfs/flow
 GATESIM_DIR      ?= $(CURDIR)/build/gatesim
-GATESIM_RESULTS  ?= $(CURDIR)/build/flow/results/asap7/walleye_teq/base
+GATESIM_RESULTS  ?= $(FLOW_RESULTS)
 GATESIM_ODB      ?= $(FINAL_RESULTS)/6_final.odb
 GATESIM_CHAINS   ?= $(GATESIM_RESULTS)/scan_chains.tsv
 GATESIM_SYNTH    ?= $(GATESIM_RESULTS)/1_2_yosys.v

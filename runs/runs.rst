@@ -16,6 +16,8 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 3    5c7edd7     GDS, full sign-off           0 (+1.6)     0         -0.017    0         1          56%    ``r03_first_full_pass.rst``
 4    a05c4aa     GDS (flow figures)           -12.2        -234      -16.4     0         1          56%    ``r04_grid_tree_names.rst``
 4c   f359a82     global route                 -35.7        -4,296    +7.8      0         not run    56%    ``r04_grid_tree_names.rst``
+5    1256e01     GDS, full sign-off           -31.9        -120.1    -41.2     0         1          55%    ``r05_clock_nets_names.rst``
+5p   f3b45f9     global route                 -9.2         -38       -48.3     0         not run    55%    ``r05_clock_nets_names.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -27,3 +29,11 @@ the new power grid and clock tree. Its figures are the flow's final report
 on the routed layout with the flow's extraction at each corner, and its DRC
 count is the router's (43,184 um2 of cells at global route, where setup was
 -25.5 ps and hold +4.4 ps). Sign-off has not judged it.
+
+Run 5 was built on the RTL of ``3a3f1b9`` with the synthesis of ``cd86175``
+and the clock-tree stage of ``1256e01``. Its slack and hold figures are
+sign-off's (worst of every mode and corner, setup TNS over internal and
+output endpoints at SS), its DRC count the router's, and its area the
+check-layout figure with macros. Run 5p takes run 5's placement through the
+tree with the port registers within 50 ps of the latest (``f3b45f9``,
+reverted in ``364ed33``) and global route, with the flow's figures.

@@ -9,72 +9,66 @@ closed flat in ASAP7 on a seven-metal stack (M1 to M7) at 1.06 GHz, with 22 SRAM
 
 ![Layout](runs/layout.png)
 
-The picture is the routed design of run 4 (blue: SRAM macros, shaded: standard cells, red: the
+The picture is the routed design of run 5 (blue: SRAM macros, shaded: standard cells, red: the
 northeast keep-out).
 
 ## Status
 
-The design is **not signed off**. Run 3 (RTL `aff83f8`, flow `5c7edd7`) is the last layout that
-the sign-off command has judged in full: it passed every check but the ones listed under Open. Run 4
-(RTL `3a3f1b9`, flow `a05c4aa`) carries the changes aimed at those misses: a power grid sized for the
-measured power, a designed clock tree with a clock-path slew limit, register names kept through
-synthesis, an ECO that reroutes around its new cells, and a testbench that kills every mutant.
-Run 4 has been routed to GDS, and run 4c (flow `f359a82`) takes run 4's placement through a
-clock-tree step that balances the port registers; sign-off has not run on either yet. The RTL was
-frozen at `aff83f8` and changed once, at `3a3f1b9`, to remove constant and duplicate detector
-registers that the rtl check's report listed; it is frozen there.
+The design is **not signed off**. Run 5 (RTL `3a3f1b9`, synthesis and floorplan of `cd86175`,
+clock-tree stage of `1256e01`) is the last layout that the sign-off command has judged in full, with
+`signoff run signoff/walleye_teq.toml -D variant=r5 --record`, whose figures are in
+`runs/signoff.csv`. It passes every check but slack, clocks, electrical and routing, which stand in
+`signoff/pending` with their figures, and the own clock-slew check fails. The record of the run is
+`runs/r05_clock_nets_names.rst`. The RTL was frozen at `aff83f8` and changed once, at `3a3f1b9`, to
+remove constant and duplicate detector registers that the rtl check's report listed. The flow has
+changed after run 5 in the power grid (`7ff9857`, two-cut rail via stacks against the M3 marker),
+which has not been routed yet.
 
-The table gives each target with its measured figure and the run that gave it. Sign-off figures of
-run 3 come from `signoff run signoff/walleye_teq.toml -D variant=base` on that layout
-(`runs/r03_first_full_pass.rst`); run 4 figures from `runs/r04_grid_tree_names.rst`.
+The table gives each target with its measured figure and the run that gave it. Sign-off figures
+are those of run 5 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
-| Function | bench, coverage, mutants | bench 16/16; lines 100%, branches 99.8%; mutants 30/30 and 20/20 | sign-off, RTL `3a3f1b9` |
-| clk_core setup | 943 ps at SS with OCV | run 3: +1.6 ps (sign-off); run 4 routed: -12.2 ps (flow's final report), open | run 3, run 4 |
-| Hold at FF | met | run 3: -0.017 ps on one SRAM data input (sign-off); run 4 routed: -16.4 ps on an SRAM data input (flow's final report), for the ECO | run 3, run 4 |
-| clk_reg | 5.0 ns | met | sign-off, run 3 |
-| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; port registers of clk_core up to 118.5 ps from the mean arrival against 47.2 ps (run 3); -18.9 to +28.1 ps around the mean after the tree of run 4c (flow parasitics); open until sign-off measures it | sign-off clocks, run 3; flow, run 4c |
-| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | run 3: 123.5 ps at TT (sign-off); run 4 routed: 254.0 ps at SS on a leaf-buffer input, 733 of 24,695 pins over 70 ps (`make check-clock-slew`); open | run 3, run 4 |
-| Modes | func and shift, full scan, clock gating | both timed; 8 chains of 2,765 x 7 and 170 flops, shift simulation passes | sign-off, `make scan-shift`, run 3 |
-| SLVT share | at most 25% of instances | 16.1% (run 3), 18.6% after the tree of run 4 | `make check-layout`, flow |
+| Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 5 |
+| clk_core setup | 943 ps at SS with OCV | -15.9 ps at SS on `u_pdec.u_row.g_word[2].magnitude[15]` (10 endpoints), -31.9 ps on the `smp_ready` output; open | sign-off, run 5 |
+| Hold | met at every corner | -41.2 ps at FF on `u_xbar_req.g_bank[0].addr[0]` (62 endpoints), -40.8 ps at SS on a scan input, -30.0 ps at TT; open, the hold ECO has not run | sign-off, run 5 |
+| clk_reg | 5.0 ns | met | sign-off, run 5 |
+| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; `clk_core` port registers up to 152.4 ps from the mean arrival at SS against 47.2 ps (307 of 320 over); open | sign-off clocks, run 5 |
+| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 77.2 ps at TT on 20 of 19,524 clock pins (sign-off); 178.0 ps at SS on a repeater input, 57 of 26,587 pins over 70 ps (`make check-clock-slew`; 733 and 254.0 ps in run 4); open | run 5 |
+| Slew | 320 ps | 11 pins over at SS (329.4 ps), 20 at FF (336.6 ps); open | sign-off electrical, run 5 |
+| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`), shift simulation and four-state run pass | sign-off, `make scan-shift`, `make four-state`, run 5 |
+| SLVT share | at most 25% of instances | 16.9% | `make check-layout`, run 5 |
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
-| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 3 |
-| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 3 |
-| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with one M3 spacing marker to VSS in run 3 (sign-off) and in run 4 (router); open | sign-off routing, run 3; router, run 4 |
-| Static IR drop | 3% per rail | run 3: 3.76% VDD, 3.57% VSS at 178.7 mW (sign-off); run 4 at global route: 1.80% VDD, 1.99% VSS at an estimated 174.6 mW (grid study) | sign-off ir, run 3; `scripts/ir_study.tcl`, run 4 |
-| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, runs 3 and 4 |
-| DRC and LVS | clean | DRC passes (stock-block rule classes aside), LVS passes | sign-off, run 3 |
-| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 152,540 logic cells (run 3) | sign-off size, run 3 |
+| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 5 |
+| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 5 |
+| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7; one M3 spacing marker to VSS at a rail via stack, as in runs 3 and 4; open, grid fixed in `7ff9857` | router, run 5 |
+| Static IR drop | 3% per rail | 1.80% VDD, 1.96% VSS at 176.5 mW (feed points every 10 x 15 um) | sign-off ir, run 5 |
+| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 5 |
+| DRC and LVS | clean | both pass | sign-off, run 5 |
+| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist, size check passes | sign-off size, run 5 |
 
 ## Open
 
-- Sign-off on run 4. The routed layout, the ECO on it, the views from it, the own checks and one
-  whole sign-off run with `--record` (which writes `runs/signoff.csv`) remain. The committed views
-  in `views/` are still those of run 3, whose feed points were on the old 30 um grid.
-- Static IR drop: the grid of run 4 (feed points every 10 x 15 um, M6 straps every 7.5 um) measured
-  1.80% on VDD and 1.99% on VSS in the grid study on run 4's global-route database, with run 3's
-  power carried over by instance and cell type; sign-off has not measured it yet.
-- Clock tree: in run 4 about twenty sample-buffer control registers arrived about 85 ps after the
-  median of the port registers, on a leaf fed over a 117 um wire whose level-2 net showed 92.9 ps
-  of slew at SS against the SDC's 70 ps. The tree step now delays the other port registers toward
-  them (run 4c: -18.9 to +28.1 ps around the mean at the tree); sign-off's port skew is not yet
-  measured on a routed layout. The routed layout of run 4 fails the own clock-slew check (254.0 ps
-  at SS on a leaf-buffer input of a detector window's gated tree, 733 pins over 70 ps): the tree
-  builder's clock-net repair does not hold the SDC's clock-path limit.
-- Hold and slew of run 3 (one endpoint at -0.017 ps, two pins just over 320 ps): the flow's final
-  report read the same -0.02 ps at FF, because the flow repairs hold at global route on estimated
-  parasitics. `make eco` repairs them on the routed database and now reroutes the nets around each
-  new cell; it has not yet run on a routed layout since that change.
-- The `rtl` check still leaves 1,759 RTL registers unpaired and 6,530 next states differing on
-  run 4's floorplan netlist, although flops now carry their register names. The sample streams'
-  `slot` arrays take the first word's name with a flattened bit index, which accounts for 102 of
-  the 105 differing and all 233 undecided points; the cause of the rest was not found.
+- Port skew. Sign-off holds each port register within 47.2 ps of the mean arrival of all
+  registers of `clk_core`. The tree step of `flow/cts_post.tcl` brings the port registers toward
+  the latest of them instead, and in run 5 they arrived up to 152 ps after the mean at SS. The step
+  must be replaced by one that brings them to the mean of all registers.
+- Clock slew. The clock-net repair after the tree brought the slew at SS from 261.1 ps (833 pins
+  over 70 ps) to 63.4 ps (none over) on the tree database with the flow's wire model, but the
+  routed layout still has 57 pins over at SS (178.0 ps), and 20 register clock pins over sign-off's
+  60 ps at TT. The repair also added latency to the branches it buffered, which widened the
+  register tree's spread (375 to 592 ps at SS) and left hold misses on crossbar and output paths.
+- Setup, hold and slew. The hold and slew ECO (`make eco`) has not yet run on run 5.
+- Routing. One M3 spacing marker to VSS at a rail via stack remains. The cause is found (the stack's
+  full-width M3 pad leaves 14 nm to a signal via on the SE pin track) and the grid is changed in
+  `7ff9857`, which has not been routed.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
   passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
+- `make signoff` builds the flow's default variant and does not yet run `make eco` before the
+  views and sign-off.
 
 ## Use
 
