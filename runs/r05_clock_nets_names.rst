@@ -202,5 +202,5 @@ own clock-slew check still fails on routed wires that detour beyond the
 repair's estimate. The own stack, layout, IR, scan-shift and four-state
 checks pass on run 5. The scan-shift target had read the chain listing of
 the variant ``base`` whatever variant it was given, and the clock-gate model
-lacked the stronger gates of the repair. Both are fixed in this commit.
+lacked the stronger gates of the repair. Both were fixed after the run.
 ``make eco`` has not run on run 5.
