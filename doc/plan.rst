@@ -1155,9 +1155,11 @@ needs a reason from a report, a review or a failing test.
 
 Synthesis names each flip-flop exactly after its register bit
 (``flow/synth.tcl``), so that the netlist can be read against the RTL by
-name. Registers that Yosys stores as arrays (the sample streams'
-``slot`` words) still take the name of the array's first word with a
-flattened bit index, such as ``slot[0][92]``.
+name. Unpacked arrays (the sample streams' ``slot`` words among them) reach
+synthesis as memories, and they are mapped to word registers before the
+coarse memory passes, which would otherwise join the words of a shift array
+into one wide word named after the first (``slot[0][92]`` for
+``slot[15][2]``). Sign-off's rtl check passes on run 5.
 
 14 Verification
 ===============
