@@ -42,7 +42,7 @@ The synthesized area changed by 0.04% (39,463.8 to 39,481.0 um2).
 
 Synthesis now warns 60 times that a read-mux wire of a mapped memory has no
 driver (``$memory\frame_cfg$rdmux...`` of ``u_ctrl``, for example), which it
-did not on run 4. The warnings come before the design is flattened. The
+did not on run 4. The
 structure check finds no undriven net in run 5's final netlist, and the
 equivalence, rtl and gate-level checks pass on it, but the cause of the
 warnings was not read.
