@@ -76,9 +76,9 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On clean checkouts of commits `54e9e38` and `3eeb074` it passed in 10 and 13 minutes with six
-threads and an empty HOME, on a machine shared with other runs (37 minutes before these CI
-settings). It runs the model's unit tests and checks the committed
+On a clean checkout of commit `7fccad0` it passed in 9 minutes with six threads and an empty HOME
+(10 and 13 minutes on `54e9e38` and `3eeb074`, 37 minutes before these CI settings), on a machine
+shared with other runs. It runs the model's unit tests and checks the committed
 vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its constraint, macro and supply checks, the floorplan check, and the early
 sign-off run on the placed database. The model tests and function checks run on four threads beside
