@@ -104,190 +104,10 @@ estimate_parasitics -placement
 # repeater halfway, and a net whose loads all sit by a weak driver gets a
 # stronger driver.
 
-proc ::clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      return [list $iterm $x $y instance]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set box [$bterm getBBox]
-      return [list $bterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] port]
-    }
-  }
-  return {}
-}
-
-proc ::clock_sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc ::clock_net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set pin [::clock_sta_pin $iterm]
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-proc ::clock_input_slew {inst} {
-  set worst 0.0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst [expr {max($worst, [get_property [::clock_sta_pin $iterm] slew_max])}]
-  }
-  return $worst
-}
-
-proc ::clock_stronger {master} {
-  set name [$master getName]
-  if {[regexp {^ICGx5_ASAP7_75t_(L|SL)$} $name -> vt]} {
-    return ICGx8DC_ASAP7_75t_$vt
-  }
-  if {[regexp {^ICGx[1-4]p?[0-9]*(DC)?_ASAP7_75t_(L|SL)$} $name -> dc vt]} {
-    return ICGx5_ASAP7_75t_$vt
-  }
-  if {[regexp {^BUFx([0-9]+)_ASAP7_75t_(L|SL)$} $name -> size vt]} {
-    return BUFx16f_ASAP7_75t_$vt
-  }
-  return ""
-}
-
-proc ::clock_net_repair {limit buffer_cell compact} {
-  set block   [ord::get_db_block]
-  set dbu     [$block getDbUnitsPerMicron]
-  set reach   [expr {round($compact * $dbu)}]
-  set added   0
-  set resized 0
-  for {set round 0} {$round < 16} {incr round} {
-    # Slews of nets behind a resized driver stayed stale without the reset
-    estimate_parasitics -placement
-    sta::delays_invalid
-    set work {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 1} {
-        continue
-      }
-      set driver [::clock_driver $net]
-      if {$driver eq "" || [::clock_net_slew $net] <= $limit} {
-        continue
-      }
-      # Upstream first, since a slow input edge slows every net below it
-      if {[lindex $driver 3] eq "instance" && [::clock_input_slew [[lindex $driver 0] getInst]] > $limit} {
-        continue
-      }
-      lappend work [list $net {*}$driver]
-    }
-    if {[llength $work] == 0} {
-      break
-    }
-
-    set changed 0
-    set resizes {}
-    foreach item $work {
-      lassign $item net driver dx dy kind
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [$iterm getAvgXY] found x y
-          lappend loads [list $iterm $x $y]
-        }
-      }
-      set xs {}
-      set ys {}
-      set far 0
-      foreach load $loads {
-        lassign $load iterm x y
-        lappend xs $x
-        lappend ys $y
-        set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
-      }
-      set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-
-      # Weak driver beside its loads
-      if {$far <= $reach} {
-        if {$kind eq "instance"} {
-          set inst   [$driver getInst]
-          set master [::clock_stronger [$inst getMaster]]
-          if {$master ne ""} {
-            lappend resizes [list [$inst getName] $master]
-            incr resized
-            incr changed
-          }
-        }
-        continue
-      }
-
-      # Halves along the longer side, or one group when compact
-      if {[llength $loads] == 1 || ($width + $height) <= $reach} {
-        set groups [list $loads]
-      } else {
-        set axis [expr {$width >= $height ? 1 : 2}]
-        set sorted [lsort -real -index $axis $loads]
-        set half [expr {[llength $sorted] / 2}]
-        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-      }
-
-      foreach group $groups {
-        set pins {}
-        set sx 0.0
-        set sy 0.0
-        foreach load $group {
-          lassign $load iterm x y
-          lappend pins [::clock_sta_pin $iterm]
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-        }
-        set cx [expr {$sx / [llength $group]}]
-        set cy [expr {$sy / [llength $group]}]
-        set spread 0
-        foreach load $group {
-          lassign $load iterm x y
-          set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
-        }
-        # A compact group gets its buffer halfway from the driver
-        if {$spread <= $reach / 2} {
-          set cx [expr {($cx + $dx) / 2.0}]
-          set cy [expr {($cy + $dy) / 2.0}]
-        }
-        incr added
-        insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-          -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
-          -buffer_name clock_repeater_$added -net_name clock_repeater_net_$added
-        set output [[lindex [lindex $group 0] 0] getNet]
-        $output setSigType CLOCK
-        set buffer [[lindex [::clock_driver $output] 0] getInst]
-        [[$buffer findITerm A] getNet] setSigType CLOCK
-        incr changed
-      }
-    }
-    # Resizing after the insertions keeps the parasitics consistent for them
-    foreach resize $resizes {
-      lassign $resize name master
-      replace_cell [get_cells $name] $master
-    }
-    utl::info FLW 936 [format "cts: clock repair round %d, %d nets over %.0f ps" $round [llength $work] $limit]
-    if {$changed == 0} {
-      break
-    }
-  }
-  utl::info FLW 937 "cts: clock repair added $added buffers and resized $resized drivers"
-}
+source [file join [file dirname [info script]] clock_repair.tcl]
 
 # The estimate sits 10 ps under the SDC limit for the routed wires.
-::clock_net_repair 60.0 BUFx12_ASAP7_75t_L 30.0
+::clock_net_repair 60.0 BUFx12_ASAP7_75t_L 30.0 placement
 detailed_placement
 estimate_parasitics -placement
 
@@ -295,11 +115,15 @@ estimate_parasitics -placement
 # Port registers near the mean arrival
 # ============================================================================
 
-# The port registers are brought together, the early ones delayed toward
-# the late ones, a clock buffer at a time. Note that sign-off holds each of
-# them within 5% of the period (47 ps) of the mean arrival of all registers
-# of the clock, which this step does not aim at: in run 5 they ended up to
-# 152 ps after that mean.
+# Sign-off holds every port register of clk_core within 5% of the period
+# (47 ps) of the mean arrival of all its registers. The port registers sit
+# on the free register tree and on the sample buffer's gated trees, behind
+# the delay buffers that the tree builder adds at their roots to balance
+# them against the deep detector trees, and arrive late. Delay buffers ahead
+# of them are taken out one at a time while the port registers below stay
+# late on average. Late leaf buffers and stragglers are then hung on a
+# nearby clock net that arrives early enough, and early port registers get
+# a buffer at their clock pin.
 
 proc ::port_registers {inputs outputs} {
   set pins {}
@@ -314,7 +138,7 @@ proc ::port_registers {inputs outputs} {
     dict set pins [get_full_name [get_cells -of_objects $pin]] 1
   }
   # Clock gates end enable paths from the ports too, but they are no port
-  # registers, and a buffer ahead of one would delay its whole branch.
+  # registers.
   set clocks {}
   foreach name [dict keys $pins] {
     if {![string match *DF* [get_property [get_cells $name] ref_name]]} {
@@ -328,27 +152,258 @@ proc ::port_registers {inputs outputs} {
   return $clocks
 }
 
-proc ::clock_arrivals {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  return $arrivals
+proc ::clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
 }
 
-proc ::balance_port_registers {inputs outputs spread buffer_cell} {
-  set block    [ord::get_db_block]
-  set dbu      [$block getDbUnitsPerMicron]
-  set pins     [::port_registers $inputs $outputs]
-  set arrivals [::clock_arrivals $pins]
-  set goal     [expr {[tcl::mathfunc::max {*}$arrivals] - $spread}]
+proc ::clock_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [::clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock buffers and gates from a register clock pin up to the port
+proc ::clock_ancestors {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [::cts_clock_source $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# A buffer taken out joins its loads to its input net
+proc ::clock_remove_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [$inst findITerm Y]
+  set net    [$output getNet]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+proc ::trim_port_delay {ports mean tolerance} {
+  set removed 0
+  for {set round 0} {$round < 40} {incr round} {
+    # Port registers below each delay buffer
+    set below {}
+    foreach pin $ports {
+      lassign [sta::sta_to_db_pin $pin] iterm
+      set offset [expr {[::clock_arrival $pin] - $mean}]
+      foreach inst [::clock_ancestors $iterm] {
+        if {[string match delaybuf_* [$inst getName]]} {
+          dict lappend below [$inst getName] $offset
+        }
+      }
+    }
+    # The buffer whose port registers are latest on average goes, unless
+    # that would pull its earliest one below the tolerance.
+    set best ""
+    set best_mean 0.0
+    dict for {name offsets} $below {
+      set average [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+      set step    [::buffer_delay [[ord::get_db_block] findInst $name]]
+      if {$average < $step / 2.0 || [tcl::mathfunc::min {*}$offsets] - $step < -$tolerance} {
+        continue
+      }
+      if {$best eq "" || $average > $best_mean} {
+        set best $name
+        set best_mean $average
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    ::clock_remove_buffer [[ord::get_db_block] findInst $best]
+    incr removed
+    estimate_parasitics -placement
+    set mean [::clock_mean $::all_clock_pins]
+  }
+  utl::info FLW 938 "cts: $removed delay buffers ahead of port registers taken out"
+  return $mean
+}
+
+proc ::buffer_delay {inst} {
+  set input  [get_pins [$inst getName]/A]
+  set output [get_pins [$inst getName]/Y]
+  return [expr {[::clock_arrival $output] - [::clock_arrival $input]}]
+}
+
+proc ::clock_gate_of {inst_chain} {
+  foreach inst $inst_chain {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+# Buffered clock nets with room for a few more loads, each with the earliest
+# arrival at its loads, its driver location and its clock gate
+proc ::clock_taps {} {
+  set block [ord::get_db_block]
+  set taps  {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [::cts_clock_source $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < 1 || $loads > 24} {
+      continue
+    }
+    set earliest ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set arrival [::clock_arrival [::clock_sta_pin $iterm]]
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend taps [list $net $earliest $x $y [::clock_gate_of [::clock_ancestors $driver]]]
+  }
+  return $taps
+}
+
+proc ::clock_best_tap {taps iterm gate wanted tolerance reach added} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$iterm getInst] getLocation] px py
+  set best ""
+  set best_distance 0
+  foreach tap $taps {
+    lassign $tap net earliest x y tap_gate
+    if {$tap_gate ne $gate || $net eq [$iterm getNet]} {
+      continue
+    }
+    if {$earliest < $wanted - $tolerance || $earliest > $wanted + 5.0} {
+      continue
+    }
+    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 4} {
+      continue
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance > $reach * $dbu} {
+      continue
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A late item moves to the nearest clock net of its own gate whose loads see
+# the clock when it should. A leaf net that only clocks registers, all of
+# its port registers late, has its buffer moved as a whole, and other late
+# port registers move alone. Each move slows the net it joins, so the moves
+# are repeated with a wider reach for those still late.
+proc ::rehang_late_ports {ports tolerance reaches} {
+  set moved 0
+  set added {}
+  foreach reach $reaches {
+    set mean [::clock_mean $::all_clock_pins]
+    set taps [::clock_taps]
+    set leaves {}
+    foreach pin $ports {
+      lassign [sta::sta_to_db_pin $pin] iterm
+      dict lappend leaves [[$iterm getNet] getName] [list $pin [expr {[::clock_arrival $pin] - $mean}]]
+    }
+    dict for {name members} $leaves {
+      set offsets [lmap member $members {lindex $member 1}]
+      if {[tcl::mathfunc::min {*}$offsets] <= $tolerance} {
+        continue
+      }
+      set net    [[ord::get_db_block] findNet $name]
+      set driver [::cts_clock_source $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set registers_only 1
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ![string match *DF* $master] && ![string match clkload* [[$iterm getInst] getName]]} {
+          set registers_only 0
+        }
+      }
+      if {!$registers_only} {
+        continue
+      }
+      set input  [[$driver getInst] findITerm A]
+      set excess [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+      set wanted [expr {[::clock_arrival [::clock_sta_pin $input]] - $excess}]
+      set gate   [::clock_gate_of [::clock_ancestors $input]]
+      set best   [::clock_best_tap $taps $input $gate $wanted $tolerance $reach $added]
+      if {$best eq ""} {
+        continue
+      }
+      $input disconnect
+      $input connect $best
+      dict incr added [$best getName]
+      incr moved
+      dict unset leaves $name
+      dict set leaves $name {}
+    }
+    foreach pin $ports {
+      lassign [sta::sta_to_db_pin $pin] iterm
+      set offset [expr {[::clock_arrival $pin] - $mean}]
+      if {$offset <= $tolerance || [llength [dict get $leaves [[$iterm getNet] getName]]] == 0} {
+        continue
+      }
+      set gate [::clock_gate_of [::clock_ancestors $iterm]]
+      set best [::clock_best_tap $taps $iterm $gate $mean $tolerance $reach $added]
+      if {$best eq ""} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      dict incr added [$best getName]
+      incr moved
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 939 "cts: $moved moves of late port registers and their leaf buffers to earlier clock nets"
+}
+
+proc ::delay_early_ports {ports tolerance buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set buffered 0
-  for {set round 0} {$round < 6} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
+    set mean [::clock_mean $::all_clock_pins]
     set early {}
-    foreach pin $pins arrival $arrivals {
-      if {$arrival < $goal - 20.0} {
+    foreach pin $ports {
+      if {[::clock_arrival $pin] < $mean - $tolerance} {
         lappend early $pin
       }
+    }
+    if {[llength $early] == 0} {
+      break
     }
     foreach pin $early {
       lassign [sta::sta_to_db_pin $pin] iterm
@@ -361,26 +416,38 @@ proc ::balance_port_registers {inputs outputs spread buffer_cell} {
       set buffer [[lindex [::clock_driver [$iterm getNet]] 0] getInst]
       [[$buffer findITerm A] getNet] setSigType CLOCK
     }
-    if {[llength $early] == 0} {
-      break
-    }
     estimate_parasitics -placement
-    set arrivals [::clock_arrivals $pins]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-    utl::info FLW 933 [format "cts: port registers round %d, %d buffered, %.1f to %.1f ps around the mean of %.1f ps" \
-      $round [llength $early] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
-      [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
   }
-  utl::info FLW 934 "cts: [llength $pins] port registers, $buffered clock buffers added"
+  utl::info FLW 940 "cts: $buffered clock buffers ahead of early port registers"
 }
 
+proc ::report_port_skew {ports label} {
+  set mean [::clock_mean $::all_clock_pins]
+  set offsets [lmap pin $ports {expr {[::clock_arrival $pin] - $mean}}]
+  set over 0
+  foreach offset $offsets {
+    if {abs($offset) > 47.15} {
+      incr over
+    }
+  }
+  utl::info FLW 933 [format "cts: %s, %d port registers %.1f to %.1f ps around the mean of %.1f ps, %d over 47.2 ps" \
+    $label [llength $ports] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $over]
+  return $mean
+}
+
+set ::all_clock_pins [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins]
 set port_inputs  [get_ports {smp_valid smp_sof smp_data[*] dec_ready}]
 set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*]}]
-# Registers more than 65 ps ahead of the latest port register get a BUFx4
-# at their clock pin each round, which brings them toward the late ones.
-if {[catch {::balance_port_registers $port_inputs $port_outputs 45.0 BUFx4_ASAP7_75t_L} message]} {
-  utl::warn FLW 935 "cts: port register balancing stopped: $message"
-}
+set port_pins    [::port_registers $port_inputs $port_outputs]
+
+# A 30 ps aim leaves room for the routed clock wires within the 47 ps.
+set mean [::report_port_skew $port_pins "after the tree"]
+::trim_port_delay $port_pins $mean 30.0
+::report_port_skew $port_pins "after the delay trim"
+::rehang_late_ports $port_pins 30.0 {40.0 60.0 80.0}
+::report_port_skew $port_pins "after the moves"
+::delay_early_ports $port_pins 30.0 BUFx4_ASAP7_75t_L
+::report_port_skew $port_pins "after the delays"
 
 # ============================================================================
 # Repair at both corners
