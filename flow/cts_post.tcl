@@ -121,9 +121,10 @@ estimate_parasitics -placement
 # the delay buffers that the tree builder adds at their roots to balance
 # them against the deep detector trees, and arrive late. Delay buffers ahead
 # of them are taken out one at a time while the port registers below stay
-# late on average. Late leaf buffers and stragglers are then hung on a
-# nearby clock net that arrives early enough, and early port registers get
-# a buffer at their clock pin.
+# late on average. A gated tree that is still late moves its clock gate up
+# its branch, late leaf buffers and stragglers are hung on a nearby clock
+# net that arrives early enough, and early port registers get a buffer at
+# their clock pin.
 
 proc ::port_registers {inputs outputs} {
   set pins {}
@@ -318,17 +319,87 @@ proc ::clock_best_tap {taps iterm gate wanted tolerance reach added} {
   return $best
 }
 
+# A gated tree whose port registers are late as a group has its clock gate
+# moved up its own branch, to the input of the ancestor that leaves the
+# fewest of them outside the aim. Early ones down to 40 ps below the aim
+# are counted as met, since the next step delays them.
+proc ::gate_shift_misses {offsets advance tolerance} {
+  set misses 0
+  foreach offset $offsets {
+    set shifted [expr {$offset - $advance}]
+    if {$shifted > $tolerance || $shifted < -$tolerance - 40.0} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+proc ::shift_late_gates {ports tolerance} {
+  set block [ord::get_db_block]
+  set mean  [::clock_mean $::all_clock_pins]
+  set gates {}
+  foreach pin $ports {
+    lassign [sta::sta_to_db_pin $pin] iterm
+    set gate [::clock_gate_of [::clock_ancestors $iterm]]
+    if {$gate ne ""} {
+      dict lappend gates $gate [expr {[::clock_arrival $pin] - $mean}]
+    }
+  }
+  set moved 0
+  dict for {name offsets} $gates {
+    set gate    [$block findInst $name]
+    set clock   [$gate findITerm CLK]
+    set arrival [::clock_arrival [::clock_sta_pin $clock]]
+    set best    ""
+    set fewest  [::gate_shift_misses $offsets 0.0 $tolerance]
+    foreach inst [::clock_ancestors $clock] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set input   [$inst findITerm A]
+      set advance [expr {$arrival - [::clock_arrival [::clock_sta_pin $input]]}]
+      set misses  [::gate_shift_misses $offsets $advance $tolerance]
+      if {$misses < $fewest} {
+        set best   $input
+        set fewest $misses
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $clock disconnect
+    $clock connect [$best getNet]
+    incr moved
+  }
+  estimate_parasitics -placement
+  utl::info FLW 941 "cts: $moved clock gates of late port registers moved up their branch"
+}
+
+proc ::port_misses {ports tolerance} {
+  set mean   [::clock_mean $::all_clock_pins]
+  set misses 0
+  foreach pin $ports {
+    if {abs([::clock_arrival $pin] - $mean) > $tolerance} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
 # A late item moves to the nearest clock net of its own gate whose loads see
 # the clock when it should. A leaf net that only clocks registers, all of
 # its port registers late, has its buffer moved as a whole, and other late
 # port registers move alone. Each move slows the net it joins, so the moves
-# are repeated with a wider reach for those still late.
+# are repeated with a wider reach for those still late, and a round that
+# leaves more port registers outside the aim is taken back.
 proc ::rehang_late_ports {ports tolerance reaches} {
   set moved 0
   set added {}
   foreach reach $reaches {
-    set mean [::clock_mean $::all_clock_pins]
-    set taps [::clock_taps]
+    set before [::port_misses $ports $tolerance]
+    set mean   [::clock_mean $::all_clock_pins]
+    set taps   [::clock_taps]
+    set round  {}
     set leaves {}
     foreach pin $ports {
       lassign [sta::sta_to_db_pin $pin] iterm
@@ -362,11 +433,10 @@ proc ::rehang_late_ports {ports tolerance reaches} {
       if {$best eq ""} {
         continue
       }
+      lappend round [list $input [$input getNet]]
       $input disconnect
       $input connect $best
       dict incr added [$best getName]
-      incr moved
-      dict unset leaves $name
       dict set leaves $name {}
     }
     foreach pin $ports {
@@ -380,12 +450,22 @@ proc ::rehang_late_ports {ports tolerance reaches} {
       if {$best eq ""} {
         continue
       }
+      lappend round [list $iterm [$iterm getNet]]
       $iterm disconnect
       $iterm connect $best
       dict incr added [$best getName]
-      incr moved
     }
     estimate_parasitics -placement
+    if {[::port_misses $ports $tolerance] > $before} {
+      foreach move $round {
+        lassign $move iterm net
+        $iterm disconnect
+        $iterm connect $net
+      }
+      estimate_parasitics -placement
+      break
+    }
+    incr moved [llength $round]
   }
   utl::info FLW 939 "cts: $moved moves of late port registers and their leaf buffers to earlier clock nets"
 }
@@ -444,6 +524,8 @@ set port_pins    [::port_registers $port_inputs $port_outputs]
 set mean [::report_port_skew $port_pins "after the tree"]
 ::trim_port_delay $port_pins $mean 30.0
 ::report_port_skew $port_pins "after the delay trim"
+::shift_late_gates $port_pins 30.0
+::report_port_skew $port_pins "after the gate moves"
 ::rehang_late_ports $port_pins 30.0 {40.0 60.0 80.0}
 ::report_port_skew $port_pins "after the moves"
 ::delay_early_ports $port_pins 30.0 BUFx4_ASAP7_75t_L
