@@ -150,12 +150,39 @@ if {$changed == 0} {
 # Placement and routing of the new cells
 # ============================================================================
 
-# New, resized and moved cells lose the wires of their nets, and so do the
-# cells right around them. A new cell can take the only access point of a
+# Unchanged cells are held in place while the new and resized ones are
+# legalized, so that no routed pin moves to a spot without an access point.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+# A new cell right beside a scan flop left its scan enable pin without an
+# access point in the routing pattern of that row (DRT-1231 in run 5), so
+# the new cells keep two sites clear on each side.
+set fresh {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend fresh [$inst getName]
+  }
+}
+if {[llength $fresh] > 0} {
+  set_placement_padding -instances [get_cells $fresh] -left 2 -right 2
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# New and resized cells lose the wires of their nets, and so do the cells
+# right around them. A new cell can take the only access point of a
 # neighbour's pin, and the router then stops on that pin (DRT-1231) although
 # its net was never touched. The rest of the routing stays as it is.
-detailed_placement
-check_placement -verbose
 
 set changed_boxes {}
 set halo [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
@@ -203,10 +230,14 @@ foreach net [dict values $touched] {
 utl::info FLW 985 "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
 global_connect
 
+# Filler goes in after routing, as in the flow's own stages. With filler in
+# place the router found no access point on a scan enable pin beside a rail
+# via stack of run 5 (DRT-1231), although no cell near it had moved.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # ============================================================================
 # Result
