@@ -794,18 +794,24 @@ below.
    Nets are taken from the root down, since a slow edge slows every net
    below it.
 5. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
-   together at SS. Every port register that arrives more than 65 ps ahead
-   of the latest one gets a ``BUFx4`` clock buffer at its pin, for up to six
-   rounds. Registers never leave the branch of their clock gate.
+   to within 30 ps of the mean clock arrival of all registers of
+   ``clk_core`` at SS. Delay buffers that the tree builder put ahead of
+   port registers that are late on average are taken out, one at a time.
+   A gated tree whose port registers are still late takes its clock one or
+   more buffers higher up its own branch. A late leaf buffer that clocks
+   only registers, or a single late port register, moves to the nearest
+   clock net of its own gate that arrives early enough, and a round of such
+   moves that leaves more port registers outside the aim is undone. Early
+   port registers get a ``BUFx4`` at their clock pin. Registers never leave
+   the branch of their clock gate.
 
 The port budgets count from the mean clock arrival of all registers of the
 clock, and sign-off holds each port register within 5% of the period
-(47 ps) of that mean. Step 5 aims at the latest port register instead, and
-in run 5 the port registers arrived up to 152 ps after the mean at SS (307
-of 320 over). They sit on the free register tree, behind the ten delay
-buffers with which the tree builder balances it against the gated trees,
-and on the sample-buffer entry trees. Step 5 must therefore be replaced by
-one that brings the port registers to the mean of all registers.
+(47 ps) of that mean. The port registers sit on the free register tree,
+behind the delay buffers with which the tree builder balances it against the
+gated trees, and on the sample-buffer entry trees, whose west-edge leaves
+get repair repeaters in step 4. The 30 ps aim leaves 17 ps for the routed
+clock wires.
 
 The SDC limits the clock-path slew to 70 ps at SS, so that the typical
 corner keeps the 60 ps that sign-off allows at the register clock pins. The
@@ -821,7 +827,7 @@ Clock buffers                  ``BUFx12``, ``BUFx8``, ``BUFx4`` (LVT)
 Clock-path slew limit (SDC)    70 ps
 Clock wire model               M5 (19 ohm/um)
 Clock-net repair target        60 ps at SS (estimate)
-Port-register spread           within 65 ps of the latest at SS
+Port-register aim              within 30 ps of the mean of all registers
 =============================  ==========================================
 
 ``make check-clock-slew`` reads the slew at every pin of every clock net of

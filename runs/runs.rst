@@ -18,6 +18,8 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 4c   f359a82     global route                 -35.7        -4,296    +7.8      0         not run    56%    ``r04_grid_tree_names.rst``
 5    1256e01     GDS, full sign-off           -31.9        -120.1    -41.2     0         1          55%    ``r05_clock_nets_names.rst``
 5p   f3b45f9     global route                 -9.2         -38       -48.3     0         not run    55%    ``r05_clock_nets_names.rst``
+6    e4b9aaf     global route                 -32.3        -3,366    +8.9      0         not run    56%    ``r06_port_registers.rst``
+7    905095c     GDS, full sign-off           -5.1         -5.1      -16.1     0         0          56%    ``r06_port_registers.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -37,3 +39,11 @@ output endpoints at SS), its DRC count the router's, and its area the
 check-layout figure with macros. Run 5p takes run 5's placement through the
 tree with the port registers within 50 ps of the latest (``f3b45f9``,
 reverted in ``364ed33``) and global route, with the flow's figures.
+
+Run 6 was built on run 5's synthesized netlist with the two-cut rail via
+stacks of ``7ff9857`` and the port-register step of ``e4b9aaf``, and was
+stopped in detailed routing. Run 7 takes run 6's placement through the tree
+stage of ``905095c``. Its slack and hold figures are sign-off's (worst of
+every mode and corner), its DRC count the router's, which sign-off's DRC
+and routing checks confirm, and its area the flow's final report.
+
