@@ -213,8 +213,10 @@ FF      ``clk_reg``   port regs   49      40.2      42.9       46.5      6.2
 
 The parent balances its tree against the mean. The ``clk_core`` port
 registers of run 5 arrive well after the mean of all registers (sign-off:
-up to 152 ps at SS, against 47 ps allowed), and the tree step that places
-them is to be replaced.
+up to 152 ps at SS, against 47 ps allowed). The tree stage now brings them
+to the mean of all registers, and on the routed layout of run 7 sign-off
+finds them within 49.7 ps of it at SS (2 of 320 over), 38.6 ps at TT and
+32.4 ps at FF. The table above is still that of run 5.
 
 6 Port timing
 =============

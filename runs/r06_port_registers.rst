@@ -179,3 +179,14 @@ was judged. The worst setup path is that of run 6 (section 3) with less
 skew, a configuration register on the free register tree into the row
 decoder. The clock-pin slew misses sit on clock nets whose global routes
 detour over the extrinsic field (section 4).
+
+The own checks of ``make signoff`` were run on run 7's layout
+(``FLOW_VARIANT=r7``): ``check-stack``, ``check-layout`` (SLVT 16.98%),
+``check-ir`` (on run 7's sign-off report, 1.963% worst), ``scan-shift``
+(8 chains) and ``four-state`` pass. ``check-clock-slew`` fails:
+
+::
+
+  clock slew SS func: 140.6 ps at clock_repeater_7815193/A (limit 70.0), 42 of 25249 pins over: FAIL
+  clock slew TT func: 131.1 ps at clock_repeater_7815193/A (limit 70.0), 25 of 25249 pins over: FAIL
+  clock slew FF func: 127.8 ps at clock_repeater_7815193/A (limit 70.0), 25 of 25249 pins over: FAIL

@@ -9,66 +9,71 @@ closed flat in ASAP7 on a seven-metal stack (M1 to M7) at 1.06 GHz, with 22 SRAM
 
 ![Layout](runs/layout.png)
 
-The picture is the routed design of run 5 (blue: SRAM macros, shaded: standard cells, red: the
+The picture is the routed design of run 7 (blue: SRAM macros, shaded: standard cells, red: the
 northeast keep-out).
 
 ## Status
 
-The design is **not signed off**. Run 5 (RTL `3a3f1b9`, synthesis and floorplan of `cd86175`,
-clock-tree stage of `1256e01`) is the last layout that the sign-off command has judged in full, with
-`signoff run signoff/walleye_teq.toml -D variant=r5 --record`, whose figures are in
-`runs/signoff.csv`. It passes every check but slack, clocks, electrical and routing, which stand in
-`signoff/pending` with their figures, and the own clock-slew check fails. The record of the run is
-`runs/r05_clock_nets_names.rst`. The RTL was frozen at `aff83f8` and changed once, at `3a3f1b9`, to
-remove constant and duplicate detector registers that the rtl check's report listed. The flow has
-changed after run 5 in the power grid (`7ff9857`, two-cut rail via stacks against the M3 marker),
-which has not been routed yet.
+The design is **not signed off**. Run 7 (RTL `3a3f1b9`, synthesis of `cd86175`, two-cut rail via
+stacks of `7ff9857`, clock-tree stage of `905095c`) is the last layout that the sign-off command
+has judged in full, with `signoff run signoff/walleye_teq.toml -j 6 -D variant=r7`. It passes
+every check but slack, clocks and electrical, which stand in `signoff/pending` with their figures,
+and record, because that run was made without `--record` and its figures moved beyond the
+tolerance of those recorded on run 5 (`runs/signoff.csv`). The record of runs 6 and 7 is
+`runs/r06_port_registers.rst`. The hold and slew ECO ran on run 7 and got past the pin-access stop
+of earlier runs, but its routing had not finished, so sign-off, the views and the own checks read
+run 7's layout without it. The RTL was frozen at `aff83f8` and changed once, at `3a3f1b9`, to
+remove constant and duplicate detector registers that the rtl check's report listed.
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
-are those of run 5 unless a row says otherwise.
+are those of run 7 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
-| Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 5 |
-| clk_core setup | 943 ps at SS with OCV | -15.9 ps at SS on `u_pdec.u_row.g_word[2].magnitude[15]` (10 endpoints), -31.9 ps on the `smp_ready` output; open | sign-off, run 5 |
-| Hold | met at every corner | -41.2 ps at FF on `u_xbar_req.g_bank[0].addr[0]` (62 endpoints), -40.8 ps at SS on a scan input, -30.0 ps at TT; open, the hold ECO has not run | sign-off, run 5 |
-| clk_reg | 5.0 ns | met | sign-off, run 5 |
-| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | in the SDC; `clk_core` port registers up to 152.4 ps from the mean arrival at SS against 47.2 ps (307 of 320 over); open | sign-off clocks, run 5 |
-| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 77.2 ps at TT on 20 of 19,524 clock pins (sign-off); 178.0 ps at SS on a repeater input, 57 of 26,587 pins over 70 ps (`make check-clock-slew`; 733 and 254.0 ps in run 4); open | run 5 |
-| Slew | 320 ps | 11 pins over at SS (329.4 ps), 20 at FF (336.6 ps); open | sign-off electrical, run 5 |
-| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`), shift simulation and four-state run pass | sign-off, `make scan-shift`, `make four-state`, run 5 |
-| SLVT share | at most 25% of instances | 16.9% | `make check-layout`, run 5 |
+| Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 7 |
+| clk_core setup | 943 ps at SS with OCV | -5.1 ps at SS on `u_pdec.u_row.g_extrinsic.u_out.bank_wdata[524]` (1 endpoint); open | sign-off, run 7 |
+| Hold | met at every corner | -16.1 ps at FF on `u_xbar_req.g_bank[1].wdata[69]` (30 endpoints), -2.6 ps at TT (1 endpoint); open, the hold ECO has not finished | sign-off, run 7 |
+| clk_reg | 5.0 ns | met | sign-off, run 7 |
+| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers up to 49.7 ps from the mean arrival at SS against 47.2 ps (2 of 320 over; 38.6 ps at TT, 32.4 ps at FF); open | sign-off, run 7 |
+| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 100.6 ps at TT on 27 of 19,524 clock pins (sign-off); 140.6 ps at SS on a repeater input, 42 of 25,249 pins over 70 ps (`make check-clock-slew`; run 5: 178.0 ps, 57 pins); open | run 7 |
+| Slew | 320 ps | 27 pins over at SS (330.8 ps); open | sign-off electrical, run 7 |
+| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, `make scan-shift` (8 chains pass), `make four-state` (passes), run 7 |
+| SLVT share | at most 25% of instances | 16.98% (29,240 of 172,246 standard cells) | `make check-layout`, run 7 |
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
-| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 5 |
-| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 5 |
-| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7; one M3 spacing marker to VSS at a rail via stack, as in runs 3 and 4; open, grid fixed in `7ff9857` | router, run 5 |
-| Static IR drop | 3% per rail | 1.80% VDD, 1.96% VSS at 176.5 mW (feed points every 10 x 15 um) | sign-off ir, run 5 |
-| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 5 |
-| DRC and LVS | clean | both pass | sign-off, run 5 |
-| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist, size check passes | sign-off size, run 5 |
+| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 7 |
+| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 7 |
+| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; routing check passes | sign-off routing, run 7 |
+| Static IR drop | 3% per rail | 1.94% VDD, 1.96% VSS at 176.1 mW (feed points every 10 x 15 um) | sign-off ir, `make check-ir`, run 7 |
+| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 7 |
+| DRC and LVS | clean | both pass | sign-off, run 7 |
+| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist (run 5's synthesis, unchanged), size check passes | sign-off size, run 7 |
 
 ## Open
 
-- Port skew. Sign-off holds each port register within 47.2 ps of the mean arrival of all
-  registers of `clk_core`. The tree step of `flow/cts_post.tcl` brings the port registers toward
-  the latest of them instead, and in run 5 they arrived up to 152 ps after the mean at SS. The step
-  must be replaced by one that brings them to the mean of all registers.
-- Clock slew. The clock-net repair after the tree brought the slew at SS from 261.1 ps (833 pins
-  over 70 ps) to 63.4 ps (none over) on the tree database with the flow's wire model, but the
-  routed layout still has 57 pins over at SS (178.0 ps), and 20 register clock pins over sign-off's
-  60 ps at TT. The repair also added latency to the branches it buffered, which widened the
-  register tree's spread (375 to 592 ps at SS) and left hold misses on crossbar and output paths.
-- Setup, hold and slew. The hold and slew ECO (`make eco`) has not yet run on run 5.
-- Routing. One M3 spacing marker to VSS at a rail via stack remains. The cause is found (the stack's
-  full-width M3 pad leaves 14 nm to a signal via on the SE pin track) and the grid is changed in
-  `7ff9857`, which has not been routed.
+- Setup. One endpoint misses by 5.1 ps at SS. Its path starts at the row decoder's configuration
+  register `u_pdec.row_beta[2]` on the free register tree, which sits behind nine delay buffers
+  that the tree builder added at its root, and ends on the row decoder's gated tree, which is
+  clocked earlier. In run 6, whose tree differed only in the port-register step, the same path
+  missed by 32 ps with 252 endpoints; why run 7 avoids most of it was not read.
+- Hold and slew. Sign-off finds 30 hold endpoints at FF (-16.1 ps) and 27 slew pins at SS.
+  The ECO (`make eco`) picks exactly these 30 endpoints, adds 35 delay buffers and took up 2,221
+  nets on run 7, past the scan-enable pin where it had stopped on runs 3 and 5, but its detailed
+  routing had not finished. `make signoff` does not yet run it.
+- Clock slew. 27 register clock pins are over 60 ps at TT (100.6 ps). The global routes of some
+  clock nets zigzag over the extrinsic field, where M6 is the only horizontal layer above the
+  macros. A second clock-net repair on global routes was tried on run 5 and left 28 of 39 nets
+  over, since the new nets detoured as well.
+- Port skew. Two of sign-off's 320 port registers are 49.7 ps from the mean at SS. They belong to
+  window 7's forward acquisition, which the tree stage's list of port registers leaves out.
+- Record. `runs/signoff.csv` still holds run 5's figures; the next whole run must be made with
+  `--record`.
+- The hand-off views in `views/` and the integration notes' clock and drop figures are those of
+  run 5; port timing, scan and margin figures there are still those of run 3.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
   passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
-- `make signoff` builds the flow's default variant and does not yet run `make eco` before the
-  views and sign-off.
 
 ## Use
 
