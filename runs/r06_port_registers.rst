@@ -170,12 +170,19 @@ Static drop (VDD, VSS)          1.80%, 1.96%                     1.94%, 1.96%
 Power                           176.5 mW                         176.1 mW
 ==============================  ===============================  ===============================
 
-The hold ECO (``make eco``) ran on run 7 with this session's changes. It
-found 30 hold endpoints below 10 ps, added 35 delay buffers, took up 2,221
-nets and got past the point where it had stopped on run 5, but its detailed
-routing was still in its third iteration (679 markers after the second)
-when the session's figures were taken, so neither its layout nor its timing
-was judged. The worst setup path is that of run 6 (section 3) with less
+The hold ECO (``make eco``) ran on run 7 with the changes of ``2ed1148``.
+It found 30 hold endpoints below 10 ps, added 35 delay buffers and took up
+2,221 nets. Its detailed routing went through two iterations (4,380 and 679
+markers) and stopped in the third:
+
+::
+
+  [ERROR DRT-1231] Pin u_det.u_win\[0\].u_win.u_backward_apriori.slot\[1\]\[4\]/SE does not have access point
+  [ERROR DRT-1231] Pin u_xbar_req.g_bank\[3\].wdata\[7\]/D does not have access point
+
+The second pin is the D pin of a hold endpoint, whose new delay buffer
+drives it. Neither the ECO's layout nor its timing was judged, and the
+cause of the missing access points was not found. The worst setup path is that of run 6 (section 3) with less
 skew, a configuration register on the free register tree into the row
 decoder. The clock-pin slew misses sit on clock nets whose global routes
 detour over the extrinsic field (section 4).

@@ -20,8 +20,8 @@ has judged in full, with `signoff run signoff/walleye_teq.toml -j 6 -D variant=r
 every check but slack, clocks and electrical, which stand in `signoff/pending` with their figures,
 and record, because that run was made without `--record` and its figures moved beyond the
 tolerance of those recorded on run 5 (`runs/signoff.csv`). The record of runs 6 and 7 is
-`runs/r06_port_registers.rst`. The hold and slew ECO ran on run 7 and got past the pin-access stop
-of earlier runs, but its routing had not finished, so sign-off, the views and the own checks read
+`runs/r06_port_registers.rst`. The hold and slew ECO ran on run 7 and stopped in detailed routing on pins
+without an access point (DRT-1231), so sign-off, the views and the own checks read
 run 7's layout without it. The RTL was frozen at `aff83f8` and changed once, at `3a3f1b9`, to
 remove constant and duplicate detector registers that the rtl check's report listed.
 
@@ -33,7 +33,7 @@ are those of run 7 unless a row says otherwise.
 | Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
 | Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 7 |
 | clk_core setup | 943 ps at SS with OCV | -5.1 ps at SS on `u_pdec.u_row.g_extrinsic.u_out.bank_wdata[524]` (1 endpoint); open | sign-off, run 7 |
-| Hold | met at every corner | -16.1 ps at FF on `u_xbar_req.g_bank[1].wdata[69]` (30 endpoints), -2.6 ps at TT (1 endpoint); open, the hold ECO has not finished | sign-off, run 7 |
+| Hold | met at every corner | -16.1 ps at FF on `u_xbar_req.g_bank[1].wdata[69]` (30 endpoints), -2.6 ps at TT (1 endpoint); open, the hold ECO stops in routing | sign-off, run 7 |
 | clk_reg | 5.0 ns | met | sign-off, run 7 |
 | Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers up to 49.7 ps from the mean arrival at SS against 47.2 ps (2 of 320 over; 38.6 ps at TT, 32.4 ps at FF); open | sign-off, run 7 |
 | Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 100.6 ps at TT on 27 of 19,524 clock pins (sign-off); 140.6 ps at SS on a repeater input, 42 of 25,249 pins over 70 ps (`make check-clock-slew`; run 5: 178.0 ps, 57 pins); open | run 7 |
@@ -57,9 +57,11 @@ are those of run 7 unless a row says otherwise.
   clocked earlier. In run 6, whose tree differed only in the port-register step, the same path
   missed by 32 ps with 252 endpoints; why run 7 avoids most of it was not read.
 - Hold and slew. Sign-off finds 30 hold endpoints at FF (-16.1 ps) and 27 slew pins at SS.
-  The ECO (`make eco`) picks exactly these 30 endpoints, adds 35 delay buffers and took up 2,221
-  nets on run 7, past the scan-enable pin where it had stopped on runs 3 and 5, but its detailed
-  routing had not finished. `make signoff` does not yet run it.
+  On run 7 the ECO (`make eco`) found 30 hold endpoints below 10 ps, added 35 delay buffers and
+  took up 2,221 nets. Its detailed routing went through two iterations (4,380 and 679 markers)
+  and then stopped on two pins without an access point (DRT-1231), a scan-enable pin and the D pin
+  of a hold endpoint, as it stopped on scan-enable pins of runs 3 and 5. `make signoff` does not
+  yet run it.
 - Clock slew. 27 register clock pins are over 60 ps at TT (100.6 ps). The global routes of some
   clock nets zigzag over the extrinsic field, where M6 is the only horizontal layer above the
   macros. A second clock-net repair on global routes was tried on run 5 and left 28 of 39 nets
@@ -81,8 +83,8 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `7fccad0` it passed in 9 minutes with six threads and an empty HOME
-(10 and 13 minutes on `54e9e38` and `3eeb074`, 37 minutes before these CI settings), on a machine
+On a clean checkout of commit `441cb77` it passed in 11 minutes with six threads and an empty HOME
+(9 minutes on `7fccad0`, 37 minutes before these CI settings), on a machine
 shared with other runs. It runs the model's unit tests and checks the committed
 vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its constraint, macro and supply checks, the floorplan check, and the early
