@@ -62,6 +62,111 @@ proc ::clock_stronger {master} {
   return ""
 }
 
+# One clock net over the limit: a driver next to its loads is made
+# stronger (returned for the caller to resize), a far one gets buffers that
+# take its loads in one or two groups.
+proc ::clock_split_net {net driver dx dy kind reach buffer_cell prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs {}
+  set ys {}
+  set far 0
+  foreach load $loads {
+    lassign $load iterm x y
+    lappend xs $x
+    lappend ys $y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+
+  # Weak driver beside its loads
+  if {$far <= $reach} {
+    if {$kind eq "instance"} {
+      set inst   [$driver getInst]
+      set master [::clock_stronger [$inst getMaster]]
+      if {$master ne ""} {
+        return [list resize [$inst getName] $master]
+      }
+    }
+    return {}
+  }
+
+  # Halves along the longer side, or one group when compact
+  if {[llength $loads] == 1 || ($width + $height) <= $reach} {
+    set groups [list $loads]
+  } else {
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+
+  set added {}
+  foreach group $groups {
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [::clock_sta_pin $iterm]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    set spread 0
+    foreach load $group {
+      lassign $load iterm x y
+      set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
+    }
+    # A compact group gets its buffer halfway from the driver
+    if {$spread <= $reach / 2} {
+      set cx [expr {($cx + $dx) / 2.0}]
+      set cy [expr {($cy + $dy) / 2.0}]
+    }
+    incr ::clock_split_count
+    set name ${prefix}_$::clock_split_count
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+      -buffer_name $name -net_name ${prefix}_net_$::clock_split_count
+    set output [[lindex [lindex $group 0] 0] getNet]
+    $output setSigType CLOCK
+    set buffer [[lindex [::clock_driver $output] 0] getInst]
+    [[$buffer findITerm A] getNet] setSigType CLOCK
+    lappend added $name
+  }
+  return [list insert {*}$added]
+}
+
+# Clock nets over the limit. Upstream ones go first, since a slow input
+# edge slows every net below it, unless all are taken at once.
+proc ::clock_nets_over {limit {upstream_first 1}} {
+  set work {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 1} {
+      continue
+    }
+    set driver [::clock_driver $net]
+    if {$driver eq "" || [::clock_net_slew $net] <= $limit} {
+      continue
+    }
+    if {$upstream_first && [lindex $driver 3] eq "instance" && [::clock_input_slew [[lindex $driver 0] getInst]] > $limit} {
+      continue
+    }
+    lappend work [list $net {*}$driver]
+  }
+  return $work
+}
+
+set ::clock_split_count 0
+
 proc ::clock_net_repair {limit buffer_cell compact parasitics} {
   set block   [ord::get_db_block]
   set dbu     [$block getDbUnitsPerMicron]
@@ -72,21 +177,7 @@ proc ::clock_net_repair {limit buffer_cell compact parasitics} {
     # Slews of nets behind a resized driver stayed stale without the reset
     estimate_parasitics -$parasitics
     sta::delays_invalid
-    set work {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 1} {
-        continue
-      }
-      set driver [::clock_driver $net]
-      if {$driver eq "" || [::clock_net_slew $net] <= $limit} {
-        continue
-      }
-      # Upstream first, since a slow input edge slows every net below it
-      if {[lindex $driver 3] eq "instance" && [::clock_input_slew [[lindex $driver 0] getInst]] > $limit} {
-        continue
-      }
-      lappend work [list $net {*}$driver]
-    }
+    set work [::clock_nets_over $limit]
     if {[llength $work] == 0} {
       break
     }
@@ -95,80 +186,14 @@ proc ::clock_net_repair {limit buffer_cell compact parasitics} {
     set resizes {}
     foreach item $work {
       lassign $item net driver dx dy kind
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [$iterm getAvgXY] found x y
-          lappend loads [list $iterm $x $y]
-        }
-      }
-      set xs {}
-      set ys {}
-      set far 0
-      foreach load $loads {
-        lassign $load iterm x y
-        lappend xs $x
-        lappend ys $y
-        set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
-      }
-      set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-
-      # Weak driver beside its loads
-      if {$far <= $reach} {
-        if {$kind eq "instance"} {
-          set inst   [$driver getInst]
-          set master [::clock_stronger [$inst getMaster]]
-          if {$master ne ""} {
-            lappend resizes [list [$inst getName] $master]
-            incr resized
-            incr changed
-          }
-        }
-        continue
-      }
-
-      # Halves along the longer side, or one group when compact
-      if {[llength $loads] == 1 || ($width + $height) <= $reach} {
-        set groups [list $loads]
-      } else {
-        set axis [expr {$width >= $height ? 1 : 2}]
-        set sorted [lsort -real -index $axis $loads]
-        set half [expr {[llength $sorted] / 2}]
-        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-      }
-
-      foreach group $groups {
-        set pins {}
-        set sx 0.0
-        set sy 0.0
-        foreach load $group {
-          lassign $load iterm x y
-          lappend pins [::clock_sta_pin $iterm]
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-        }
-        set cx [expr {$sx / [llength $group]}]
-        set cy [expr {$sy / [llength $group]}]
-        set spread 0
-        foreach load $group {
-          lassign $load iterm x y
-          set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
-        }
-        # A compact group gets its buffer halfway from the driver
-        if {$spread <= $reach / 2} {
-          set cx [expr {($cx + $dx) / 2.0}]
-          set cy [expr {($cy + $dy) / 2.0}]
-        }
-        incr added
-        insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-          -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
-          -buffer_name clock_repeater_$added -net_name clock_repeater_net_$added
-        set output [[lindex [lindex $group 0] 0] getNet]
-        $output setSigType CLOCK
-        set buffer [[lindex [::clock_driver $output] 0] getInst]
-        [[$buffer findITerm A] getNet] setSigType CLOCK
+      set result [::clock_split_net $net $driver $dx $dy $kind $reach $buffer_cell clock_repeater]
+      if {[lindex $result 0] eq "resize"} {
+        lappend resizes [lrange $result 1 2]
+        incr resized
         incr changed
+      } elseif {[lindex $result 0] eq "insert"} {
+        incr added   [expr {[llength $result] - 1}]
+        incr changed [expr {[llength $result] - 1}]
       }
     }
     # Resizing after the insertions keeps the parasitics consistent for them

@@ -121,6 +121,7 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.mk $(POST_FLOORPLAN_TC
     $(wildcard $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/keepout.tcl)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_repair.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_repair.tcl \
+    $(FLOW_DIR)/clock_ports.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(POST_FINAL_REPORT_TCL)

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_ports.tcl]
 
 # ============================================================================
 # SRAM clock pins onto the register tree
@@ -10,15 +11,6 @@ set block [ord::get_db_block]
 
 # Each SRAM clock pin joins the leaf net of its own clock that is driven
 # nearest to it, so it is clocked with the registers around it.
-proc ::cts_clock_source {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
@@ -126,68 +118,6 @@ estimate_parasitics -placement
 # net that arrives early enough, and early port registers get a buffer at
 # their clock pin.
 
-proc ::port_registers {inputs outputs} {
-  set pins {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -scenes slow \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    dict set pins [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  foreach path [find_timing_paths -to $outputs -path_delay max -scenes slow \
-                  -group_path_count 100000 -endpoint_path_count 1000] {
-    set pin [get_property $path startpoint]
-    dict set pins [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  # Clock gates end enable paths from the ports too, but they are no port
-  # registers.
-  set clocks {}
-  foreach name [dict keys $pins] {
-    if {![string match *DF* [get_property [get_cells $name] ref_name]]} {
-      continue
-    }
-    set pin [get_pins -quiet $name/CLK]
-    if {$pin ne ""} {
-      lappend clocks $pin
-    }
-  }
-  return $clocks
-}
-
-proc ::clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-proc ::clock_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [::clock_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Clock buffers and gates from a register clock pin up to the port
-proc ::clock_ancestors {iterm} {
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [::cts_clock_source $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    lappend chain $inst
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $chain
-}
-
 # A buffer taken out joins its loads to its input net
 proc ::clock_remove_buffer {inst} {
   set input  [[$inst findITerm A] getNet]
@@ -250,75 +180,6 @@ proc ::buffer_delay {inst} {
   return [expr {[::clock_arrival $output] - [::clock_arrival $input]}]
 }
 
-proc ::clock_gate_of {inst_chain} {
-  foreach inst $inst_chain {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-  }
-  return ""
-}
-
-# Buffered clock nets with room for a few more loads, each with the earliest
-# arrival at its loads, its driver location and its clock gate
-proc ::clock_taps {} {
-  set block [ord::get_db_block]
-  set taps  {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [::cts_clock_source $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads < 1 || $loads > 24} {
-      continue
-    }
-    set earliest ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set arrival [::clock_arrival [::clock_sta_pin $iterm]]
-        if {$earliest eq "" || $arrival < $earliest} {
-          set earliest $arrival
-        }
-      }
-    }
-    lassign [[$driver getInst] getLocation] x y
-    lappend taps [list $net $earliest $x $y [::clock_gate_of [::clock_ancestors $driver]]]
-  }
-  return $taps
-}
-
-proc ::clock_best_tap {taps iterm gate wanted tolerance reach added} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[$iterm getInst] getLocation] px py
-  set best ""
-  set best_distance 0
-  foreach tap $taps {
-    lassign $tap net earliest x y tap_gate
-    if {$tap_gate ne $gate || $net eq [$iterm getNet]} {
-      continue
-    }
-    if {$earliest < $wanted - $tolerance || $earliest > $wanted + 5.0} {
-      continue
-    }
-    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 4} {
-      continue
-    }
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance > $reach * $dbu} {
-      continue
-    }
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # A gated tree whose port registers are late as a group has its clock gate
 # moved up its own branch, to the input of the ancestor that leaves the
 # fewest of them outside the aim. Early ones down to 40 ps below the aim
@@ -373,17 +234,6 @@ proc ::shift_late_gates {ports tolerance} {
   }
   estimate_parasitics -placement
   utl::info FLW 941 "cts: $moved clock gates of late port registers moved up their branch"
-}
-
-proc ::port_misses {ports tolerance} {
-  set mean   [::clock_mean $::all_clock_pins]
-  set misses 0
-  foreach pin $ports {
-    if {abs([::clock_arrival $pin] - $mean) > $tolerance} {
-      incr misses
-    }
-  }
-  return $misses
 }
 
 # A late item moves to the nearest clock net of its own gate whose loads see
@@ -501,35 +351,23 @@ proc ::delay_early_ports {ports tolerance buffer_cell} {
   utl::info FLW 940 "cts: $buffered clock buffers ahead of early port registers"
 }
 
-proc ::report_port_skew {ports label} {
-  set mean [::clock_mean $::all_clock_pins]
-  set offsets [lmap pin $ports {expr {[::clock_arrival $pin] - $mean}}]
-  set over 0
-  foreach offset $offsets {
-    if {abs($offset) > 47.15} {
-      incr over
-    }
-  }
-  utl::info FLW 933 [format "cts: %s, %d port registers %.1f to %.1f ps around the mean of %.1f ps, %d over 47.2 ps" \
-    $label [llength $ports] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $over]
-  return $mean
-}
-
 set ::all_clock_pins [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins]
+# The last register of each scan chain drives scan_out, so it counts as a
+# port register too.
 set port_inputs  [get_ports {smp_valid smp_sof smp_data[*] dec_ready}]
-set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*]}]
+set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*] scan_out[*]}]
 set port_pins    [::port_registers $port_inputs $port_outputs]
 
 # A 30 ps aim leaves room for the routed clock wires within the 47 ps.
-set mean [::report_port_skew $port_pins "after the tree"]
+set mean [::report_port_skew $port_pins "cts: after the tree"]
 ::trim_port_delay $port_pins $mean 30.0
-::report_port_skew $port_pins "after the delay trim"
+::report_port_skew $port_pins "cts: after the delay trim"
 ::shift_late_gates $port_pins 30.0
-::report_port_skew $port_pins "after the gate moves"
+::report_port_skew $port_pins "cts: after the gate moves"
 ::rehang_late_ports $port_pins 30.0 {40.0 60.0 80.0}
-::report_port_skew $port_pins "after the moves"
+::report_port_skew $port_pins "cts: after the moves"
 ::delay_early_ports $port_pins 30.0 BUFx4_ASAP7_75t_L
-::report_port_skew $port_pins "after the delays"
+::report_port_skew $port_pins "cts: after the delays"
 
 # ============================================================================
 # Repair at both corners

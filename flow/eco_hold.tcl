@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco_hold.tcl    Hold repair on the routed database
+# eco_hold.tcl    Slew, setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
+source [file join [file dirname [info script]] eco_place.tcl]
+source [file join [file dirname [info script]] clock_ports.tcl]
 
 set block [ord::get_db_block]
 
@@ -11,21 +13,23 @@ set block [ord::get_db_block]
 # Timing of the routed layout
 # ============================================================================
 
-# The flow's extraction of the routed database, read for each corner on its
-# own, and the project constraints with the built tree.
+# The extraction of the routed database, read for each corner on its own,
+# and the project constraints with the built tree.
 set spef $::env(RESULTS_DIR)/6_0_start.spef
-if {[file exists $spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-} elseif {[info exists ::env(ECO_ESTIMATE)]} {
-  estimate_parasitics -placement
-} else {
+if {![file exists $spef]} {
   utl::error FLW 981 "eco: $spef is missing"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 source $::env(WALLEYE_SDC)
 set_propagated_clock [all_clocks]
+
+set ::all_clock_pins [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins]
+set port_pins [::port_registers [get_ports {smp_valid smp_sof smp_data[*] dec_ready}] \
+                 [get_ports {smp_ready dec_valid dec_sof dec_data[*] scan_out[*]}]]
+::report_port_skew $port_pins "eco: routed tree"
 
 # ============================================================================
 # Incremental routing from here
@@ -43,11 +47,17 @@ global_route -start_incremental
 
 # Sign-off's extraction puts a few pins just over the Liberty slew limit
 # that the flow's estimate left under it, so slew is repaired with a margin.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [::eco_snapshot]
 repair_design -slew_margin 10 -cap_margin 10
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# The last setup misses are a few ps, so cells on those paths are sized
+# and swapped to a faster Vt, without new buffers.
+repair_timing -setup -setup_margin 0.005 -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -max_passes 10
 
 # ============================================================================
 # Hold endpoints
@@ -131,117 +141,14 @@ if {[info exists ::env(ECO_DRY_RUN)]} {
   exit
 }
 
-# Nothing to place or route
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    incr changed
-  }
-}
-if {$changed == 0} {
-  filler_placement $::env(FILL_CELLS)
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# ============================================================================
+# Placement and global routes of the changes
+# ============================================================================
+
+if {[::eco_changed_count $before] == 0} {
+  ::eco_write_unchanged
   exit
 }
-
-# ============================================================================
-# Placement and routing of the new cells
-# ============================================================================
-
-# Unchanged cells are held in place while the new and resized ones are
-# legalized, so that no routed pin moves to a spot without an access point.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-# A new cell right beside a scan flop left its scan enable pin without an
-# access point in the routing pattern of that row (DRT-1231 in run 5), so
-# the new cells keep two sites clear on each side.
-set fresh {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend fresh [$inst getName]
-  }
-}
-if {[llength $fresh] > 0} {
-  set_placement_padding -instances [get_cells $fresh] -left 2 -right 2
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# New and resized cells lose the wires of their nets, and so do the cells
-# right around them. A new cell can take the only access point of a
-# neighbour's pin, and the router then stops on that pin (DRT-1231) although
-# its net was never touched. The rest of the routing stays as it is.
-
-set changed_boxes {}
-set halo [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-
-set touched {}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach area $changed_boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near || [$inst isBlock]} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-utl::info FLW 986 "eco: [llength $changed_boxes] cells changed, $neighbours cells in and around them"
-
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 985 "eco: [dict size $touched] nets to route again"
-
-global_route -end_incremental
-global_connect
-
-# Filler goes in after routing, as in the flow's own stages. With filler in
-# place the router found no access point on a scan enable pin beside a rail
-# via stack of run 5 (DRT-1231), although no cell near it had moved.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# ============================================================================
-# Result
-# ============================================================================
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+::eco_place $before
+::eco_rip $before {}
+::eco_write_placed

@@ -106,34 +106,57 @@ feed-points: floorplan
 	  openroad -exit -no_init -no_splash scripts/feed_points.tcl
 
 # ============================================================================
-# Hold ECO on the routed database
+# ECO on the routed database
 # ============================================================================
 
-# The last hold and slew misses are mended on the routed database of the
-# base run, in a flow variant of its own, whose final report and GDS then
-# follow the stock final stages. Sign-off, the views and the own checks read
-# the base layout until the ECO routes cleanly (FINAL_RESULTS).
-ECO_VARIANT    = eco
-ECO_RESULTS    = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_VARIANT)
-FINAL_RESULTS  = $(FLOW_RESULTS)
+# The last misses are mended on the routed database of the base run in two
+# passes, each a flow variant of its own: clock nets first (slew, late port
+# registers), then slew, setup and hold on the extraction of the first
+# pass. Each pass is routed by eco_route.tcl, which is started again with
+# more nets to route when the router stops on a pin access (up to four
+# times), and its final report extracts the layout for the next. Sign-off,
+# the views and the own checks read the base layout until the ECO routes
+# cleanly (FINAL_RESULTS).
+ECO_CLOCK_VARIANT = eco_clock
+ECO_CLOCK_RESULTS = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_CLOCK_VARIANT)
+ECO_VARIANT       = eco
+ECO_RESULTS       = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_VARIANT)
+FINAL_RESULTS     = $(FLOW_RESULTS)
 
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             FLOW_HOME=$(FLOW_HOME) \
-             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-             WORK_HOME=$(FLOW_WORK) \
-             FLOW_VARIANT=$(ECO_VARIANT) \
-             PLATFORM_DIR=$(PLATFORM7_DIR) \
-             NUM_CORES=$(NUM_CORES) \
-             DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 FLOW_HOME=$(FLOW_HOME) \
+                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 WORK_HOME=$(FLOW_WORK) \
+                 FLOW_VARIANT=$(1) \
+                 PLATFORM_DIR=$(PLATFORM7_DIR) \
+                 NUM_CORES=$(NUM_CORES) \
+                 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: eco
-eco: final
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc  $(ECO_RESULTS)/6_0_start.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
-	cp $(FLOW_RESULTS)/1_2_yosys.v  $(ECO_RESULTS)/1_2_yosys.v
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO) do-6_report
-	$(ORFS_ECO) do-gds
+# $(1) source results, $(2) variant, $(3) its results, $(4) pass script
+define eco_pass
+	rm -rf $(3) $(FLOW_WORK)/logs/asap7/walleye_teq/$(2) $(FLOW_WORK)/reports/asap7/walleye_teq/$(2)
+	mkdir -p $(3)
+	cp $(1)/6_final.odb  $(3)/6_0_start.odb
+	cp $(1)/6_final.sdc  $(3)/6_0_start.sdc
+	cp $(1)/6_final.spef $(3)/6_0_start.spef
+	cp $(1)/1_2_yosys.v  $(3)/1_2_yosys.v
+	$(call ORFS_VARIANT,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/$(4) RUN_LOG_NAME_STEM=6_0_eco
+	for attempt in 1 2 3 4; do \
+	  test -f $(3)/6_1_fill.odb && break; \
+	  test -f $(3)/6_0_placed.odb || exit 1; \
+	  test ! -f $(3)/6_0_route.log || grep -q 'DRT-1231' $(3)/6_0_route.log || exit 1; \
+	  $(call ORFS_VARIANT,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_route_$$attempt || true; \
+	done; \
+	test -f $(3)/6_1_fill.odb
+	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+	$(call ORFS_VARIANT,$(2)) do-6_report
+endef
+
+.PHONY: eco eco-clock
+eco-clock: final
+	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl)
+
+eco: eco-clock
+	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_VARIANT),$(ECO_RESULTS),eco_hold.tcl)
+	$(call ORFS_VARIANT,$(ECO_VARIANT)) do-gds
