@@ -44,17 +44,17 @@ include flow/views.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every stage to GDS, the hand-off views, the sign-off command and the
-# project's own checks. The checks run even when one before them failed, and
+# Every stage to GDS and the ECO, the hand-off views, the sign-off command
+# and the project's own checks. The checks run even when one before them failed, and
 # the target fails at the end if any of them did.
 SIGNOFF_OUT  := build/signoff/full
 
 .PHONY: signoff
 signoff:
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	for check in check-stack check-layout check-ir check-clock-slew scan-shift four-state; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

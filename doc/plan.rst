@@ -793,8 +793,9 @@ below.
    all lie within 30 um of a weak driver gets ``BUFx16f`` or ``ICGx5``.
    Nets are taken from the root down, since a slow edge slows every net
    below it.
-5. The port registers of the ``smp_`` and ``dec_`` interfaces are brought
-   to within 30 ps of the mean clock arrival of all registers of
+5. The port registers of the ``smp_`` and ``dec_`` interfaces and the last
+   register of each ``clk_core`` scan chain, which drives ``scan_out``, are
+   brought to within 30 ps of the mean clock arrival of all registers of
    ``clk_core`` at SS. Delay buffers that the tree builder put ahead of
    port registers that are late on average are taken out, one at a time.
    A gated tree whose port registers are still late takes its clock one or
@@ -1128,7 +1129,7 @@ the ``smp_`` ports, 470 ps on the ``dec_`` ports and 2.25 ns on the ``reg_``
 ports. The clock crossings and the reset pins carry the ``set_max_delay`` of
 section 9.2 with a written reason, and there is no other exception. The SDC
 is read again after the clock tree, and the last violations are fixed by a
-scripted ECO on the routed database.
+scripted ECO on the routed database (section 13.1).
 
 The seven-metal platform (LEF, layer RC and GDS layer map) is derived from
 the installed kit at build time by removing V7, M8, V8, M9 and the layers
@@ -1166,6 +1167,41 @@ synthesis as memories, and they are mapped to word registers before the
 coarse memory passes, which would otherwise join the words of a shift array
 into one wide word named after the first (``slot[0][92]`` for
 ``slot[15][2]``). Sign-off's rtl check passes on run 5.
+
+13.1 ECO on the routed database
+--------------------------------
+
+``make eco`` mends the routed layout of the flow in three passes. Each pass
+is a flow variant of its own that starts from the previous layout and its
+extraction, and ends with the flow's final report, which extracts the
+result for the next pass.
+
+===============  ==============================================================
+Pass             Changes
+===============  ==============================================================
+``eco_clock``    Clock nets with an extracted slew over 60 ps at SS, at a load
+                 or at the driver's output, are split as in step 4 of section
+                 9.1, or get a stronger driver (``ICGx8DC`` for ``ICGx5``).
+                 Port registers more than 35 ps after the mean arrival join the
+                 nearest clock net of their own clock gate, within 60 um, whose
+                 loads see the clock between 30 ps before and 32 ps after it.
+``eco_clock2``   The same on the first pass's extraction, because the routes of
+                 the new clock nets detour too.
+``eco``          Slew and capacitance repair with a 10% margin, setup repair by
+                 sizing and Vt swap without new buffers (5 ps margin), and
+                 chains of ``BUFx2`` at hold endpoints below 10 ps at FF or SS,
+                 while setup keeps 80 ps.
+===============  ==============================================================
+
+Unchanged cells are held in place while new and resized cells are
+legalized with two free sites on each side. Changed cells lose the wires of
+their nets, and cells within 1 um of them lose the wires of their nets of up
+to 16 pins. Detailed routing runs in a process of its own. On run 7 it
+stopped twice at its third iteration on the same two pins (DRT-1231), a scan
+enable pin and the D pin of a crossbar register, whose routed wires land
+where the ECO session's pin access has no access point inside the router's
+window. The router therefore starts again, up to four times, after the cells
+of the pins named in the log lose the wires of all their nets.
 
 14 Verification
 ===============

@@ -22,10 +22,11 @@ proc ::clock_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Worst slew on a clock net, its driver's output pin included
 proc ::clock_net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
     }
     set pin [::clock_sta_pin $iterm]
@@ -63,8 +64,9 @@ proc ::clock_stronger {master} {
 }
 
 # One clock net over the limit: a driver next to its loads is made
-# stronger (returned for the caller to resize), a far one gets buffers that
-# take its loads in one or two groups.
+# stronger (returned for the caller to resize), a far one, or one already
+# at the strongest cell, gets buffers that take its loads in one or two
+# groups.
 proc ::clock_split_net {net driver dx dy kind reach buffer_cell prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set loads {}
@@ -87,14 +89,16 @@ proc ::clock_split_net {net driver dx dy kind reach buffer_cell prefix} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 
   # Weak driver beside its loads
-  if {$far <= $reach} {
-    if {$kind eq "instance"} {
-      set inst   [$driver getInst]
-      set master [::clock_stronger [$inst getMaster]]
-      if {$master ne ""} {
-        return [list resize [$inst getName] $master]
-      }
+  if {$far <= $reach && $kind eq "instance"} {
+    set inst   [$driver getInst]
+    set master [::clock_stronger [$inst getMaster]]
+    if {$master ne "" && $master ne [[$inst getMaster] getName]} {
+      return [list resize [$inst getName] $master]
     }
+  }
+  # A short net that the strongest driver leaves slow is the load pin's
+  # own capacitance, which a buffer would not change.
+  if {$far <= $reach / 4} {
     return {}
   }
 

@@ -85,7 +85,7 @@ set resizes {}
 set inserted 0
 foreach item $work {
   lassign $item net driver dx dy kind
-  set result [::clock_split_net $net $driver $dx $dy $kind $reach BUFx12_ASAP7_75t_L eco_clock_repeater]
+  set result [::clock_split_net $net $driver $dx $dy $kind $reach BUFx12_ASAP7_75t_L $::env(FLOW_VARIANT)_repeater]
   if {[lindex $result 0] eq "resize"} {
     lappend resizes [lrange $result 1 2]
   } elseif {[lindex $result 0] eq "insert"} {

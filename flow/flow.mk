@@ -109,19 +109,19 @@ feed-points: floorplan
 # ECO on the routed database
 # ============================================================================
 
-# The last misses are mended on the routed database of the base run in two
+# The last misses are mended on the routed database of the base run in
 # passes, each a flow variant of its own: clock nets first (slew, late port
-# registers), then slew, setup and hold on the extraction of the first
-# pass. Each pass is routed by eco_route.tcl, which is started again with
+# registers), then slew, setup and hold on the extraction of the clock
+# passes. Each pass is routed by eco_route.tcl, which is started again with
 # more nets to route when the router stops on a pin access (up to four
 # times), and its final report extracts the layout for the next. Sign-off,
-# the views and the own checks read the base layout until the ECO routes
-# cleanly (FINAL_RESULTS).
+# the views and the own checks read the ECO's layout (FINAL_RESULTS).
 ECO_CLOCK_VARIANT = eco_clock
 ECO_CLOCK_RESULTS = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_CLOCK_VARIANT)
+ECO_CLOCK2_RESULTS = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_CLOCK_VARIANT)2
 ECO_VARIANT       = eco
 ECO_RESULTS       = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_VARIANT)
-FINAL_RESULTS     = $(FLOW_RESULTS)
+FINAL_RESULTS     = $(ECO_RESULTS)
 
 ORFS_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  FLOW_HOME=$(FLOW_HOME) \
@@ -153,10 +153,14 @@ define eco_pass
 	$(call ORFS_VARIANT,$(2)) do-6_report
 endef
 
-.PHONY: eco eco-clock
+# The clock pass runs twice, because the routes of its new nets detour too.
+.PHONY: eco eco-clock eco-clock2
 eco-clock: final
 	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl)
 
-eco: eco-clock
-	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_VARIANT),$(ECO_RESULTS),eco_hold.tcl)
+eco-clock2: eco-clock
+	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_CLOCK_VARIANT)2,$(ECO_CLOCK2_RESULTS),eco_clock.tcl)
+
+eco: eco-clock2
+	$(call eco_pass,$(ECO_CLOCK2_RESULTS),$(ECO_VARIANT),$(ECO_RESULTS),eco_hold.tcl)
 	$(call ORFS_VARIANT,$(ECO_VARIANT)) do-gds

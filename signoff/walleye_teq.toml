@@ -9,10 +9,10 @@ design  = "design.json"
 # the proofs get four times the tools' usual time-outs.
 patience = 4
 
-# The final layout of the flow; -D variant=eco judges the hold ECO's
-# layout (make eco).
+# The ECO's layout (make eco); -D variant=NAME judges the final layout of
+# another flow variant.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/walleye_teq/$variant/1_2_yosys.v"
