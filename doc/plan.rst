@@ -1171,7 +1171,7 @@ into one wide word named after the first (``slot[0][92]`` for
 13.1 ECO on the routed database
 --------------------------------
 
-``make eco`` mends the routed layout of the flow in three passes. Each pass
+``make eco`` mends the routed layout of the flow in four passes. Each pass
 is a flow variant of its own that starts from the previous layout and its
 extraction, and ends with the flow's final report, which extracts the
 result for the next pass.
@@ -1191,6 +1191,8 @@ Pass             Changes
                  sizing and Vt swap without new buffers (5 ps margin), and
                  chains of ``BUFx2`` at hold endpoints below 10 ps at FF or SS,
                  while setup keeps 80 ps.
+``eco2``         The same on the extraction of ``eco``, because that pass judges
+                 its new buffers and nets before they are routed.
 ===============  ==============================================================
 
 Unchanged cells are held in place while new and resized cells are

@@ -12,9 +12,27 @@ proc ::cts_clock_source {net} {
   return NULL
 }
 
-# Clock pins of the registers that a port reaches or that reach a port
-proc ::port_registers {inputs outputs} {
+# Clock pins of the registers that a port reaches or that reach a port.
+# Scan inputs reach their chain's first register through buffers only, and
+# the functional mode holds that path off, so it is followed by connection.
+proc ::port_registers {inputs outputs {scan_inputs {}}} {
   set pins {}
+  foreach port $scan_inputs {
+    set loads [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction==input"]
+    while {[llength $loads] > 0} {
+      set next {}
+      foreach pin $loads {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
+          lappend next {*}[get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+        } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+          dict set pins [get_full_name $cell] 1
+        }
+      }
+      set loads $next
+    }
+  }
   foreach path [find_timing_paths -from $inputs -path_delay max -scenes slow \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]

@@ -352,11 +352,11 @@ proc ::delay_early_ports {ports tolerance buffer_cell} {
 }
 
 set ::all_clock_pins [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins]
-# The last register of each scan chain drives scan_out, so it counts as a
-# port register too.
+# The first and last registers of each scan chain, behind scan_in and
+# before scan_out, count as port registers too.
 set port_inputs  [get_ports {smp_valid smp_sof smp_data[*] dec_ready}]
 set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*] scan_out[*]}]
-set port_pins    [::port_registers $port_inputs $port_outputs]
+set port_pins    [::port_registers $port_inputs $port_outputs [get_ports {scan_in[*]}]]
 
 # A 30 ps aim leaves room for the routed clock wires within the 47 ps.
 set mean [::report_port_skew $port_pins "cts: after the tree"]

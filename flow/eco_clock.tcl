@@ -45,7 +45,7 @@ set before [::eco_snapshot]
 set ::all_clock_pins [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins]
 set port_inputs  [get_ports {smp_valid smp_sof smp_data[*] dec_ready}]
 set port_outputs [get_ports {smp_ready dec_valid dec_sof dec_data[*] scan_out[*]}]
-set port_pins    [::port_registers $port_inputs $port_outputs]
+set port_pins    [::port_registers $port_inputs $port_outputs [get_ports {scan_in[*]}]]
 set mean [::report_port_skew $port_pins "eco: routed tree"]
 
 set taps  [::clock_taps]

@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 
 set ::all_clock_pins [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins]
 set port_pins [::port_registers [get_ports {smp_valid smp_sof smp_data[*] dec_ready}] \
-                 [get_ports {smp_ready dec_valid dec_sof dec_data[*] scan_out[*]}]]
+                 [get_ports {smp_ready dec_valid dec_sof dec_data[*] scan_out[*]}] [get_ports {scan_in[*]}]]
 ::report_port_skew $port_pins "eco: routed tree"
 
 # ============================================================================

@@ -109,7 +109,7 @@ feed-points: floorplan
 # ECO on the routed database
 # ============================================================================
 
-# The last misses are mended on the routed database of the base run in
+# The last misses are mended on the routed database of the base run in four
 # passes, each a flow variant of its own: clock nets first (slew, late port
 # registers), then slew, setup and hold on the extraction of the clock
 # passes. Each pass is routed by eco_route.tcl, which is started again with
@@ -119,7 +119,8 @@ feed-points: floorplan
 ECO_CLOCK_VARIANT = eco_clock
 ECO_CLOCK_RESULTS = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_CLOCK_VARIANT)
 ECO_CLOCK2_RESULTS = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_CLOCK_VARIANT)2
-ECO_VARIANT       = eco
+ECO_HOLD_RESULTS  = $(FLOW_WORK)/results/asap7/walleye_teq/eco
+ECO_VARIANT       = eco2
 ECO_RESULTS       = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO_VARIANT)
 FINAL_RESULTS     = $(ECO_RESULTS)
 
@@ -153,14 +154,18 @@ define eco_pass
 	$(call ORFS_VARIANT,$(2)) do-6_report
 endef
 
-# The clock pass runs twice, because the routes of its new nets detour too.
-.PHONY: eco eco-clock eco-clock2
+# The clock pass runs twice, because the routes of its new nets detour too,
+# and so does the timing pass, because it judges its new nets unrouted.
+.PHONY: eco eco-clock eco-clock2 eco-hold
 eco-clock: final
 	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl)
 
 eco-clock2: eco-clock
 	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_CLOCK_VARIANT)2,$(ECO_CLOCK2_RESULTS),eco_clock.tcl)
 
-eco: eco-clock2
-	$(call eco_pass,$(ECO_CLOCK2_RESULTS),$(ECO_VARIANT),$(ECO_RESULTS),eco_hold.tcl)
+eco-hold: eco-clock2
+	$(call eco_pass,$(ECO_CLOCK2_RESULTS),eco,$(ECO_HOLD_RESULTS),eco_hold.tcl)
+
+eco: eco-hold
+	$(call eco_pass,$(ECO_HOLD_RESULTS),$(ECO_VARIANT),$(ECO_RESULTS),eco_hold.tcl)
 	$(call ORFS_VARIANT,$(ECO_VARIANT)) do-gds

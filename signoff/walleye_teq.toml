@@ -12,7 +12,7 @@ patience = 4
 # The ECO's layout (make eco); -D variant=NAME judges the final layout of
 # another flow variant.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/asap7/walleye_teq/$variant/1_2_yosys.v"
