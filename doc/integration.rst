@@ -11,12 +11,11 @@ on ``clk_core`` at 1.06 GHz (943 ps) and ``clk_reg`` at 200 MHz, and it
 leaves M8 and M9 to the parent.
 
 The views in ``views/`` and the clock figures of section 5 were built from
-the routed layout of run 5 (flow variant ``r5``, RTL ``3a3f1b9``), described
-in the run record Run 5: Clock Nets, Register Names, Grid. The other figures
-below were measured on the layout of run 3 (flow variant ``base``, commit
-``5c7edd7``, RTL ``aff83f8``), described in the run record Run 3: First Full
-Pass to GDS, unless a row says otherwise. They change when the views are
-rebuilt from the closure layout.
+the routed layout of run 7 after the ECO (flow variant ``eco``, RTL
+``3a3f1b9``), described in the run records Runs 6 and 7: Port Registers at
+the Mean and Run 7 ECO: Clock Nets, Hold and Slew. Figures marked run 3 were
+measured on the layout of run 3 (flow variant ``base``, commit ``5c7edd7``,
+RTL ``aff83f8``), described in the run record Run 3: First Full Pass to GDS.
 
 2 Hand-off views
 ================
@@ -56,26 +55,20 @@ parent applies its own.
 ----------------------
 
 The views are built from the flow's results and no flow stage is run again.
-The closure layout of the hold ECO is handed off as follows.
-
-::
-
-  make views VIEWS_SOURCE=build/flow/results/asap7/walleye_teq/eco
-
-``VIEWS_SOURCE`` defaults to the layout that sign-off reads, ``VIEWS_STAGE``
+``make views`` builds them from the ECO's layout, the one that sign-off
+reads. ``VIEWS_SOURCE`` names another results folder, ``VIEWS_STAGE``
 to ``6_final`` and ``VIEWS_DIR`` to ``build/views``. The feed points are
 found on the database by ``scripts/feed_points.tcl``, the script that also
 writes the sign-off list ``signoff/feed_points.toml``. A layout built before
 a change of the grid needs both files of its own time, given as
-``VIEWS_FEED_SCRIPT`` and ``VIEWS_FEED_SIGNOFF``. The run 3 views were built
-that way, with both files as of commit ``73a0cb9``.
+``VIEWS_FEED_SCRIPT`` and ``VIEWS_FEED_SIGNOFF``.
 
 ``make views`` checks the views as listed below and copies them into
 ``views/`` only when every check has passed. Sign-off compares the copies
 in ``views/`` with those in ``build/views`` through ``signoff/views.toml``.
 
 ==================================  ==========================================================  ==============================
-Script                              Compares                                                    Run 3
+Script                              Compares                                                    Run 7 after the ECO
 ==================================  ==========================================================  ==============================
 ``scripts/check_abstract.tcl``      the LEF as OpenROAD reads it against the database:          pass
                                     outline, each signal pin by name, direction, layer and
@@ -180,11 +173,11 @@ they cross.
 The static drop limit of 3% per rail (21 mV at 0.7 V) is used inside the
 block, so the parent's own drop to the feed points comes on top of it and
 must be budgeted by the parent. The block was judged at the workload power
-that sign-off measured on run 3, 178.7 mW, which includes 3.0 mW per 256x128
-and 0.8 mW per 64x28 on top of the macros' Liberty power. That is 255 mA at
-0.7 V, or about 0.49 mA per feed point. Sign-off measured 1.80% on VDD and
-1.96% on VSS on the routed layout of run 5, with feed points every
-10 x 15 um.
+that sign-off measured on the ECO's layout of run 7, 176.3 mW, which
+includes 3.0 mW per 256x128 and 0.8 mW per 64x28 on top of the macros'
+Liberty power. That is 252 mA at 0.7 V, or about 0.48 mA per feed point.
+Sign-off measured 1.97% on VDD and 1.97% on VSS on that layout, with feed
+points every 10 x 15 um.
 
 5 Clocks
 ========
@@ -201,22 +194,19 @@ functional ports, which set the port timing of section 6.
 ======  ============  ==========  ======  ========  =========  ========  ===========
 Corner  Clock         Sinks       Count   Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  ============  ==========  ======  ========  =========  ========  ===========
-SS      ``clk_core``  registers   19,374  375.0     434.4      591.9     216.9
-SS      ``clk_core``  port regs   306     499.1     535.6      591.9     92.9
-SS      ``clk_reg``   registers   172     65.1      69.7       75.0      9.9
-SS      ``clk_reg``   port regs   49      65.1      69.5       75.0      9.9
-FF      ``clk_core``  registers   19,374  229.2     265.2      365.6     136.4
-FF      ``clk_core``  port regs   306     302.3     325.5      365.6     63.4
-FF      ``clk_reg``   registers   172     40.2      43.1       47.0      6.8
-FF      ``clk_reg``   port regs   49      40.2      42.9       46.5      6.2
+SS      ``clk_core``  registers   19,374  350.5     447.6      599.7     249.2
+SS      ``clk_core``  port regs   306     424.1     449.7      482.6     58.5
+SS      ``clk_reg``   registers   172     64.9      69.7       74.3      9.4
+SS      ``clk_reg``   port regs   49      64.9      69.1       73.7      8.7
+FF      ``clk_core``  registers   19,374  211.5     273.7      365.8     154.2
+FF      ``clk_core``  port regs   306     261.2     277.8      299.0     37.8
+FF      ``clk_reg``   registers   172     39.9      43.1       46.6      6.7
+FF      ``clk_reg``   port regs   49      39.9      42.5       45.2      5.4
 ======  ============  ==========  ======  ========  =========  ========  ===========
 
-The parent balances its tree against the mean. The ``clk_core`` port
-registers of run 5 arrive well after the mean of all registers (sign-off:
-up to 152 ps at SS, against 47 ps allowed). The tree stage now brings them
-to the mean of all registers, and on the routed layout of run 7 sign-off
-finds them within 49.7 ps of it at SS (2 of 320 over), 38.6 ps at TT and
-32.4 ps at FF. The table above is still that of run 5.
+The parent balances its tree against the mean. The tree stage and the ECO
+bring the ``clk_core`` port registers to the mean of all registers, and the
+port registers of the table lie within 35 ps of it at SS (no derate).
 
 6 Port timing
 =============
@@ -247,29 +237,28 @@ synchronizers, with no removal check.
 6.2 Slack at the budgets
 ------------------------
 
-The worst slack of each group of ports in flat timing of run 3 is given
-below, setup at SS and hold at FF, with the derates, loads and budgets of
-the constraints.
+The worst slack of each group of ports is given below, setup at SS and hold
+at FF, as sign-off timed the ECO's layout of run 7 with the derates, loads
+and budgets of the constraints. Sign-off lists the worst path of each
+endpoint, so a dash marks a group whose paths are the worst at no endpoint.
 
 =======================================  ============  ===============  ==============
 Ports                                    Clock         Setup SS (ps)    Hold FF (ps)
 =======================================  ============  ===============  ==============
-``smp_valid``                            ``clk_core``  45.7             32.8
-``smp_sof``                              ``clk_core``  74.4             19.3
-``smp_data``                             ``clk_core``  208.3            25.4
-``smp_ready``                            ``clk_core``  69.1             146.1
-``dec_ready``                            ``clk_core``  72.8             9.6
-``dec_valid``                            ``clk_core``  36.5             106.1
-``dec_sof``                              ``clk_core``  160.7            124.8
-``dec_data``                             ``clk_core``  186.0            104.6
-``reg_req``, ``reg_we``, ``reg_addr``,   ``clk_reg``   2,319.2          10.6
+``smp_valid``                            ``clk_core``  62.1             \-
+``smp_sof``                              ``clk_core``  \-               23.7
+``smp_data``                             ``clk_core``  188.3            31.8
+``smp_ready``                            ``clk_core``  87.8             113.2
+``dec_ready``                            ``clk_core``  23.3             25.1
+``dec_valid``                            ``clk_core``  42.2             71.2
+``dec_sof``                              ``clk_core``  230.6            86.6
+``dec_data``                             ``clk_core``  212.5            71.6
+``reg_req``, ``reg_we``, ``reg_addr``,   ``clk_reg``   2,252.1          15.3
 ``reg_wdata``
-``reg_ack``, ``reg_rdata``               ``clk_reg``   2,512.6          51.6
-``scan_en``                              ``clk_core``  99.3             4.5
-``scan_in`` 0 to 6                       ``clk_core``  394.2            7.5
-``scan_out`` 0 to 6                      ``clk_core``  252.2            105.2
-``scan_in[7]``, ``scan_out[7]``          ``clk_reg``   3,288.5          15.0
-``rst_core_n``, ``rst_reg_n``            own clock     937.0 (bound)    none
+``reg_ack``, ``reg_rdata``               ``clk_reg``   2,513.3          51.8
+``scan_in``                              ``clk_core``  375.0            6.5
+``scan_out``                             ``clk_core``  235.0            78.1
+``rst_core_n``, ``rst_reg_n``            own clock     936.5 (bound)    none
 =======================================  ============  ===============  ==============
 
 The setup slack of ``dec_valid`` belongs to the reset release through its
@@ -297,18 +286,18 @@ the flat figures, which are arrivals at the pin from the clock edge at
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
 Output           Edge   SS model     SS earliest  SS gap     FF model     FF earliest  FF gap
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
-``dec_valid``    rise   842.1        648.5        193.6      545.2        392.4        152.8
-``dec_valid``    fall   840.7        660.6        180.2      535.6        398.5        137.1
-``smp_ready``    rise   896.8        746.3        150.6      545.0        434.4        110.6
-``smp_ready``    fall   882.9        744.0        138.9      537.5        437.2        100.3
-``reg_ack``      rise   268.1        198.5        69.6       146.3        108.6        37.6
-``reg_ack``      fall   270.9        200.5        70.5       146.7        111.9        34.8
+``dec_valid``    rise   831.7        585.0        246.7      516.0        352.7        163.3
+``dec_valid``    fall   837.0        594.0        243.1      514.0        358.3        155.7
+``smp_ready``    rise   880.6        683.2        197.4      496.0        396.9        99.1
+``smp_ready``    fall   848.9        683.5        165.4      503.2        400.6        102.6
+``reg_ack``      rise   271.2        204.6        66.6       149.7        111.1        38.6
+``reg_ack``      fall   271.3        206.1        65.2       149.7        114.5        35.2
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
 
 All figures are in ps. The late arc of ``dec_valid`` comes from the core
 reset synchronizer through the output gate and its earliest arrival from
-the ``dec_valid`` register. The other outputs differ by at most 25 ps at SS
-and 15 ps at FF (``dec_data``, ``dec_sof``, ``reg_rdata``, ``scan_out``),
+the ``dec_valid`` register. The other outputs differ by at most 23 ps at SS
+and 14 ps at FF (``dec_data``, ``dec_sof``, ``reg_rdata``, ``scan_out``),
 which is their spread of clock latency and wire. The full list per output
 is in ``build/views/logs/compare_ss.rpt`` and ``compare_ff.rpt``.
 
@@ -362,16 +351,18 @@ register back does not show that the core has it.
 9 Test
 ======
 
-The layout flow stitches 19,525 scan flops into 8 chains, from
+The layout flow stitches 19,520 scan flops into 8 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, so that no chain crosses between the
-clocks. The chains of run 3 are listed below.
+clocks. The chains of run 7 are listed below. ``make scan-shift`` shifts
+through every chain of the ECO's layout (passed on run 7).
 
-======  ============  ======  ================
-Chain   Clock         Length  ``scan_out``
-======  ============  ======  ================
-0 to 6  ``clk_core``  2,765   inverted
-7       ``clk_reg``   170     true
-======  ============  ======  ================
+======================  ============  ======  ================
+Chain                   Clock         Length  ``scan_out``
+======================  ============  ======  ================
+0, 3                    ``clk_core``  2,765   inverted
+1, 2, 4, 5, 6           ``clk_core``  2,764   true
+7                       ``clk_reg``   170     true
+======================  ============  ======  ================
 
 Each stage shifts SI to QN, so the data are inverted once per flop and a
 chain of odd length returns ``scan_in`` inverted. ``scan_out`` is tied low
@@ -400,7 +391,7 @@ The SRAM macros have typical views only (0.7 V, 25 C), which serve both
 corners with 10% added to or taken from their delays. Their clock-to-output
 is 218 ps, and their setup and hold times are 50 ps at any slew or load. No
 port reaches an SRAM pin through logic, so the timing models do not rest on
-these views. The margins inside the block do, as estimated below from run 3.
+these views. The margins inside the block do, as estimated below.
 
 In the kit's own libraries the clock-to-output of ``DFFHQNx1`` at SS is 1.40
 to 1.51 times the typical one, and at FF 0.71 to 0.76 times. If the SRAMs
@@ -411,29 +402,31 @@ estimates with the worst slack of the SRAM paths in flat timing.
 =============================  ======  ============  ==============
 Paths                          Corner  Slack (ps)    Estimated loss
 =============================  ======  ============  ==============
-from SRAM outputs, setup       SS      185.5         65 to 89
-from SRAM outputs, hold        FF      126.5         30 to 41
-to SRAM inputs, setup          SS      84.0          not known
-to SRAM inputs, hold           FF      -0.017        not known
+from SRAM outputs, setup       SS      131.9         65 to 89
+from SRAM outputs, hold        FF      168.6         30 to 41
+to SRAM inputs, setup          SS      28.2          not known
+to SRAM inputs, hold           FF      6.5           not known
 =============================  ======  ============  ==============
 
-The reads keep their margin under this estimate. The setup and hold times
-at the SRAM inputs have no corner basis, and any error in them moves the
-input slack by the same amount. The hold at 1,644 SRAM inputs in use, with
-its worst case already 0.017 ps short, rests on the 50 ps of the typical
-view.
+The slacks are sign-off's on the ECO's layout of run 7, over the endpoints
+whose worst path starts or ends at an SRAM pin. The reads keep their margin
+under this estimate. The setup and hold times at the SRAM inputs have no
+corner basis, and any error in them moves the input slack by the same
+amount. The hold at the SRAM inputs in use, with its worst case 6.5
+ps, rests on the 50 ps of the typical view.
 
 11 Not checked
 ==============
 
-- The views are those of run 5, without the hold ECO. The port timing,
-  scan and margin figures are still those of run 3 and need this
-  document's figures again from the closure layout.
+- The views are those of run 7 after the ECO. One ``clk_core`` port
+  register, the first of scan chain 5, is 55.1 ps from the mean arrival at
+  SS against 47.2 ps (section 5), so the block is not signed off.
 - The models hold no earliest clock-to-output arc (section 6.3), no shift
   mode and no typical corner. Their constraints are scalar at zero input
   slew, and the resistance of the parent's wires at the pins is not in them.
 - The abstract was read back in OpenROAD only. No parent DRC or LVS was run
   with it, and no parent placement of the monitor in the keep-out was tried.
 - The SPEF, SDC and GDS copies are checked for nothing but the stack of the
-  GDS (``make check-stack``, which passed on the handed-off GDS of run 3).
+  GDS (``make check-stack``, which passed on the handed-off GDS of run 7
+  after the ECO).
 - The scan budgets in shift mode were not timed by the view scripts.

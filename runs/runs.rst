@@ -20,6 +20,8 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 5p   f3b45f9     global route                 -9.2         -38       -48.3     0         not run    55%    ``r05_clock_nets_names.rst``
 6    e4b9aaf     global route                 -32.3        -3,366    +8.9      0         not run    56%    ``r06_port_registers.rst``
 7    905095c     GDS, full sign-off           -5.1         -5.1      -16.1     0         0          56%    ``r06_port_registers.rst``
+7e   460306e     ECO to ``eco``, sign-off     +10.2        0         -1.7      n/a       0          56%    ``r07_routed_eco.rst``
+7f   6784b13     ECO to ``eco2``, sign-off    +10.1        0         +0.3      n/a       0          56%    ``r07_routed_eco.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -47,3 +49,8 @@ stage of ``905095c``. Its slack and hold figures are sign-off's (worst of
 every mode and corner), its DRC count the router's, which sign-off's DRC
 and routing checks confirm, and its area the flow's final report.
 
+Runs 7e and 7f are run 7's routed layout after the ECO passes of ``make eco``
+(section 13.1 of the plan): 7e after the two clock passes and one timing
+pass, 7f after the second timing pass. Their figures are sign-off's (worst
+of every mode and corner), their DRC count the router's, which sign-off's DRC
+and routing checks confirm, and their area the flow's final report.

@@ -9,73 +9,70 @@ closed flat in ASAP7 on a seven-metal stack (M1 to M7) at 1.06 GHz, with 22 SRAM
 
 ![Layout](runs/layout.png)
 
-The picture is the routed design of run 7 (blue: SRAM macros, shaded: standard cells, red: the
-northeast keep-out).
+The picture is the routed design of run 7 after its ECO (blue: SRAM macros, shaded: standard cells,
+red: the northeast keep-out).
 
 ## Status
 
-The design is **not signed off**. Run 7 (RTL `3a3f1b9`, synthesis of `cd86175`, two-cut rail via
-stacks of `7ff9857`, clock-tree stage of `905095c`) is the last layout that the sign-off command
-has judged in full, with `signoff run signoff/walleye_teq.toml -j 6 -D variant=r7`. It passes
-every check but slack, clocks and electrical, which stand in `signoff/pending` with their figures,
-and record, because that run was made without `--record` and its figures moved beyond the
-tolerance of those recorded on run 5 (`runs/signoff.csv`). The record of runs 6 and 7 is
-`runs/r06_port_registers.rst`. The hold and slew ECO ran on run 7 and stopped in detailed routing on pins
-without an access point (DRT-1231), so sign-off, the views and the own checks read
-run 7's layout without it. The RTL was frozen at `aff83f8` and changed once, at `3a3f1b9`, to
-remove constant and duplicate detector registers that the rtl check's report listed.
+The design is **not signed off**. The last layout is run 7 (RTL `3a3f1b9`, synthesis of `cd86175`,
+two-cut rail via stacks of `7ff9857`, clock-tree stage of `905095c`) after the four ECO passes of
+`make eco` (flow variants `eco_clock`, `eco_clock2`, `eco`, `eco2`), built with the ECO scripts of
+`460306e`, in the four passes that `make eco` runs from `6784b13`. The sign-off command judged it in full with
+`signoff run signoff/walleye_teq.toml -j 6 --record` (variant `eco2`): SIGNOFF FAIL, 27 checks pass,
+electrical fails (its pending row was written after the run had started) and clocks stands open.
+Both stand in `signoff/pending` with their figures and causes. The record of
+the ECO is `runs/r07_routed_eco.rst`, and that of runs 6 and 7 `runs/r06_port_registers.rst`. The
+RTL was frozen at `aff83f8` and changed once, at `3a3f1b9`, to remove constant and duplicate
+detector registers that the rtl check's report listed. A clean `make signoff` has not been run.
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
-are those of run 7 unless a row says otherwise.
+are those of run 7 after the ECO unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
-| Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 7 |
-| clk_core setup | 943 ps at SS with OCV | -5.1 ps at SS on `u_pdec.u_row.g_extrinsic.u_out.bank_wdata[524]` (1 endpoint); open | sign-off, run 7 |
-| Hold | met at every corner | -16.1 ps at FF on `u_xbar_req.g_bank[1].wdata[69]` (30 endpoints), -2.6 ps at TT (1 endpoint); open, the hold ECO stops in routing | sign-off, run 7 |
-| clk_reg | 5.0 ns | met | sign-off, run 7 |
-| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers up to 49.7 ps from the mean arrival at SS against 47.2 ps (2 of 320 over; 38.6 ps at TT, 32.4 ps at FF); open | sign-off, run 7 |
-| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 100.6 ps at TT on 27 of 19,524 clock pins (sign-off); 140.6 ps at SS on a repeater input, 42 of 25,249 pins over 70 ps (`make check-clock-slew`; run 5: 178.0 ps, 57 pins); open | run 7 |
-| Slew | 320 ps | 27 pins over at SS (330.8 ps); open | sign-off electrical, run 7 |
-| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, `make scan-shift` (8 chains pass), `make four-state` (passes), run 7 |
-| SLVT share | at most 25% of instances | 16.98% (29,240 of 172,246 standard cells) | `make check-layout`, run 7 |
+| Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 7 ECO |
+| clk_core setup | 943 ps at SS with OCV | +10.1 ps at SS (run 7 before the ECO: -5.1 ps) | sign-off, run 7 ECO |
+| Hold | met at every corner | +0.3 ps at FF, +6.1 ps at TT (run 7: -16.1 ps at FF on 30 endpoints) | sign-off, run 7 ECO |
+| clk_reg | 5.0 ns | met | sign-off, run 7 ECO |
+| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers up to 54.4 ps from the mean arrival at SS against 47.2 ps (1 of 320 over, the first register of scan chain 5; 39.1 ps at TT, 30.1 ps at FF); open | sign-off, run 7 ECO |
+| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 43.6 ps at TT on the register clock pins (sign-off; run 7: 100.6 ps); 59.7 ps at SS, 53.0 ps at TT, 52.0 ps at FF over all 25,371 clock-tree pins (`make check-clock-slew`; run 7: 140.6 ps at SS) | run 7 ECO |
+| Slew | 320 ps | 9 pins over at SS (449 ps at `_174917_/A`) and 23.7 fF against 23.04 fF at `wire26550/Y`, on one net that the ECO buffered; open | sign-off electrical, run 7 ECO |
+| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, `make scan-shift` (8 chains pass), `make four-state` (passes), run 7 ECO |
+| SLVT share | at most 25% of instances | 16.97% (29,246 of 172,377 standard cells) | `make check-layout`, run 7 ECO |
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
-| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 7 |
-| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 7 |
-| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; routing check passes | sign-off routing, run 7 |
-| Static IR drop | 3% per rail | 1.94% VDD, 1.96% VSS at 176.1 mW (feed points every 10 x 15 um) | sign-off ir, `make check-ir`, run 7 |
-| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 7 |
-| DRC and LVS | clean | both pass | sign-off, run 7 |
-| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist (run 5's synthesis, unchanged), size check passes | sign-off size, run 7 |
+| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 7 ECO |
+| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 7 ECO |
+| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; routing check passes | sign-off routing, run 7 ECO |
+| Static IR drop | 3% per rail | 1.97% VDD, 1.97% VSS at 176.3 mW (feed points every 10 x 15 um) | sign-off ir, `make check-ir`, run 7 ECO |
+| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 7 ECO |
+| DRC and LVS | clean | both pass | sign-off, run 7 ECO |
+| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist (run 5's synthesis, unchanged), size check passes | sign-off size, run 7 ECO |
 
 ## Open
 
-- Setup. One endpoint misses by 5.1 ps at SS. Its path starts at the row decoder's configuration
-  register `u_pdec.row_beta[2]` on the free register tree, which sits behind nine delay buffers
-  that the tree builder added at its root, and ends on the row decoder's gated tree, which is
-  clocked earlier. In run 6, whose tree differed only in the port-register step, the same path
-  missed by 32 ps with 252 endpoints; why run 7 avoids most of it was not read.
-- Hold and slew. Sign-off finds 30 hold endpoints at FF (-16.1 ps) and 27 slew pins at SS.
-  On run 7 the ECO (`make eco`) found 30 hold endpoints below 10 ps, added 35 delay buffers and
-  took up 2,221 nets. Its detailed routing went through two iterations (4,380 and 679 markers)
-  and then stopped on two pins without an access point (DRT-1231), a scan-enable pin and the D pin
-  of a hold endpoint, as it stopped on scan-enable pins of runs 3 and 5. `make signoff` does not
-  yet run it.
-- Clock slew. 27 register clock pins are over 60 ps at TT (100.6 ps). The global routes of some
-  clock nets zigzag over the extrinsic field, where M6 is the only horizontal layer above the
-  macros. A second clock-net repair on global routes was tried on run 5 and left 28 of 39 nets
-  over, since the new nets detoured as well.
-- Port skew. Two of sign-off's 320 port registers are 49.7 ps from the mean at SS. They belong to
-  window 7's forward acquisition, which the tree stage's list of port registers leaves out.
-- Record. `runs/signoff.csv` still holds run 5's figures; the next whole run must be made with
-  `--record`.
-- The hand-off views in `views/` and the integration notes' clock and drop figures are those of
-  run 5; port timing, scan and margin figures there are still those of run 3.
+- Port skew. One of sign-off's 320 `clk_core` port registers, `u_pdec.u_column.decide_hold[335]`,
+  the first register of scan chain 5 behind `scan_in[5]`, is 54.4 ps from the mean arrival at SS
+  against 47.2 ps. The tree stage's and the ECO's own lists of port registers left the scan chain
+  heads out (313 registers). From `6784b13` both follow `scan_in` to each chain's first register and
+  count the same 320 as sign-off, but no run has used them yet.
+- Slew and capacitance. Nine pins at SS are over 320 ps (449 ps at `_174917_/A`) and one output
+  carries 23.7 fF against 23.04 fF (`wire26550/Y`). The ECO's timing pass judges the nets that it
+  creates without their wires, and both timing passes buffered one 90 um net that crosses the
+  extrinsic field at its driver end (x = 271.8 um) instead of near its load (x = 181.3 um). The
+  slew pins of run 7 itself (27, 330.8 ps) are repaired.
+- The ECO's detailed routing stopped on a pin access error (DRT-1231) at its third iteration in
+  three of the four passes on run 7. Each time it was started again with the nets of the named
+  cells taken up and then routed to no marker, at the cost of one more attempt of about 25 minutes. The error lies in
+  the router's handling of routed wires that land on a pin away from this session's access points;
+  it was not removed.
+- A clean `make signoff` from an empty `build/` has not been run. The layout that sign-off judged is
+  run 7 (its clock-tree stage predates the scan-chain port registers) through `make eco`.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
   passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
+- Release 1.0 has not been made, since the design is not signed off.
 
 ## Use
 
@@ -83,8 +80,8 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `441cb77` it passed in 11 minutes with six threads and an empty HOME
-(9 minutes on `7fccad0`, 37 minutes before these CI settings), on a machine
+On a clean checkout of commit `6784b13` it passed in 9 minutes with six threads and an empty HOME
+(37 minutes before these CI settings), on a machine
 shared with other runs. It runs the model's unit tests and checks the committed
 vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its constraint, macro and supply checks, the floorplan check, and the early
@@ -96,11 +93,11 @@ that is signed off.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every stage to GDS, the views, the sign-off command and the own checks (hours) |
+| `make signoff` | every stage to GDS, the ECO, the views, the sign-off command and the own checks (hours) |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout flow by stage, each stage saved under `build/flow` |
-| `make eco` | hold and slew ECO on the routed database, in the flow variant `eco` |
+| `make eco` | ECO on the routed database in three passes (clock nets twice, then slew, setup and hold), flow variants `eco_clock`, `eco_clock2` and `eco` |
 | `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, checked against the layout, LEF and Liberty copied to `views/` |
 | `make check-stack`, `make check-layout`, `make check-ir`, `make check-clock-slew` | own checks of the GDS, the final layout, the drop figures and the clock-path slew at SS, TT and FF |
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state run after reset |
@@ -121,7 +118,7 @@ NumPy. The vectors depend on NumPy's random generator streams (NumPy 2.4).
 | `model/` | bit-exact Python reference model, vector generator and model tests |
 | `tests/cases/` | generated vectors (32 frames) |
 | `tb/` | top-level testbench, unit testbenches (`tb/unit`) and gate-level benches (`tb/gate`) |
-| `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan, stage hooks, hold ECO, views and check targets |
+| `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan, stage hooks, ECO, views and check targets |
 | `scripts/` | seven-metal platform derivation, floorplan and layout checks, stack, IR and clock-slew checks, grid study, feed points, M6 track count, view checks, gate-level netlist and cell models, layout picture |
 | `signoff/` | locked limits, sign-off configuration and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
