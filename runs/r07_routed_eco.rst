@@ -66,16 +66,16 @@ leaf net at 91.8 ps whose ``BUFx16f`` driver lies within 30 um of its loads.
 The pass now counts the driver's output pin, splits a net whose strongest
 driver stays slow, and runs twice.
 
-====================================  ==============================  ==============================
-Figure (own measurement)              Pass ``eco_clock``              Pass ``eco_clock2``
-====================================  ==============================  ==============================
-Clock nets over 60 ps at SS           34                              17
-Buffers added, drivers resized        53, 2                           8, 13
-Port registers around the mean (SS)   -21.1 to +52.5, 3 over (before) -21.9 to +29.1, 0 over
-Clock slew, ``make check-clock-slew`` 91.8 ps SS, 7 of 25,355 over   59.8 ps SS, 53.0 TT, 51.9 FF,
-                                      (run 7: 140.6 ps, 42)           0 of 25,371 over
-Flow setup, hold after the pass       +7.3 ps, -17.0 ps               +10.0 ps, -17.9 ps
-====================================  ==============================  ==============================
+=====================================  ================================  ================================
+Figure (own measurement)               Pass ``eco_clock``                Pass ``eco_clock2``
+=====================================  ================================  ================================
+Clock nets over 60 ps at SS            34                                17
+Buffers added, drivers resized         53, 2                             8, 13
+Port registers around the mean (SS)    -21.1 to +52.5, 3 over (before)   -21.9 to +29.1, 0 over
+Clock slew, ``make check-clock-slew``  91.8 ps SS, 7 of 25,355 over      59.8 ps SS, 53.0 TT, 51.9 FF,
+                                       (run 7: 140.6 ps, 42)             0 of 25,371 over
+Flow setup, hold after the pass        +7.3 ps, -17.0 ps                 +10.0 ps, -17.9 ps
+=====================================  ================================  ================================
 
 The port-register figures are the passes' own, read at SS in their sessions
 before the changes (after the moves, the first pass estimated +30.4 ps for
@@ -154,19 +154,19 @@ which this run wrote to ``runs/signoff.csv``. Electrical failed rather than
 stood open because the pending list, read when the run started, had no
 row for it.
 
-=================================  =====================  =====================  =====================
-Figure                             Run 7                  7e (``eco``)           7f (``eco2``)
-=================================  =====================  =====================  =====================
-Setup at SS (ps)                   -5.1 (1 endpoint)      +10.2                  +10.1
-Hold at FF (ps)                    -16.1 (30 endpoints)   -1.7 (2 endpoints)     +0.3 (met)
-Hold at TT (ps)                    -2.6 (1 endpoint)      met                    met
-Port registers from the mean, SS   49.7 ps, 2 of 320 over 55.1 ps, 1 over         54.4 ps, 1 over
-Clock-pin slew at TT               100.6 ps, 27 pins      43.6 ps, none          43.6 ps, none
-Slew at SS                         330.8 ps, 27 pins      443 ps, 8 pins         449 ps, 9 pins
-Capacitance                        met                    23.5 fF, 1 pin         23.7 fF, 1 pin
-Static drop VDD, VSS               1.94%, 1.96%           1.97%, 1.97%           1.97%, 1.97%
-Own clock slew at SS (70 ps)       140.6 ps, 42 pins      60.3 ps, none          59.7 ps, none
-=================================  =====================  =====================  =====================
+==================================  ========================  ======================  ======================
+Figure                              Run 7                     7e (``eco``)            7f (``eco2``)
+==================================  ========================  ======================  ======================
+Setup at SS (ps)                    -5.1 (1 endpoint)         +10.2                   +10.1
+Hold at FF (ps)                     -16.1 (30 endpoints)      -1.7 (2 endpoints)      +0.3
+Hold at TT (ps)                     -2.6 (1 endpoint)         met                     +6.1
+Port registers from the mean, SS    49.7 ps, 2 of 320 over    55.1 ps, 1 over         54.4 ps, 1 over
+Clock-pin slew at TT                100.6 ps, 27 pins         43.6 ps, none           43.6 ps, none
+Slew at SS                          330.8 ps, 27 pins         443 ps, 8 pins          449 ps, 9 pins
+Capacitance                         met                       23.5 fF, 1 pin          23.7 fF, 1 pin
+Static drop VDD, VSS                1.94%, 1.96%              1.97%, 1.97%            1.97%, 1.97%
+Own clock slew at SS (70 ps)        140.6 ps, 42 pins         60.3 ps, none           59.7 ps, none
+==================================  ========================  ======================  ======================
 
 The own checks passed on the layout of 7f: ``make check-stack``,
 ``make check-layout`` (SLVT 16.97%), ``make check-clock-slew`` (59.7 ps at
