@@ -1187,13 +1187,23 @@ Pass             Changes
                  loads see the clock between 30 ps before and 32 ps after it.
 ``eco_clock2``   The same on the first pass's extraction, because the routes of
                  the new clock nets detour too.
-``eco``          Slew and capacitance repair with a 10% margin, setup repair by
-                 sizing and Vt swap without new buffers (5 ps margin), and
-                 chains of ``BUFx2`` at hold endpoints below 10 ps at FF or SS,
-                 while setup keeps 80 ps.
+``eco``          Slew and capacitance repair with a 10% margin, then the
+                 drivers of pins still over a limit sized up one step at a
+                 time on the extraction until their nets are 5% under, setup
+                 repair by sizing and Vt swap without new buffers (5 ps
+                 margin), and chains of ``BUFx2`` at hold endpoints below 2 ps
+                 at FF or SS, while setup keeps 25 ps.
 ``eco2``         The same on the extraction of ``eco``, because that pass judges
                  its new buffers and nets before they are routed.
 ===============  ==============================================================
+
+The timing pass sets the flow's dont-use list itself, as every flow stage
+does. Before it did, the repair of run 7's ECO placed 17 ``HB1xp67`` hold
+buffers as wire repeaters, and one of them left 449 ps on a 90 um net.
+``repair_design`` sizes with its own wire model, which does not see the
+extracted wires, so it left a detoured 39 um net with 23 fF on an
+``INVx1``. The size steps after it are judged on the extraction, which a
+resized cell keeps.
 
 Unchanged cells are held in place while new and resized cells are
 legalized with two free sites on each side. Changed cells lose the wires of
