@@ -11,9 +11,10 @@ on ``clk_core`` at 1.06 GHz (943 ps) and ``clk_reg`` at 200 MHz, and it
 leaves M8 and M9 to the parent.
 
 The views in ``views/`` and the clock figures of section 5 were built from
-the routed layout of run 7 after the ECO (flow variant ``eco``, RTL
-``3a3f1b9``), described in the run records Runs 6 and 7: Port Registers at
-the Mean and Run 7 ECO: Clock Nets, Hold and Slew. Figures marked run 3 were
+the routed layout of run 7 after the four passes of ``make eco`` with the
+scripts of ``ce5ce43`` (flow variant ``eco2``, RTL ``3a3f1b9``), described
+in the run records Runs 6 and 7: Port Registers at the Mean, Run 7 ECO:
+Clock Nets, Hold and Slew, and Run 7 ECO Rebuilt: Dont-Use List and Heads. Figures marked run 3 were
 measured on the layout of run 3 (flow variant ``base``, commit ``5c7edd7``,
 RTL ``aff83f8``), described in the run record Run 3: First Full Pass to GDS.
 
@@ -176,8 +177,8 @@ must be budgeted by the parent. The block was judged at the workload power
 that sign-off measured on the ECO's layout of run 7, 176.3 mW, which
 includes 3.0 mW per 256x128 and 0.8 mW per 64x28 on top of the macros'
 Liberty power. That is 252 mA at 0.7 V, or about 0.48 mA per feed point.
-Sign-off measured 1.97% on VDD and 1.97% on VSS on that layout, with feed
-points every 10 x 15 um.
+Sign-off measured 1.965% on each rail on that layout, with feed points
+every 10 x 15 um.
 
 5 Clocks
 ========
@@ -194,14 +195,14 @@ functional ports, which set the port timing of section 6.
 ======  ============  ==========  ======  ========  =========  ========  ===========
 Corner  Clock         Sinks       Count   Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  ============  ==========  ======  ========  =========  ========  ===========
-SS      ``clk_core``  registers   19,374  350.5     447.6      599.7     249.2
-SS      ``clk_core``  port regs   306     424.1     449.7      482.6     58.5
-SS      ``clk_reg``   registers   172     64.9      69.7       74.3      9.4
-SS      ``clk_reg``   port regs   49      64.9      69.1       73.7      8.7
-FF      ``clk_core``  registers   19,374  211.5     273.7      365.8     154.2
-FF      ``clk_core``  port regs   306     261.2     277.8      299.0     37.8
-FF      ``clk_reg``   registers   172     39.9      43.1       46.6      6.7
-FF      ``clk_reg``   port regs   49      39.9      42.5       45.2      5.4
+SS      ``clk_core``  registers   19,374  350.4     447.8      599.8     249.4
+SS      ``clk_core``  port regs   306     424.4     449.9      482.7     58.3
+SS      ``clk_reg``   registers   172     64.9      69.6       74.3      9.4
+SS      ``clk_reg``   port regs   49      64.9      69.1       73.7      8.8
+FF      ``clk_core``  registers   19,374  211.5     273.8      365.3     153.9
+FF      ``clk_core``  port regs   306     261.3     277.9      299.0     37.6
+FF      ``clk_reg``   registers   172     39.8      43.0       46.6      6.7
+FF      ``clk_reg``   port regs   49      39.8      42.5       45.2      5.4
 ======  ============  ==========  ======  ========  =========  ========  ===========
 
 The parent balances its tree against the mean. The tree stage and the ECO
@@ -245,19 +246,19 @@ endpoint, so a dash marks a group whose paths are the worst at no endpoint.
 =======================================  ============  ===============  ==============
 Ports                                    Clock         Setup SS (ps)    Hold FF (ps)
 =======================================  ============  ===============  ==============
-``smp_valid``                            ``clk_core``  62.1             \-
-``smp_sof``                              ``clk_core``  \-               23.7
-``smp_data``                             ``clk_core``  188.3            31.8
-``smp_ready``                            ``clk_core``  87.8             113.2
-``dec_ready``                            ``clk_core``  23.3             25.1
-``dec_valid``                            ``clk_core``  42.2             71.2
-``dec_sof``                              ``clk_core``  230.6            86.6
-``dec_data``                             ``clk_core``  212.5            71.6
-``reg_req``, ``reg_we``, ``reg_addr``,   ``clk_reg``   2,252.1          15.3
+``smp_valid``                            ``clk_core``  62.6             \-
+``smp_sof``                              ``clk_core``  \-               23.3
+``smp_data``                             ``clk_core``  188.8            31.4
+``smp_ready``                            ``clk_core``  87.1             113.6
+``dec_ready``                            ``clk_core``  24.0             24.6
+``dec_valid``                            ``clk_core``  40.4             71.7
+``dec_sof``                              ``clk_core``  229.9            87.1
+``dec_data``                             ``clk_core``  211.8            72.0
+``reg_req``, ``reg_we``, ``reg_addr``,   ``clk_reg``   2,252.2          15.3
 ``reg_wdata``
 ``reg_ack``, ``reg_rdata``               ``clk_reg``   2,513.3          51.8
-``scan_in``                              ``clk_core``  375.0            6.5
-``scan_out``                             ``clk_core``  235.0            78.1
+``scan_in``                              ``clk_core``  375.7            16.8
+``scan_out``                             ``clk_core``  229.6            78.0
 ``rst_core_n``, ``rst_reg_n``            own clock     936.5 (bound)    none
 =======================================  ============  ===============  ==============
 
@@ -286,12 +287,12 @@ the flat figures, which are arrivals at the pin from the clock edge at
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
 Output           Edge   SS model     SS earliest  SS gap     FF model     FF earliest  FF gap
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
-``dec_valid``    rise   831.7        585.0        246.7      516.0        352.7        163.3
-``dec_valid``    fall   837.0        594.0        243.1      514.0        358.3        155.7
-``smp_ready``    rise   880.6        683.2        197.4      496.0        396.9        99.1
-``smp_ready``    fall   848.9        683.5        165.4      503.2        400.6        102.6
+``dec_valid``    rise   833.5        585.4        248.1      517.5        352.9        164.6
+``dec_valid``    fall   838.5        594.4        244.1      515.3        358.5        156.7
+``smp_ready``    rise   881.0        683.5        197.5      496.2        397.1        99.1
+``smp_ready``    fall   849.3        684.1        165.2      503.3        400.7        102.6
 ``reg_ack``      rise   271.2        204.6        66.6       149.7        111.1        38.6
-``reg_ack``      fall   271.3        206.1        65.2       149.7        114.5        35.2
+``reg_ack``      fall   271.3        206.0        65.2       149.7        114.5        35.2
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
 
 All figures are in ps. The late arc of ``dec_valid`` comes from the core
@@ -402,25 +403,25 @@ estimates with the worst slack of the SRAM paths in flat timing.
 =============================  ======  ============  ==============
 Paths                          Corner  Slack (ps)    Estimated loss
 =============================  ======  ============  ==============
-from SRAM outputs, setup       SS      131.9         65 to 89
+from SRAM outputs, setup       SS      170.7         65 to 89
 from SRAM outputs, hold        FF      168.6         30 to 41
-to SRAM inputs, setup          SS      28.2          not known
-to SRAM inputs, hold           FF      6.5           not known
+to SRAM inputs, setup          SS      31.9          not known
+to SRAM inputs, hold           FF      7.8           not known
 =============================  ======  ============  ==============
 
 The slacks are sign-off's on the ECO's layout of run 7, over the endpoints
 whose worst path starts or ends at an SRAM pin. The reads keep their margin
 under this estimate. The setup and hold times at the SRAM inputs have no
 corner basis, and any error in them moves the input slack by the same
-amount. The hold at the SRAM inputs in use, with its worst case 6.5
+amount. The hold at the SRAM inputs in use, with its worst case 7.8
 ps, rests on the 50 ps of the typical view.
 
 11 Not checked
 ==============
 
-- The views are those of run 7 after the ECO. One ``clk_core`` port
-  register, the first of scan chain 5, is 55.1 ps from the mean arrival at
-  SS against 47.2 ps (section 5), so the block is not signed off.
+- The views are those of run 7 after the ECO, which sign-off passed in
+  full. A clean ``make signoff`` from an empty build folder has not been
+  run, so the block is not yet signed off.
 - The models hold no earliest clock-to-output arc (section 6.3), no shift
   mode and no typical corner. Their constraints are scalar at zero input
   slew, and the resistance of the parent's wires at the pins is not in them.

@@ -1209,11 +1209,14 @@ Unchanged cells are held in place while new and resized cells are
 legalized with two free sites on each side. Changed cells lose the wires of
 their nets, and cells within 1 um of them lose the wires of their nets of up
 to 16 pins. Detailed routing runs in a process of its own. On run 7 it
-stopped twice at its third iteration on the same two pins (DRT-1231), a scan
-enable pin and the D pin of a crossbar register, whose routed wires land
-where the ECO session's pin access has no access point inside the router's
-window. The router therefore starts again, up to four times, after the cells
-of the pins named in the log lose the wires of all their nets.
+stopped at its third iteration (DRT-1231) in the first three passes, each
+time on a pin of an unchanged register (a scan enable, a D and a scan
+input pin), whose routed wires land where the ECO session's pin access has
+no access point inside the router's window. The first and third stops fell
+on the same pins in both builds of the ECO. The router therefore starts again, up to four times, after
+the cells of the pins named in the log lose the wires of all their nets.
+Taking up the small nets of every cell on a clock net that is routed again
+did not prevent the stop of the second clock pass.
 
 14 Verification
 ===============

@@ -22,6 +22,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 7    905095c     GDS, full sign-off           -5.1         -5.1      -16.1     0         0          56%    ``r06_port_registers.rst``
 7e   460306e     ECO to ``eco``, sign-off     +10.2        0         -1.7      n/a       0          56%    ``r07_routed_eco.rst``
 7f   6784b13     ECO to ``eco2``, sign-off    +10.1        0         +0.3      n/a       0          56%    ``r07_routed_eco.rst``
+7g   ce5ce43     ECO rebuilt, sign-off        +10.5        0         +2.0      n/a       0          56%    ``r07_eco_rebuild.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -54,3 +55,9 @@ Runs 7e and 7f are run 7's routed layout after the ECO passes of ``make eco``
 pass, 7f after the second timing pass. Their figures are sign-off's (worst
 of every mode and corner), their DRC count the router's, which sign-off's DRC
 and routing checks confirm, and their area the flow's final report.
+
+Run 7g is the ECO of ``make eco`` built again on run 7's routed layout with
+the scripts of ``ce5ce43`` (dont-use list, size steps on the extraction and
+margins in ps in the timing pass, scan chain heads in the port-register
+lists). Its figures are sign-off's, which passed in full, its DRC count the
+router's and its area the flow's final report.

@@ -14,60 +14,58 @@ red: the northeast keep-out).
 
 ## Status
 
-The design is **not signed off**. The last layout is run 7 (RTL `3a3f1b9`, synthesis of `cd86175`,
-two-cut rail via stacks of `7ff9857`, clock-tree stage of `905095c`) after the four ECO passes of
-`make eco` (flow variants `eco_clock`, `eco_clock2`, `eco`, `eco2`), built with the ECO scripts of
-`460306e`, in the four passes that `make eco` runs from `6784b13`. The sign-off command judged it in full with
-`signoff run signoff/walleye_teq.toml -j 6 --record` (variant `eco2`): SIGNOFF FAIL, 27 checks pass,
-electrical fails (its pending row was written after the run had started) and clocks stands open.
-Both stand in `signoff/pending` with their figures and causes. The record of
-the ECO is `runs/r07_routed_eco.rst`, and that of runs 6 and 7 `runs/r06_port_registers.rst`. The
-RTL was frozen at `aff83f8` and changed once, at `3a3f1b9`, to remove constant and duplicate
-detector registers that the rtl check's report listed. A clean `make signoff` has not been run.
+The last layout is run 7 (RTL `3a3f1b9`, synthesis of `cd86175`, two-cut rail via stacks of
+`7ff9857`, clock-tree stage of `905095c`) after the four ECO passes of `make eco` (flow variants
+`eco_clock`, `eco_clock2`, `eco`, `eco2`) with the scripts of `ce5ce43`. The sign-off command judged
+it in full with `signoff run signoff/walleye_teq.toml -j 8 --record` (variant `eco2`): **SIGNOFF
+PASS**, 29 checks pass, with an empty `signoff/pending`. The own checks pass on the same layout. Its
+record is `runs/r07_eco_rebuild.rst`; the first build of the ECO is in `runs/r07_routed_eco.rst` and
+runs 6 and 7 in `runs/r06_port_registers.rst`. The RTL was frozen at `aff83f8` and changed once, at
+`3a3f1b9`, to remove constant and duplicate detector registers that the rtl check's report listed.
+
+The design is **not yet signed off**. Sign-off is one `make signoff` from a clean checkout with an
+empty `build/`, and that has not been run. Run 7's layout was built with a clock-tree stage that
+predates the scan chain heads in the port-register list (`6784b13`), so a clean run builds a
+different layout, and at eight threads it takes about seven hours (flow 2.3 h, ECO 4 h, views and
+sign-off 1 h).
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
-are those of run 7 after the ECO unless a row says otherwise.
+are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
 | Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 7 ECO |
-| clk_core setup | 943 ps at SS with OCV | +10.1 ps at SS (run 7 before the ECO: -5.1 ps) | sign-off, run 7 ECO |
-| Hold | met at every corner | +0.3 ps at FF, +6.1 ps at TT (run 7: -16.1 ps at FF on 30 endpoints) | sign-off, run 7 ECO |
+| clk_core setup | 943 ps at SS with OCV | +10.5 ps at SS (run 7 before the ECO: -5.1 ps) | sign-off, run 7 ECO |
+| Hold | met at every corner | +2.0 ps at FF, +7.5 ps at TT, +14.2 ps at SS (run 7: -16.1 ps at FF on 30 endpoints) | sign-off, run 7 ECO |
 | clk_reg | 5.0 ns | met | sign-off, run 7 ECO |
-| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers up to 54.4 ps from the mean arrival at SS against 47.2 ps (1 of 320 over, the first register of scan chain 5; 39.1 ps at TT, 30.1 ps at FF); open | sign-off, run 7 ECO |
-| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 43.6 ps at TT on the register clock pins (sign-off; run 7: 100.6 ps); 59.7 ps at SS, 53.0 ps at TT, 52.0 ps at FF over all 25,371 clock-tree pins (`make check-clock-slew`; run 7: 140.6 ps at SS) | run 7 ECO |
-| Slew | 320 ps | 9 pins over at SS (449 ps at `_174917_/A`) and 23.7 fF against 23.04 fF at `wire26550/Y`, on one net that the ECO buffered; open | sign-off electrical, run 7 ECO |
+| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing (worst `dec_ready`, +24.0 ps setup at SS); `clk_core` port registers at most 33.3 ps from the mean arrival at SS against 47.2 ps (23.6 ps at TT, 20.7 ps at FF) | sign-off, run 7 ECO |
+| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 43.6 ps at TT on the register clock pins (sign-off; run 7: 100.6 ps); 60.6 ps at SS, 52.9 ps at TT, 51.8 ps at FF over all 25,367 clock-tree pins (`make check-clock-slew`; run 7: 140.6 ps at SS) | run 7 ECO |
+| Slew | 320 ps, Liberty capacitance limits | 312.3 ps at SS worst, 0 pins over; 19.5 fF worst against 23.04 fF (run 7: 27 pins over, 330.8 ps) | sign-off electrical, run 7 ECO |
 | Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, `make scan-shift` (8 chains pass), `make four-state` (passes), run 7 ECO |
-| SLVT share | at most 25% of instances | 16.97% (29,246 of 172,377 standard cells) | `make check-layout`, run 7 ECO |
+| SLVT share | at most 25% of instances | 16.97% (29,255 of 172,388 standard cells) | `make check-layout`, run 7 ECO |
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
 | Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 7 ECO |
 | Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 7 ECO |
 | Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; routing check passes | sign-off routing, run 7 ECO |
-| Static IR drop | 3% per rail | 1.97% VDD, 1.97% VSS at 176.3 mW (feed points every 10 x 15 um) | sign-off ir, `make check-ir`, run 7 ECO |
+| Static IR drop | 3% per rail | 1.965% VDD, 1.965% VSS at 176.3 mW (feed points every 10 x 15 um) | sign-off ir, `make check-ir`, run 7 ECO |
 | Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 7 ECO |
 | DRC and LVS | clean | both pass | sign-off, run 7 ECO |
 | Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist (run 5's synthesis, unchanged), size check passes | sign-off size, run 7 ECO |
 
 ## Open
 
-- Port skew. One of sign-off's 320 `clk_core` port registers, `u_pdec.u_column.decide_hold[335]`,
-  the first register of scan chain 5 behind `scan_in[5]`, is 54.4 ps from the mean arrival at SS
-  against 47.2 ps. The tree stage's and the ECO's own lists of port registers left the scan chain
-  heads out (313 registers). From `6784b13` both follow `scan_in` to each chain's first register and
-  count the same 320 as sign-off, but no run has used them yet.
-- Slew and capacitance. Nine pins at SS are over 320 ps (449 ps at `_174917_/A`) and one output
-  carries 23.7 fF against 23.04 fF (`wire26550/Y`). The ECO's timing pass judges the nets that it
-  creates without their wires, and both timing passes buffered one 90 um net that crosses the
-  extrinsic field at its driver end (x = 271.8 um) instead of near its load (x = 181.3 um). The
-  slew pins of run 7 itself (27, 330.8 ps) are repaired.
+- A clean `make signoff` from an empty `build/` has not been run, so the design is not signed off.
+  At eight threads it takes about seven hours, longer than one working session, most of it in the
+  four ECO passes (63, 64, 72 and 41 minutes on run 7).
 - The ECO's detailed routing stopped on a pin access error (DRT-1231) at its third iteration in
-  three of the four passes on run 7. Each time it was started again with the nets of the named
-  cells taken up and then routed to no marker, at the cost of one more attempt of about 25 minutes. The error lies in
-  the router's handling of routed wires that land on a pin away from this session's access points;
-  it was not removed.
-- A clean `make signoff` from an empty `build/` has not been run. The layout that sign-off judged is
-  run 7 (its clock-tree stage predates the scan-chain port registers) through `make eco`.
+  three of the four passes on run 7, each time on a pin of an unchanged register. Each was started
+  again with the nets of the named cell taken up and then routed to no marker, at the cost of one
+  more attempt of about 25 minutes. Taking up more nets around the rerouted clock nets did not
+  prevent it.
+- The ECO's timing pass judges the buffers and nets that it adds without their wires. Its second
+  pass and the size steps on the extraction cover this on run 7, where the last slew pin is at
+  312.3 ps against 320 ps.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
@@ -97,7 +95,7 @@ that is signed off.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout flow by stage, each stage saved under `build/flow` |
-| `make eco` | ECO on the routed database in three passes (clock nets twice, then slew, setup and hold), flow variants `eco_clock`, `eco_clock2` and `eco` |
+| `make eco` | ECO on the routed database in four passes (clock nets twice, then slew, setup and hold twice), flow variants `eco_clock`, `eco_clock2`, `eco` and `eco2` |
 | `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, checked against the layout, LEF and Liberty copied to `views/` |
 | `make check-stack`, `make check-layout`, `make check-ir`, `make check-clock-slew` | own checks of the GDS, the final layout, the drop figures and the clock-path slew at SS, TT and FF |
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state run after reset |
