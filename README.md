@@ -78,7 +78,7 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `6784b13` it passed in 9 minutes with six threads and an empty HOME
+On a clean checkout of commit `c921bfe` it passed in 8 minutes with six threads and an empty HOME
 (37 minutes before these CI settings), on a machine
 shared with other runs. It runs the model's unit tests and checks the committed
 vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
