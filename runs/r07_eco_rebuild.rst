@@ -126,7 +126,14 @@ Sign-off judged the layout of ``eco2`` in full with an empty pending list
   figures: ... power_mw=176.31 period_ns=0.943 setup_slack_ns=0.010474 hold_slack_ns=0.00204 ...
   SIGNOFF PASS walleye_teq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The run wrote its figures to ``runs/signoff.csv``. The table compares the
+The run wrote its figures to ``runs/signoff.csv``. A second whole run with
+the release bars (``--release -j 12``, ``build/signoff/s7release``) passed
+as well, with the record compared::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS walleye_teq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The table compares the
 two builds of the ECO on run 7.
 
 ==================================  ========================  ========================

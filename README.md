@@ -18,7 +18,8 @@ The last layout is run 7 (RTL `3a3f1b9`, synthesis of `cd86175`, two-cut rail vi
 `7ff9857`, clock-tree stage of `905095c`) after the four ECO passes of `make eco` (flow variants
 `eco_clock`, `eco_clock2`, `eco`, `eco2`) with the scripts of `ce5ce43`. The sign-off command judged
 it in full with `signoff run signoff/walleye_teq.toml -j 8 --record` (variant `eco2`): **SIGNOFF
-PASS**, 29 checks pass, with an empty `signoff/pending`. The own checks pass on the same layout. Its
+PASS**, 29 checks pass, with an empty `signoff/pending`, and a second whole run with the release
+bars (`--release`) passed too (30 checks, the record compared). The own checks pass on the same layout. Its
 record is `runs/r07_eco_rebuild.rst`; the first build of the ECO is in `runs/r07_routed_eco.rst` and
 runs 6 and 7 in `runs/r06_port_registers.rst`. The RTL was frozen at `aff83f8` and changed once, at
 `3a3f1b9`, to remove constant and duplicate detector registers that the rtl check's report listed.
