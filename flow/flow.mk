@@ -133,7 +133,15 @@ ORFS_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(NUM_CORES) \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# $(1) source results, $(2) variant, $(3) its results, $(4) pass script
+# The passes before the last write only what the next one reads: the
+# database, the netlist and the extraction. Their stage report leaves out
+# the metrics, the grid analysis and the corner tables (1.8 instead of
+# 9.8 minutes on run 7's first clock pass, with the same SPEF byte for
+# byte but its date line, and the same database and netlist).
+ECO_EXTRACT_ONLY = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= POST_FINAL_REPORT_TCL=
+
+# $(1) source results, $(2) variant, $(3) its results, $(4) pass script,
+# $(5) settings of its stage report
 define eco_pass
 	rm -rf $(3) $(FLOW_WORK)/logs/asap7/walleye_teq/$(2) $(FLOW_WORK)/reports/asap7/walleye_teq/$(2)
 	mkdir -p $(3)
@@ -151,20 +159,20 @@ define eco_pass
 	done; \
 	test -f $(3)/6_1_fill.odb
 	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
-	$(call ORFS_VARIANT,$(2)) do-6_report
+	$(call ORFS_VARIANT,$(2)) do-6_report $(5)
 endef
 
 # The clock pass runs twice, because the routes of its new nets detour too,
 # and so does the timing pass, because it judges its new nets unrouted.
 .PHONY: eco eco-clock eco-clock2 eco-hold
 eco-clock: final
-	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl)
+	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl,$(ECO_EXTRACT_ONLY))
 
 eco-clock2: eco-clock
-	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_CLOCK_VARIANT)2,$(ECO_CLOCK2_RESULTS),eco_clock.tcl)
+	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_CLOCK_VARIANT)2,$(ECO_CLOCK2_RESULTS),eco_clock.tcl,$(ECO_EXTRACT_ONLY))
 
 eco-hold: eco-clock2
-	$(call eco_pass,$(ECO_CLOCK2_RESULTS),eco,$(ECO_HOLD_RESULTS),eco_hold.tcl)
+	$(call eco_pass,$(ECO_CLOCK2_RESULTS),eco,$(ECO_HOLD_RESULTS),eco_hold.tcl,$(ECO_EXTRACT_ONLY))
 
 eco: eco-hold
 	$(call eco_pass,$(ECO_HOLD_RESULTS),$(ECO_VARIANT),$(ECO_RESULTS),eco_hold.tcl)
