@@ -1174,7 +1174,11 @@ into one wide word named after the first (``slot[0][92]`` for
 ``make eco`` mends the routed layout of the flow in four passes. Each pass
 is a flow variant of its own that starts from the previous layout and its
 extraction, and ends with the flow's final report, which extracts the
-result for the next pass.
+result for the next pass. The first three passes run that report without
+its metrics, grid analysis and corner tables (``f12f8a0``), which no later
+pass reads: on run 7's first clock pass it took 1.8 instead of 9.8 minutes
+and wrote the same database, netlist and SPEF, byte for byte but the SPEF's
+date line. The last pass runs the full report.
 
 ===============  ==============================================================
 Pass             Changes
