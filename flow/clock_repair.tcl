@@ -177,6 +177,7 @@ proc ::clock_net_repair {limit buffer_cell compact parasitics} {
   set reach   [expr {round($compact * $dbu)}]
   set added   0
   set resized 0
+  set last    -1
   for {set round 0} {$round < 16} {incr round} {
     # Slews of nets behind a resized driver stayed stale without the reset
     estimate_parasitics -$parasitics
@@ -185,6 +186,19 @@ proc ::clock_net_repair {limit buffer_cell compact parasitics} {
     if {[llength $work] == 0} {
       break
     }
+    # A round that leaves as many nets over as the one before is splitting
+    # the same nets again: each split of one compact group puts a buffer
+    # halfway to it, so the nets grew chains of repeaters that added their
+    # delay to the branch and none of its slew. The repair stops there and
+    # names the nets it leaves.
+    if {$last >= 0 && [llength $work] >= $last} {
+      foreach item $work {
+        set net [lindex $item 0]
+        utl::info FLW 942 [format "cts: clock net %s left at %.1f ps" [$net getName] [::clock_net_slew $net]]
+      }
+      break
+    }
+    set last [llength $work]
 
     set changed 0
     set resizes {}
