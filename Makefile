@@ -14,13 +14,17 @@ THREADS      ?= 8
 # Model and vectors
 # ----------------------------------------------------------------------------
 
-.PHONY: cases model-check
+.PHONY: cases model-check stamps-test
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check --out tests/cases
+
+# The stage keys (scripts/stamps.py) on a toy build of two stages
+stamps-test:
+	$(PYTHON) scripts/test_stamps.py
 
 # ----------------------------------------------------------------------------
 # Function: testbench, coverage, mutants
@@ -95,6 +99,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@failed=""; \
 	{ $(MAKE) --no-print-directory model-check && \
+	  $(MAKE) --no-print-directory stamps-test && \
 	  signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \

@@ -29,38 +29,60 @@ FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/walleye_teq/$(FLOW_VARIANT)
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/walleye_teq/$(FLOW_VARIANT)
 CI_PLACED_ODB  = $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# Content keys of the stages (flow/stages.toml). restore runs with the
+# platform, ahead of every stage, and record after each stage, so that a
+# kept build/ in a fresh checkout resumes at the first stage whose inputs
+# changed in content.
+STAMPS = $(FLOW_PYTHON) $(CURDIR)/scripts/stamps.py --table $(CURDIR)/flow/stages.toml --root $(CURDIR) \
+           --value work=$(FLOW_WORK) --value variant=$(FLOW_VARIANT) \
+           --value flow_home=$(FLOW_HOME) --value platform=$(PLATFORM7_DIR) \
+           --setting threads=$(NUM_CORES) --setting 'dont_use=$(FLOW_DONT_USE)' \
+           --setting variant=$(FLOW_VARIANT)
+
 # ============================================================================
 # Platform
 # ============================================================================
 
-.PHONY: platform
+.PHONY: platform stamps-status
 platform:
 	$(FLOW_PYTHON) scripts/platform7.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM7_DIR)
+	$(STAMPS) restore
+
+stamps-status: platform
+	$(STAMPS) status
 
 # ============================================================================
 # Stages
 # ============================================================================
 
 # ORFS rebuilds each stage database from the one before, so a changed input
-# reruns its own stage and those after it.
+# reruns its own stage and those after it. Each stage before the one asked
+# for runs as an ORFS target of its own, and the keys are recorded after
+# each, also when it fails.
+FLOW_STAGES = synth floorplan place cts grt route finish
+flow_upto   = for stage in $(wordlist 1,$(1),$(FLOW_STAGES)); do \
+                $(ORFS) $$stage || { $(STAMPS) record; exit 1; }; \
+                $(STAMPS) record; \
+              done
+
 .PHONY: synth floorplan place cts route final
 synth: platform
-	$(ORFS) synth
+	$(call flow_upto,1)
 
 floorplan: platform
-	$(ORFS) floorplan
+	$(call flow_upto,2)
 
 place: platform
-	$(ORFS) place
+	$(call flow_upto,3)
 
 cts: platform
-	$(ORFS) cts
+	$(call flow_upto,4)
 
 route: platform
-	$(ORFS) route
+	$(call flow_upto,6)
 
 final: platform
-	$(ORFS) finish
+	$(call flow_upto,7)
 
 # ============================================================================
 # Continuous integration
@@ -162,18 +184,41 @@ define eco_pass
 	$(call ORFS_VARIANT,$(2)) do-6_report $(5)
 endef
 
+# Each pass is a file target, eco_pass.done in its results, written when
+# the pass has finished, and the keys are recorded after it (also when it
+# fails). A pass runs again when its source or a script of the ECO is newer.
+ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/,flow.mk eco_clock.tcl eco_hold.tcl eco_place.tcl eco_route.tcl \
+                clock_repair.tcl clock_ports.tcl grt_pre.tcl final_report.tcl)
+eco_target  = $(MAKE) --no-print-directory $(1) || { $(STAMPS) record; exit 1; }; $(STAMPS) record
+
 # The clock pass runs twice, because the routes of its new nets detour too,
 # and so does the timing pass, because it judges its new nets unrouted.
 .PHONY: eco eco-clock eco-clock2 eco-hold
 eco-clock: final
-	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl,$(ECO_EXTRACT_ONLY))
+	$(call eco_target,$(ECO_CLOCK_RESULTS)/eco_pass.done)
 
 eco-clock2: eco-clock
-	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_CLOCK_VARIANT)2,$(ECO_CLOCK2_RESULTS),eco_clock.tcl,$(ECO_EXTRACT_ONLY))
+	$(call eco_target,$(ECO_CLOCK2_RESULTS)/eco_pass.done)
 
 eco-hold: eco-clock2
-	$(call eco_pass,$(ECO_CLOCK2_RESULTS),eco,$(ECO_HOLD_RESULTS),eco_hold.tcl,$(ECO_EXTRACT_ONLY))
+	$(call eco_target,$(ECO_HOLD_RESULTS)/eco_pass.done)
 
 eco: eco-hold
+	$(call eco_target,$(ECO_RESULTS)/eco_pass.done)
+
+$(ECO_CLOCK_RESULTS)/eco_pass.done: $(FLOW_RESULTS)/6_final.gds $(ECO_SCRIPTS)
+	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl,$(ECO_EXTRACT_ONLY))
+	touch $@
+
+$(ECO_CLOCK2_RESULTS)/eco_pass.done: $(ECO_CLOCK_RESULTS)/eco_pass.done $(ECO_SCRIPTS)
+	$(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_CLOCK_VARIANT)2,$(ECO_CLOCK2_RESULTS),eco_clock.tcl,$(ECO_EXTRACT_ONLY))
+	touch $@
+
+$(ECO_HOLD_RESULTS)/eco_pass.done: $(ECO_CLOCK2_RESULTS)/eco_pass.done $(ECO_SCRIPTS)
+	$(call eco_pass,$(ECO_CLOCK2_RESULTS),eco,$(ECO_HOLD_RESULTS),eco_hold.tcl,$(ECO_EXTRACT_ONLY))
+	touch $@
+
+$(ECO_RESULTS)/eco_pass.done: $(ECO_HOLD_RESULTS)/eco_pass.done $(ECO_SCRIPTS)
 	$(call eco_pass,$(ECO_HOLD_RESULTS),$(ECO_VARIANT),$(ECO_RESULTS),eco_hold.tcl)
 	$(call ORFS_VARIANT,$(ECO_VARIANT)) do-gds
+	touch $@

@@ -60,6 +60,8 @@ $(sort $(VIEWS_INPUTS)):
 views: $(VIEWS_FILES) $(VIEWS_CHECKS) $(VIEWS_CLOCKS) $(VIEWS_KEPT)
 	@grep -h -E '^(PASS|ABSTRACT CHECK|TIMING MODEL)' $(VIEWS_CHECKS)
 	@cat $(VIEWS_CLOCKS)
+	touch $(VIEWS_DIR)/views.done
+	$(STAMPS) record
 
 .SECONDARY: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_WORK)/flat_ff.tsv
 

@@ -96,6 +96,7 @@ that is signed off.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout flow by stage, each stage saved under `build/flow` |
+| `make stamps-status` | the stages of `flow/stages.toml` with the state of their keys |
 | `make eco` | ECO on the routed database in four passes (clock nets twice, then slew, setup and hold twice), flow variants `eco_clock`, `eco_clock2`, `eco` and `eco2` |
 | `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, checked against the layout, LEF and Liberty copied to `views/` |
 | `make check-stack`, `make check-layout`, `make check-ir`, `make check-clock-slew` | own checks of the GDS, the final layout, the drop figures and the clock-path slew at SS, TT and FF |
@@ -103,7 +104,14 @@ that is signed off.
 | `make feed-points` | regenerates `signoff/feed_points.toml` from the floorplan |
 | `make ci-place`, `make check-floorplan` | synthesis through global placement with its checks, floorplan check |
 
-The build folder `build/` is created by the first command. Tools needed, all installed on the
+The build folder `build/` is created by the first command. A kept `build/` resumes in a fresh
+checkout: each stage of `flow/stages.toml` (the seven flow stages, the four ECO passes and the
+views) records a key of the content of its inputs, the thread count and the dont-use list when it
+finishes (`scripts/stamps.py`), and before the flow runs, the results of every stage whose key
+still matches are dated after the checkout, so that make rebuilds from the first stage whose
+inputs changed in content rather than in date. `make stamps-status` lists the stages, and
+`make stamps-test` tests the keys on a toy build of two stages. The thread count is part of the
+key, because the router's results depend on it: resume with the `THREADS` of the interrupted run. Tools needed, all installed on the
 machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
 Yosys (with read_slang), Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with
 NumPy. The vectors depend on NumPy's random generator streams (NumPy 2.4).
