@@ -792,7 +792,17 @@ below.
    group far from its driver gets a repeater halfway, and a net whose loads
    all lie within 30 um of a weak driver gets ``BUFx16f`` or ``ICGx5``.
    Nets are taken from the root down, since a slow edge slows every net
-   below it.
+   below it. The repair stops at the first round that leaves as many nets
+   over the limit as the round before, and names the nets it leaves, which
+   the ECO's clock passes then judge on the extraction (``257e7ed``). On
+   the placement of the clean run of ``f12f8a0`` eight or nine repeater nets
+   stayed over from the third round on, and each of the thirteen rounds
+   after it put another repeater halfway on them: a chain of seven
+   ``BUFx16f`` on the free register tree made its registers 111 ps late
+   (``u_ctrl.sphase[2]`` at 737 ps against 626 ps with the stop, at the
+   clock-tree stage), which left the enable of
+   ``u_pdec.u_row_gate`` at -35.6 ps after global route and the worst setup
+   path of the routed layout, from ``u_ctrl.sphase[0]``, at -39.8 ps.
 5. The port registers of the ``smp_`` and ``dec_`` interfaces and the last
    register of each ``clk_core`` scan chain, which drives ``scan_out``, are
    brought to within 30 ps of the mean clock arrival of all registers of
