@@ -23,6 +23,9 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 7e   460306e     ECO to ``eco``, sign-off     +10.2        0         -1.7      n/a       0          56%    ``r07_routed_eco.rst``
 7f   6784b13     ECO to ``eco2``, sign-off    +10.1        0         +0.3      n/a       0          56%    ``r07_routed_eco.rst``
 7g   ce5ce43     ECO rebuilt, sign-off        +10.5        0         +2.0      n/a       0          56%    ``r07_eco_rebuild.rst``
+8    f12f8a0     ECO pass 3 (stopped)         -39.8        -2,638    -11.2     0         0          56%    ``r08_clean_runs.rst``
+8c   257e7ed     global route                 +5.1         0         +13.3     0         not run    56%    ``r08_clean_runs.rst``
+9    6d3d328     running                      see record   n/a       n/a       n/a       n/a        n/a    ``r08_clean_runs.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -61,3 +64,13 @@ the scripts of ``ce5ce43`` (dont-use list, size steps on the extraction and
 margins in ps in the timing pass, scan chain heads in the port-register
 lists). Its figures are sign-off's, which passed in full, its DRC count the
 router's and its area the flow's final report.
+
+Run 8 is the first ``make signoff`` from a clean clone with an empty build
+folder, at fourteen threads. Its figures are the flow's final report on the
+routed layout before the ECO (worst of the corners, setup TNS at SS), its
+DRC count the router's, its area the flow's. It was stopped in the routing
+of its fourth ECO pass, and sign-off did not judge it. Run 8c takes run 8's
+placement through the tree stage and global route with the clock repair's
+stop of ``257e7ed``, with the flow's figures after global route. Run 9 is
+``make signoff`` from a clean clone of ``6d3d328``.
+

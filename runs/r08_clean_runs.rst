@@ -1,0 +1,151 @@
+=====================================================
+Runs 8 and 9: Clean Runs and the Clock Repair's Stop
+=====================================================
+
+1 What was run
+==============
+
+Run 8 is ``make signoff THREADS=14`` on a clean clone of ``f12f8a0`` with an
+empty build folder, the first run of the whole target from nothing. It
+built the layout to GDS in 1 h 37 min and ran the first three ECO passes,
+and was stopped in the routing of the fourth, after 3 h, because its setup
+and port-register misses rest on one cause in the clock-tree stage
+(section 2), which the ECO does not reach. Its sign-off was not run.
+
+Trial 8c takes run 8's placement (results up to ``3_place``, copied) through
+the clock-tree stage and global route with the clock repair of ``257e7ed``,
+in a variant of its own at four threads (``crfix``).
+
+Run 9 is ``make signoff THREADS=14`` on a clean clone of ``6d3d328`` (the
+repair's stop and the stage keys of ``895d94c``) with an empty build folder,
+started at 20:57 UTC. Its state when this record was written is in
+section 5.
+
+The stage times of run 8 at fourteen threads, from the stage logs:
+
+==========================  ==========
+Stage                       Wall time
+==========================  ==========
+Synthesis                   2.7 min
+Floorplan and grid          2.2 min
+Global placement            16.1 min
+Resize, detailed placement  5.1 min
+Clock tree                  13.4 min
+Global route                24.6 min
+Detailed route              23.4 min
+Final report                8.3 min
+ECO pass ``eco_clock``      20.3 min
+ECO pass ``eco_clock2``     20.0 min
+ECO pass ``eco``            24.6 min
+==========================  ==========
+
+No ECO pass of run 8 stopped on a pin access error (DRT-1231); each routed
+in one attempt. At eight threads run 7's detailed route took 47 min and its
+global route 31.5 min.
+
+2 Cause
+=======
+
+After detailed routing run 8 missed setup by 39.8 ps at SS (run 7: 5.1 ps),
+on a path from the scan-phase register of the controller::
+
+  Startpoint: u_ctrl.sphase[0]
+  Endpoint: u_pdec.u_row.g_extrinsic.u_out.delay_hard[2]
+                                -39.83   slack (VIOLATED)
+
+and its global route had left the enable of the row clock gate of the
+product decoder at -35.6 ps (run 7: met)::
+
+  Startpoint: u_ctrl.sphase[2]
+  Endpoint: u_pdec.u_row_gate.u_icg
+          (rising clock gating-check end-point clocked by clk_core)
+                                -35.62   slack (VIOLATED)
+
+The launch clock of the controller came late. ``u_ctrl`` sits on the free
+register tree, which the tree builder balances against the gated trees,
+and in run 8 seven ``BUFx16f`` clock repeaters in a row lay on its branch::
+
+  0.81  583.29 ^ clock_repeater_25515370/A (BUFx16f_ASAP7_75t_L)
+  ...
+  1.14  705.75 ^ clkbuf_leaf_2_clk_core_regs/A (BUFx12_ASAP7_75t_L)
+  1.46  737.13 ^ u_ctrl.sphase[2]/CLK (SDFHx4_ASAP7_75t_SL)
+
+They come from the clock-net repair of the tree stage (step 4 of section 9.1
+of the plan). It ran all sixteen of its rounds, and from the third round on
+the same eight or nine nets stayed over 60 ps::
+
+  [INFO FLW-0936] cts: clock repair round 2, 8 nets over 60 ps
+  [INFO FLW-0936] cts: clock repair round 3, 8 nets over 60 ps
+  ...
+  [INFO FLW-0936] cts: clock repair round 15, 9 nets over 60 ps
+  [INFO FLW-0937] cts: clock repair added 275 buffers and resized 64 drivers
+
+Each round puts a repeater halfway to a compact group of loads, so a net
+that stays slow for another reason grows a chain, and the chain adds its
+delay to everything below it. Run 7's repair had stopped after six rounds,
+the last three with eight nets over, because its last round changed
+nothing. At the clock-tree stage ``u_ctrl.sphase[2]``
+saw its clock at 737.0 ps in run 8 against 622.2 ps in run 7, and the
+enable of the row gate had -3.6 ps there against +12.3 ps.
+
+The same late branch carries port registers, and the routed tree of run 8
+left 40 of the 320 port registers of ``clk_core`` more than 47.2 ps from the
+mean arrival (-34.2 to +68.6 ps). The ECO's clock passes moved 32 and then
+106 of them to earlier clock nets, and 46 were still over before the timing
+pass, 49 before the last pass.
+
+3 Fix
+=====
+
+The repair stops at the first round that leaves as many nets over the limit
+as the round before, and names the nets it leaves (``257e7ed``). The ECO's
+clock passes judge those nets on the extraction, as before.
+
+==================================  ========================  ========================  ========================
+Figure                              Run 7 (8 threads)         Run 8 (``f12f8a0``)       Trial 8c (``257e7ed``)
+==================================  ========================  ========================  ========================
+Clock repair rounds, nets left      6, 8 over                 16, 9 over                3, 8 over (61 to 83 ps)
+Buffers added, drivers resized      249, 27                   275, 64                   248, 33
+``u_ctrl.sphase[2]`` clock at CTS   622.2 ps                  737.0 ps                  626.3 ps
+Row gate enable at CTS              +12.3 ps                  -3.6 ps                   +8.3 ps
+Port registers after the tree       -26.0 to +31.8, 0 over    -29.3 to +47.1, 0 over    -29.2 to +47.2, 3 over
+Setup after the tree stage          +5.0 ps                   -3.3 ps                   +4.9 ps
+Setup, hold after global route      +4.6, +10.6 ps            -35.6, -0.8 ps            +5.1, +13.3 ps
+Setup TNS after global route        0                         -4,529 ps                 0
+Setup, hold after detailed route    -5.1, -16.1 ps            -39.8, -11.2 ps           not routed
+Setup in the ECO's timing pass      +10.1 ps, none repaired   -49.4 to -9.5 ps          not routed
+==================================  ========================  ========================  ========================
+
+Run 7 counted 306 port registers at the tree stage, before the scan chain
+heads joined the list (``6784b13``); runs 8 and 8c count 320. The slacks
+are the flow's at SS (setup) and FF (hold), with placement parasitics at the
+tree stage and global-route parasitics after global route. The figure of
+run 8's timing pass are the pass's own on the extraction of the second
+clock pass, before and after its sizing (70 cells, no buffers), before its
+new cells were routed; run 7's pass found no setup path under its 5 ps
+margin. The clock-gate slacks at the tree
+stage come from a session of their own on each tree database
+(``report_checks`` to each ``ENA`` pin with placement parasitics).
+
+4 Stage keys
+============
+
+Run 8 also showed that a clean run takes about five hours at fourteen
+threads, more than one working session leaves after the work that it
+checks. From ``895d94c`` every stage of ``flow/stages.toml`` records, when it
+finishes, a key of the content of its inputs, the thread count and the
+dont-use list (``scripts/stamps.py``), and the ECO passes are file targets.
+In a fresh checkout the flow dates the results of each stage whose key
+still matches after the checkout, so that make resumes at the first stage
+whose inputs changed in content. ``make stamps-test`` runs the keys on a toy
+build of two stages: a kept build is up to date after a fresh checkout, a
+changed input rebuilds its stage and those after it, and a result written
+again after its key was recorded is built again. The test failed as it
+should with the dating step taken out of the script (two of its checks) and
+with the key compared without the size and date of the result (one).
+
+5 Run 9
+=======
+
+Run 9 started at 20:57 UTC on ``6d3d328``. Its figures are added to this
+record when it has finished.

@@ -14,7 +14,7 @@ red: the northeast keep-out).
 
 ## Status
 
-The last layout is run 7 (RTL `3a3f1b9`, synthesis of `cd86175`, two-cut rail via stacks of
+The last layout that sign-off judged is run 7 (RTL `3a3f1b9`, synthesis of `cd86175`, two-cut rail via stacks of
 `7ff9857`, clock-tree stage of `905095c`) after the four ECO passes of `make eco` (flow variants
 `eco_clock`, `eco_clock2`, `eco`, `eco2`) with the scripts of `ce5ce43`. The sign-off command judged
 it in full with `signoff run signoff/walleye_teq.toml -j 8 --record` (variant `eco2`): **SIGNOFF
@@ -25,10 +25,18 @@ runs 6 and 7 in `runs/r06_port_registers.rst`. The RTL was frozen at `aff83f8` a
 `3a3f1b9`, to remove constant and duplicate detector registers that the rtl check's report listed.
 
 The design is **not yet signed off**. Sign-off is one `make signoff` from a clean checkout with an
-empty `build/`, and that has not been run. Run 7's layout was built with a clock-tree stage that
-predates the scan chain heads in the port-register list (`6784b13`), so a clean run builds a
-different layout, and at eight threads it takes about seven hours (flow 2.3 h, ECO 4 h, views and
-sign-off 1 h).
+empty `build/`. The first such run (run 8, `make signoff THREADS=14` on `f12f8a0`, record
+`runs/r08_clean_runs.rst`) built the layout to GDS in 1 h 37 min and ran three of the four ECO
+passes in about 20 to 25 minutes each, and was stopped there: its setup was -39.8 ps at SS after
+detailed routing and -9.5 ps after the ECO's timing pass, and 46 to 49 of the 320 port registers of
+`clk_core` lay more than 47.2 ps from the mean. Both misses came from the clock-tree stage, whose
+clock-net repair ran all sixteen rounds on eight or nine nets it could not mend and left a chain of seven
+repeaters on the free register tree (111 ps late at the controller's registers). The repair now
+stops at the first round without progress (`257e7ed`). On run 8's placement that gave +5.1 ps setup
+and +13.3 ps hold after global route, against -35.6 ps and -0.8 ps (trial 8c). Run 9,
+`make signoff THREADS=14` on a clean clone of `6d3d328` with the repair's stop and the stage keys,
+was started at 20:57 UTC and had not finished when this README was written; its figures are not
+in the table below.
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
 are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
@@ -56,11 +64,14 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
 
 ## Open
 
-- A clean `make signoff` from an empty `build/` has not been run, so the design is not signed off.
-  At eight threads it takes about seven hours, longer than one working session, most of it in the
-  four ECO passes (63, 64, 72 and 41 minutes on run 7).
+- No clean `make signoff` from an empty `build/` has finished with SIGNOFF PASS, so the design is
+  not signed off. Run 8 (`f12f8a0`) missed setup and the port-register spread and was stopped in
+  its ECO; run 9 (`6d3d328`) was running. A clean run takes about five hours at fourteen threads,
+  so a run that a working session cuts off resumes in the next from the stage keys of the kept
+  `build/`.
 - The ECO's detailed routing stopped on a pin access error (DRT-1231) at its third iteration in
-  three of the four passes on run 7, each time on a pin of an unchanged register. Each was started
+  three of the four passes on run 7 (none of the three routed passes of run 8), each time on a pin
+  of an unchanged register, which keeps its preferred access point in the database. Each was started
   again with the nets of the named cell taken up and then routed to no marker, at the cost of one
   more attempt of about 25 minutes. Taking up more nets around the rerouted clock nets did not
   prevent it.
