@@ -144,6 +144,20 @@ again after its key was recorded is built again. The test failed as it
 should with the dating step taken out of the script (two of its checks) and
 with the key compared without the size and date of the result (one).
 
+Run 9 records the keys as it goes. With its first five stages finished, a
+fresh clone of ``3a24e7b`` (which changes no stage input of ``6d3d328``)
+read them (``stamps.py status``, which changes nothing): synthesis,
+floorplan, placement, clock tree and global route matched, the stages not
+yet finished had no key, and with eight threads instead of fourteen every
+key read as changed. A first trial of the dating on run 7's results in this
+machine's build folder found ORFS's ``clock_period.txt`` outside the
+table, which made ORFS take synthesis as out of date; it and two more such
+files (``mem.json``, ``route.guide``) are listed in the committed table.
+That trial showed synthesis and the four ECO passes up to date after a
+dated checkout, but not the later flow stages, because the old dates in
+run 7's folder were already out of order from partial reruns. The resume
+of a whole clean run has not been tried yet.
+
 5 Run 9
 =======
 
