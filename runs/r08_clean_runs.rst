@@ -161,5 +161,44 @@ of a whole clean run has not been tried yet.
 5 Run 9
 =======
 
-Run 9 started at 20:57 UTC on ``6d3d328``. Its figures are added to this
-record when it has finished.
+Run 9 started at 20:57 UTC on ``6d3d328``. Its placement, clock tree and
+global route gave the figures of trial 8c again (setup +4.9 ps after the
+tree stage, +5.1 ps and hold +13.3 ps after global route), and it reached
+GDS in 1 h 37 min. The flow's final report on its routed layout, before
+the ECO::
+
+  worst slack max -16.56
+  worst slack min -1.14
+  tns max -70.32
+
+The worst setup path no longer starts on the free register tree. It runs
+from ``u_pdec.row_beta[2]`` through a ``BUFx3`` that drives 33 fF, whose far
+load sees a 198 ps edge after 62 ps of wire, to
+``u_pdec.u_row.g_extrinsic.u_out.bank_wdata[444]``; such a path is what the
+ECO's timing pass sizes (run 7 went from -5.1 to +10.5 ps there).
+
+The routed tree left 35 of the 320 port registers of ``clk_core`` over
+47.2 ps from the mean (-29.1 to +54.4 ps), and the first clock pass moved
+15 of them, leaving 23 over::
+
+  [INFO FLW-0933] eco: routed tree, 320 port registers -29.1 to 54.4 ps around the mean of 492.3 ps, 35 over 47.2 ps
+  [INFO FLW-0992] eco: 15 late port registers on earlier clock nets
+  [INFO FLW-0933] eco: after the moves, 320 port registers -29.1 to 53.6 ps around the mean of 492.3 ps, 23 over 47.2 ps
+
+All 23 are registers of the output packer (``dec_data``, ``dec_valid``,
+``dec_sof``, ``dec_last``, ``count``, ``read_ptr``, ``write_ptr``) on three
+leaf nets of the free register tree (``clknet_leaf_15``, ``_16`` and
+``_17_clk_core_regs``, 12 or 13 loads each) at +50.6 to +54.4 ps. A session
+of its own on the routed layout found one net of the right arrival
+(+19.5 ps) within 7 to 30 um of them and two more (-13.4 and +27.9 ps) at
+41 to 65 um, but the pass gives each net at most four new loads and looks
+no further than 60 um, so it moves single registers where the whole leaf
+is late. At the tree stage these registers were already at the edge
+(-29.2 to +47.2 ps, 3 over), against the stage's 30 ps aim.
+
+The first routing attempt of the first clock pass stopped on a pin access
+error (DRT-1231) at ``u_det.u_win[2].u_win.g_acquire.u_acquire_stream.slot[1][4]/SI``
+and the second on ``u_det.u_win[0].u_win.u_backward_apriori.slot[1][4]/SE``,
+the pin that stopped the same pass on run 7; the third attempt was
+running when this record was written. Run 9's figures after the ECO and
+its sign-off are not in this record.

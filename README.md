@@ -36,7 +36,9 @@ stops at the first round without progress (`257e7ed`). On run 8's placement that
 and +13.3 ps hold after global route, against -35.6 ps and -0.8 ps (trial 8c). Run 9,
 `make signoff THREADS=14` on a clean clone of `6d3d328` with the repair's stop and the stage keys,
 was started at 20:57 UTC and had not finished when this README was written; its figures are not
-in the table below.
+in the table below. It reached GDS in 1 h 37 min with setup -16.6 ps at SS before the ECO, and its
+first clock pass left 23 port registers of the output packer 50.6 to 54.4 ps after the mean, since
+that pass moves single registers where three whole leaf nets are late (record, section 5).
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
 are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
@@ -70,8 +72,10 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
   so a run that a working session cuts off resumes in the next from the stage keys of the kept
   `build/`.
 - The ECO's detailed routing stopped on a pin access error (DRT-1231) at its third iteration in
-  three of the four passes on run 7 (none of the three routed passes of run 8), each time on a pin
-  of an unchanged register, which keeps its preferred access point in the database. Each was started
+  three of the four passes on run 7, none of the three routed passes of run 8, and twice in the
+  first pass of run 9, each time on a pin of an unchanged register, which keeps its preferred
+  access point in the database. One pin (`slot[1][4]/SE` of the first window's backward a-priori
+  buffer) stopped both run 7 and run 9. Each was started
   again with the nets of the named cell taken up and then routed to no marker, at the cost of one
   more attempt of about 25 minutes. Taking up more nets around the rerouted clock nets did not
   prevent it.
@@ -80,6 +84,9 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
   312.3 ps against 320 ps.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
+- The ECO's clock pass moves late port registers one at a time, at most four to a clock net and
+  within 60 um. On run 9 whole leaf nets of the output packer were late, and 23 port registers
+  stayed over 47.2 ps after its first pass.
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
   passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
 - Release 1.0 has not been made, since the design is not signed off.
