@@ -1196,9 +1196,14 @@ Pass             Changes
 ``eco_clock``    Clock nets with an extracted slew over 60 ps at SS, at a load
                  or at the driver's output, are split as in step 4 of section
                  9.1, or get a stronger driver (``ICGx8DC`` for ``ICGx5``).
-                 Port registers more than 35 ps after the mean arrival join the
-                 nearest clock net of their own clock gate, within 60 um, whose
-                 loads see the clock between 30 ps before and 32 ps after it.
+                 A leaf buffer that clocks only registers, whose port
+                 registers are all more than 35 ps after the mean arrival,
+                 moves as a whole to the nearest earlier clock net of its
+                 own gate within 70 um (``eco_clock.tcl`` after ``f3b4521``).
+                 Other port registers more than 35 ps after the mean arrival
+                 join the nearest clock net of their own clock gate, within
+                 60 um, whose loads see the clock between 30 ps before and
+                 32 ps after it.
 ``eco_clock2``   The same on the first pass's extraction, because the routes of
                  the new clock nets detour too.
 ``eco``          Slew and capacitance repair with a 10% margin, then the

@@ -51,6 +51,57 @@ set mean [::report_port_skew $port_pins "eco: routed tree"]
 set taps  [::clock_taps]
 set moved {}
 set added {}
+
+# A leaf net that clocks only registers, all of its port registers more
+# than 35 ps late, has its buffer moved as a whole to the nearest clock net
+# of its own gate, within 70 um, that arrives as much earlier as the leaf's
+# port registers are late on average (from 35 ps more to 5 ps less), as the
+# tree stage does. Single moves give a net at most four new loads, and on
+# run 9 three leaf nets of the output packer were late as a whole, with 35
+# port registers at +50.6 to +54.4 ps that single moves could not place.
+set leaves {}
+foreach pin $port_pins {
+  lassign [sta::sta_to_db_pin $pin] iterm
+  dict lappend leaves [[$iterm getNet] getName] [expr {[::clock_arrival $pin] - $mean}]
+}
+set leaf_moves 0
+dict for {name offsets} $leaves {
+  if {[tcl::mathfunc::min {*}$offsets] <= 35.0} {
+    continue
+  }
+  set net    [$block findNet $name]
+  set driver [::cts_clock_source $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match *DF* [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} {
+    continue
+  }
+  set input  [[$driver getInst] findITerm A]
+  set excess [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+  set wanted [expr {[::clock_arrival [::clock_sta_pin $input]] - $excess}]
+  set gate   [::clock_gate_of [::clock_ancestors $input]]
+  set best   [::clock_best_tap $taps $input $gate $wanted 35.0 70.0 $added]
+  if {$best eq ""} {
+    utl::warn FLW 944 [format "eco: no earlier clock net near leaf buffer %s (port registers %.1f ps after the mean)" \
+      [[$driver getInst] getName] $excess]
+    continue
+  }
+  lappend moved [[$input getNet] getName] [$best getName]
+  $input disconnect
+  $input connect $best
+  dict incr added [$best getName]
+  incr leaf_moves
+}
+utl::info FLW 943 "eco: $leaf_moves leaf buffers of late port registers on earlier clock nets"
+
 foreach pin $port_pins {
   if {[::clock_arrival $pin] - $mean <= 35.0} {
     continue
@@ -68,8 +119,12 @@ foreach pin $port_pins {
   $iterm connect $best
   dict incr added [$best getName]
 }
-utl::info FLW 992 "eco: [expr {[llength $moved] / 2}] late port registers on earlier clock nets"
+utl::info FLW 992 "eco: [expr {[llength $moved] / 2 - $leaf_moves}] late port registers on earlier clock nets"
 ::report_port_skew $port_pins "eco: after the moves"
+
+if {[info exists ::env(ECO_DRY_RUN)]} {
+  exit
+}
 
 # ============================================================================
 # Clock nets to the clock-path slew limit
