@@ -1199,7 +1199,7 @@ Pass             Changes
                  A leaf buffer that clocks only registers, whose port
                  registers are all more than 35 ps after the mean arrival,
                  moves as a whole to the nearest earlier clock net of its
-                 own gate within 70 um (``eco_clock.tcl`` after ``f3b4521``).
+                 own gate within 70 um (``1d82b24``).
                  Other port registers more than 35 ps after the mean arrival
                  join the nearest clock net of their own clock gate, within
                  60 um, whose loads see the clock between 30 ps before and

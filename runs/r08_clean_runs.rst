@@ -196,6 +196,29 @@ no further than 60 um, so it moves single registers where the whole leaf
 is late. At the tree stage these registers were already at the edge
 (-29.2 to +47.2 ps, 3 over), against the stage's 30 ps aim.
 
+From ``1d82b24`` the clock pass first moves the buffer of such a leaf as a
+whole, as the tree stage does, to the nearest earlier clock net of its own
+gate within 70 um. A dry run of the new pass on run 9's routed layout and
+extraction (``ECO_DRY_RUN``, which stops after the moves) moved four leaf
+buffers and no single register::
+
+  [INFO FLW-0933] eco: routed tree, 320 port registers -29.1 to 54.4 ps around the mean of 492.3 ps, 35 over 47.2 ps
+  [INFO FLW-0943] eco: 4 leaf buffers of late port registers on earlier clock nets
+  [INFO FLW-0933] eco: after the moves, 320 port registers -28.9 to 34.9 ps around the mean of 492.2 ps, 0 over 47.2 ps
+
+These arrivals keep the extracted wires of the nets before the moves, so
+the routed figure comes from the next run of the pass. The dry run does
+not name the nets it chose; a listing of the nets on the same layout
+found, for each of the three packer leaves, the nearest one in the window
+on a delay-buffer chain of the ungated tree (``delaynet_15_clk_core``, 52
+to 63 um away), and for the fourth leaf, which clocks three sample-buffer
+port registers at +35.4 to +38.2 ps, a net of its own gate 53 um away. A
+leaf move also makes the other registers of the leaf earlier and loads the
+net it joins; the second clock pass and the timing pass judge both on the
+extraction. Run 9 itself runs the pass as it was at
+``6d3d328``. Its stage keys hold the ECO scripts, so a resume of its build
+at ``1d82b24`` keeps its flow stages and runs the four ECO passes again.
+
 The first routing attempt of the first clock pass stopped on a pin access
 error (DRT-1231) at ``u_det.u_win[2].u_win.g_acquire.u_acquire_stream.slot[1][4]/SI``
 and the second on ``u_det.u_win[0].u_win.u_backward_apriori.slot[1][4]/SE``,

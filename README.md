@@ -38,7 +38,9 @@ and +13.3 ps hold after global route, against -35.6 ps and -0.8 ps (trial 8c). R
 was started at 20:57 UTC and had not finished when this README was written; its figures are not
 in the table below. It reached GDS in 1 h 37 min with setup -16.6 ps at SS before the ECO, and its
 first clock pass left 23 port registers of the output packer 50.6 to 54.4 ps after the mean, since
-that pass moves single registers where three whole leaf nets are late (record, section 5).
+that pass moves single registers where three whole leaf nets are late (record, section 5). The
+clock pass now moves such leaves as a whole (`1d82b24`), so a resume of run 9's kept build at this
+commit keeps its flow stages and runs the ECO again.
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
 are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
@@ -84,9 +86,11 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
   312.3 ps against 320 ps.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
-- The ECO's clock pass moves late port registers one at a time, at most four to a clock net and
-  within 60 um. On run 9 whole leaf nets of the output packer were late, and 23 port registers
-  stayed over 47.2 ps after its first pass.
+- On run 9 whole leaf nets of the output packer were late, and the ECO's clock pass, which moved
+  late port registers one at a time, at most four to a clock net and within 60 um, left 23 of them
+  over 47.2 ps. From `1d82b24` the pass first moves such a leaf's buffer as a whole; a dry run on
+  run 9's routed layout brought all 320 within -28.9 to +34.9 ps, before routing. No routed run
+  of the new pass has been made.
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
   passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
 - Release 1.0 has not been made, since the design is not signed off.
