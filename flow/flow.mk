@@ -187,6 +187,8 @@ endef
 # Each pass is a file target, eco_pass.done in its results, written when
 # the pass has finished, and the keys are recorded after it (also when it
 # fails). A pass runs again when its source or a script of the ECO is newer.
+# The first pass follows the flow's database, not its GDS, because ORFS
+# merges the GDS again whenever the finish stage is asked for.
 ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/,flow.mk eco_clock.tcl eco_hold.tcl eco_place.tcl eco_route.tcl \
                 clock_repair.tcl clock_ports.tcl grt_pre.tcl final_report.tcl)
 eco_target  = $(MAKE) --no-print-directory $(1) || { $(STAMPS) record; exit 1; }; $(STAMPS) record
@@ -206,7 +208,7 @@ eco-hold: eco-clock2
 eco: eco-hold
 	$(call eco_target,$(ECO_RESULTS)/eco_pass.done)
 
-$(ECO_CLOCK_RESULTS)/eco_pass.done: $(FLOW_RESULTS)/6_final.gds $(ECO_SCRIPTS)
+$(ECO_CLOCK_RESULTS)/eco_pass.done: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call eco_pass,$(FLOW_RESULTS),$(ECO_CLOCK_VARIANT),$(ECO_CLOCK_RESULTS),eco_clock.tcl,$(ECO_EXTRACT_ONLY))
 	touch $@
 
