@@ -1,6 +1,6 @@
-=====================================================
-Runs 8 and 9: Clean Runs and the Clock Repair's Stop
-=====================================================
+============================================================
+Runs 8 to 10: Clean Runs, the Clock Repair's Stop and Resume
+============================================================
 
 1 What was run
 ==============
@@ -222,6 +222,37 @@ at ``1d82b24`` keeps its flow stages and runs the four ECO passes again.
 The first routing attempt of the first clock pass stopped on a pin access
 error (DRT-1231) at ``u_det.u_win[2].u_win.g_acquire.u_acquire_stream.slot[1][4]/SI``
 and the second on ``u_det.u_win[0].u_win.u_backward_apriori.slot[1][4]/SE``,
-the pin that stopped the same pass on run 7; the third attempt was
-running when this record was written. Run 9's figures after the ECO and
-its sign-off are not in this record.
+the pin that stopped the same pass on run 7; the third attempt routed with
+no marker, and the pass took 47 min. The routed result of the first pass
+still had 23 port registers over (-34.1 to +63.5 ps), and the second pass
+moved 99 single registers and left 19 over (+63.4 ps at the latest)::
+
+  [INFO FLW-0933] eco: routed tree, 320 port registers -34.1 to 63.5 ps around the mean of 497.2 ps, 23 over 47.2 ps
+  [INFO FLW-0992] eco: 99 late port registers on earlier clock nets
+  [INFO FLW-0933] eco: after the moves, 320 port registers -33.9 to 63.4 ps around the mean of 497.0 ps, 19 over 47.2 ps
+
+Run 9 was stopped there, in the routing of its second clock pass, since
+its clock passes could not bring the port registers in and the pass that
+can was committed.
+
+6 Run 10: run 9 resumed
+=======================
+
+Run 10 is ``make signoff THREADS=14`` in a fresh clone of ``8db9467`` whose
+build folder is run 9's. The flow stages' keys matched, so the seven flow
+stages were kept, each with "Nothing to be done", and the four ECO passes,
+whose scripts changed, run again from the routed layout of run 9::
+
+  stamps: finish     kept
+  stamps: eco_clock  to build
+  make[2]: Nothing to be done for 'route'.
+
+A first resume at ``f29b354`` showed that ORFS merges the GDS again
+whenever the finish stage is asked for (a check target of its GDS rule
+always runs), which dated the GDS anew and would have made every later
+resume run the ECO again; the first ECO pass now follows the flow's
+database (``8db9467``), and that resume was stopped and started again at
+``8db9467``. Its layout is the clean layout of run 9 through the flow
+stages, since both commits give the same stage keys as ``6d3d328``.
+Run 10 started at 23:37 UTC and had not finished when this record was
+written.

@@ -25,7 +25,8 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 7g   ce5ce43     ECO rebuilt, sign-off        +10.5        0         +2.0      n/a       0          56%    ``r07_eco_rebuild.rst``
 8    f12f8a0     ECO pass 3 (stopped)         -39.8        -2,638    -11.2     0         0          56%    ``r08_clean_runs.rst``
 8c   257e7ed     global route                 +5.1         0         +13.3     0         not run    56%    ``r08_clean_runs.rst``
-9    6d3d328     running                      see record   n/a       n/a       n/a       n/a        n/a    ``r08_clean_runs.rst``
+9    6d3d328     ECO pass 2 (stopped)         -16.6        -70       -1.1      0         0          56%    ``r08_clean_runs.rst``
+10   8db9467     running (run 9 resumed)      see record   n/a       n/a       n/a       n/a        n/a    ``r08_clean_runs.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -72,5 +73,9 @@ DRC count the router's, its area the flow's. It was stopped in the routing
 of its fourth ECO pass, and sign-off did not judge it. Run 8c takes run 8's
 placement through the tree stage and global route with the clock repair's
 stop of ``257e7ed``, with the flow's figures after global route. Run 9 is
-``make signoff`` from a clean clone of ``6d3d328``.
+``make signoff`` from a clean clone of ``6d3d328``, with the flow's figures
+on its routed layout before the ECO; it was stopped in its second ECO pass.
+Run 10 is ``make signoff`` in a fresh clone of ``8db9467`` on run 9's kept
+build, which kept its seven flow stages by their keys and runs the ECO
+again.
 

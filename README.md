@@ -35,12 +35,13 @@ repeaters on the free register tree (111 ps late at the controller's registers).
 stops at the first round without progress (`257e7ed`). On run 8's placement that gave +5.1 ps setup
 and +13.3 ps hold after global route, against -35.6 ps and -0.8 ps (trial 8c). Run 9,
 `make signoff THREADS=14` on a clean clone of `6d3d328` with the repair's stop and the stage keys,
-was started at 20:57 UTC and had not finished when this README was written; its figures are not
-in the table below. It reached GDS in 1 h 37 min with setup -16.6 ps at SS before the ECO, and its
-first clock pass left 23 port registers of the output packer 50.6 to 54.4 ps after the mean, since
-that pass moves single registers where three whole leaf nets are late (record, section 5). The
-clock pass now moves such leaves as a whole (`1d82b24`), so a resume of run 9's kept build at this
-commit keeps its flow stages and runs the ECO again.
+reached GDS in 1 h 37 min with setup -16.6 ps at SS before the ECO, but its clock passes left 19
+port registers of the output packer up to 63.4 ps after the mean, since they moved single
+registers where three whole leaf nets were late, and it was stopped in its second ECO pass. The
+clock pass now moves such a leaf as a whole (`1d82b24`), and run 10, `make signoff THREADS=14` in
+a fresh clone of `8db9467` on run 9's kept build, kept the seven flow stages by their keys and
+runs the ECO again. It was started at 23:37 UTC and had not finished when this README was
+written; no figure of runs 8 to 10 is in the table below (record `runs/r08_clean_runs.rst`).
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
 are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
@@ -70,9 +71,10 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
 
 - No clean `make signoff` from an empty `build/` has finished with SIGNOFF PASS, so the design is
   not signed off. Run 8 (`f12f8a0`) missed setup and the port-register spread and was stopped in
-  its ECO; run 9 (`6d3d328`) was running. A clean run takes about five hours at fourteen threads,
-  so a run that a working session cuts off resumes in the next from the stage keys of the kept
-  `build/`.
+  its ECO; run 9 (`6d3d328`) missed the port-register spread in its ECO and was stopped; run 10
+  (run 9 resumed at `8db9467`) was running. A clean run takes about five hours at fourteen
+  threads, so a run that a working session cuts off resumes in the next from the stage keys of
+  the kept `build/`.
 - The ECO's detailed routing stopped on a pin access error (DRT-1231) at its third iteration in
   three of the four passes on run 7, none of the three routed passes of run 8, and twice in the
   first pass of run 9, each time on a pin of an unchanged register, which keeps its preferred
@@ -89,8 +91,8 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
 - On run 9 whole leaf nets of the output packer were late, and the ECO's clock pass, which moved
   late port registers one at a time, at most four to a clock net and within 60 um, left 23 of them
   over 47.2 ps. From `1d82b24` the pass first moves such a leaf's buffer as a whole; a dry run on
-  run 9's routed layout brought all 320 within -28.9 to +34.9 ps, before routing. No routed run
-  of the new pass has been made.
+  run 9's routed layout brought all 320 within -28.9 to +34.9 ps, before routing. Run 10 is the
+  first routed run of the new pass.
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
   passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
 - Release 1.0 has not been made, since the design is not signed off.
