@@ -1196,6 +1196,11 @@ Pass             Changes
 ``eco_clock``    Clock nets with an extracted slew over 60 ps at SS, at a load
                  or at the driver's output, are split as in step 4 of section
                  9.1, or get a stronger driver (``ICGx8DC`` for ``ICGx5``).
+                 A net whose loads are all clock buffers is left up to 66 ps
+                 (the SDC's 70 ps on clock paths less 4 ps), and a net with
+                 port registers below it later than the mean gets the
+                 stronger driver wherever one exists, since a split adds a
+                 buffer's delay to all of them.
                  A leaf buffer that clocks only registers, whose port
                  registers are all more than 35 ps after the mean arrival,
                  moves as a whole to the nearest earlier clock net of its
@@ -1203,7 +1208,13 @@ Pass             Changes
                  Other port registers more than 35 ps after the mean arrival
                  join the nearest clock net of their own clock gate, within
                  60 um, whose loads see the clock between 30 ps before and
-                 32 ps after it.
+                 32 ps after it. All of this is judged on arrivals that are
+                 the extracted ones plus the change of the placement
+                 estimate of all nets from before the pass, so that a new
+                 buffer's delay and a new load's effect on the other loads
+                 of its net count; moves that leave a port register below
+                 their new net more than 37 ps after the mean and more than
+                 2 ps later than before are undone.
 ``eco_clock2``   The same on the first pass's extraction, because the routes of
                  the new clock nets detour too.
 ``eco``          Slew and capacitance repair with a 10% margin, then the
