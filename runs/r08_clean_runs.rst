@@ -254,5 +254,7 @@ resume run the ECO again; the first ECO pass now follows the flow's
 database (``8db9467``), and that resume was stopped and started again at
 ``8db9467``. Its layout is the clean layout of run 9 through the flow
 stages, since both commits give the same stage keys as ``6d3d328``.
-Run 10 started at 23:37 UTC and had not finished when this record was
-written.
+Run 10 started at 23:37 UTC. The end of its working session stopped it at
+00:08 UTC in the second routing attempt of its first ECO pass, after one
+DRT-1231 stop on the pin of run 9's first attempt. Run 11 resumed it in the
+next session (record ``r11_eco_estimate.rst``).

@@ -26,7 +26,9 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 8    f12f8a0     ECO pass 3 (stopped)         -39.8        -2,638    -11.2     0         0          56%    ``r08_clean_runs.rst``
 8c   257e7ed     global route                 +5.1         0         +13.3     0         not run    56%    ``r08_clean_runs.rst``
 9    6d3d328     ECO pass 2 (stopped)         -16.6        -70       -1.1      0         0          56%    ``r08_clean_runs.rst``
-10   8db9467     running (run 9 resumed)      see record   n/a       n/a       n/a       n/a        n/a    ``r08_clean_runs.rst``
+10   8db9467     ECO pass 1 (session ended)   n/a          n/a       n/a       n/a       n/a        n/a    ``r08_clean_runs.rst``
+11   5ae448d     ECO, sign-off (fail)         +6.0         0         +1.9      0         0          56%    ``r11_eco_estimate.rst``
+12   d6a30ae     running (run 9 resumed)      see record   n/a       n/a       n/a       n/a        n/a    ``r11_eco_estimate.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -76,6 +78,12 @@ stop of ``257e7ed``, with the flow's figures after global route. Run 9 is
 ``make signoff`` from a clean clone of ``6d3d328``, with the flow's figures
 on its routed layout before the ECO; it was stopped in its second ECO pass.
 Run 10 is ``make signoff`` in a fresh clone of ``8db9467`` on run 9's kept
-build, which kept its seven flow stages by their keys and runs the ECO
-again.
+build, which kept its seven flow stages by their keys and ran the ECO
+again; the end of the working session stopped it in its first ECO pass.
+Run 11 is the same in a fresh clone of ``5ae448d`` (no stage input changed
+since ``8db9467``), which ran the four ECO passes, the views, sign-off and
+the own checks. Its figures are sign-off's (worst of every mode and
+corner), which failed on the port-register spread alone, its DRC count the
+router's and its area the flow's final report. Run 12 is the same on a copy
+of run 9's flow stages with the clock pass of ``d6a30ae``.
 

@@ -25,23 +25,22 @@ runs 6 and 7 in `runs/r06_port_registers.rst`. The RTL was frozen at `aff83f8` a
 `3a3f1b9`, to remove constant and duplicate detector registers that the rtl check's report listed.
 
 The design is **not yet signed off**. Sign-off is one `make signoff` from a clean checkout with an
-empty `build/`. The first such run (run 8, `make signoff THREADS=14` on `f12f8a0`, record
-`runs/r08_clean_runs.rst`) built the layout to GDS in 1 h 37 min and ran three of the four ECO
-passes in about 20 to 25 minutes each, and was stopped there: its setup was -39.8 ps at SS after
-detailed routing and -9.5 ps after the ECO's timing pass, and 46 to 49 of the 320 port registers of
-`clk_core` lay more than 47.2 ps from the mean. Both misses came from the clock-tree stage, whose
-clock-net repair ran all sixteen rounds on eight or nine nets it could not mend and left a chain of seven
-repeaters on the free register tree (111 ps late at the controller's registers). The repair now
-stops at the first round without progress (`257e7ed`). On run 8's placement that gave +5.1 ps setup
-and +13.3 ps hold after global route, against -35.6 ps and -0.8 ps (trial 8c). Run 9,
-`make signoff THREADS=14` on a clean clone of `6d3d328` with the repair's stop and the stage keys,
-reached GDS in 1 h 37 min with setup -16.6 ps at SS before the ECO, but its clock passes left 19
-port registers of the output packer up to 63.4 ps after the mean, since they moved single
-registers where three whole leaf nets were late, and it was stopped in its second ECO pass. The
-clock pass now moves such a leaf as a whole (`1d82b24`), and run 10, `make signoff THREADS=14` in
-a fresh clone of `8db9467` on run 9's kept build, kept the seven flow stages by their keys and
-runs the ECO again. It was started at 23:37 UTC and had not finished when this README was
-written; no figure of runs 8 to 10 is in the table below (record `runs/r08_clean_runs.rst`).
+empty `build/`. Run 8 (`f12f8a0`) and run 9 (`6d3d328`) started from nothing, and each was stopped
+at a miss whose cause is now fixed: the clock repair's chains of repeaters (`257e7ed`) and late
+leaf nets of the output packer (`1d82b24`); record `runs/r08_clean_runs.rst`. Run 9's seven flow
+stages are kept by their content keys, and run 11, `make signoff THREADS=14` in a fresh clone of
+`5ae448d` on that build, ran the four ECO passes, the views, sign-off and the own checks: **SIGNOFF
+FAIL** on one item of 29, the port-register spread (`port_skew/func/SS/clk_core` 51.8 ps against
+47.2 ps, 17 of 320 over), with setup +6.0 ps, hold +1.9 ps and every other item passing. The
+ECO's first clock pass had split a clock net above the sample buffer's entry gates, which made
+their 192 port registers 24 ps later, and its second pass loaded the entry gates' root nets,
+which made their other leaves 8 to 18 ps later. From `d6a30ae` the clock pass judges its changes
+on the extracted arrivals plus the change of the placement estimate, repairs slew before it moves
+registers, sizes up instead of splitting above late port registers, and undoes moves that make
+port registers below their new net later; a dry run on run 9's routed layout gave -28.2 to
++34.9 ps, none over (record `runs/r11_eco_estimate.rst`). Run 12, `make signoff THREADS=14` in a
+fresh clone of `d6a30ae` on a copy of run 9's flow stages, was running its ECO when this README
+was written; no figure of runs 8 to 12 is in the table below.
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
 are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
@@ -69,30 +68,25 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
 
 ## Open
 
-- No clean `make signoff` from an empty `build/` has finished with SIGNOFF PASS, so the design is
-  not signed off. Run 8 (`f12f8a0`) missed setup and the port-register spread and was stopped in
-  its ECO; run 9 (`6d3d328`) missed the port-register spread in its ECO and was stopped; run 10
-  (run 9 resumed at `8db9467`) was running. A clean run takes about five hours at fourteen
-  threads, so a run that a working session cuts off resumes in the next from the stage keys of
-  the kept `build/`.
-- The ECO's detailed routing stopped on a pin access error (DRT-1231) at its third iteration in
-  three of the four passes on run 7, none of the three routed passes of run 8, and twice in the
-  first pass of run 9, each time on a pin of an unchanged register, which keeps its preferred
-  access point in the database. One pin (`slot[1][4]/SE` of the first window's backward a-priori
-  buffer) stopped both run 7 and run 9. Each was started
-  again with the nets of the named cell taken up and then routed to no marker, at the cost of one
-  more attempt of about 25 minutes. Taking up more nets around the rerouted clock nets did not
-  prevent it.
+- No clean `make signoff` has finished with SIGNOFF PASS, so the design is not signed off. Run 11
+  (run 9's clean flow stages, ECO at `5ae448d`) failed on the port-register spread alone; run 12
+  (the same flow stages, ECO at `d6a30ae`) was running. A clean run takes about five hours at
+  fourteen threads, so a run that a working session cuts off resumes in the next from the stage
+  keys of the kept `build/`.
+- The ECO's detailed routing stops on a pin access error (DRT-1231) at its third iteration, each
+  time on a pin of an unchanged register, which keeps its preferred access point in the database.
+  On run 9's routed layout the first ECO pass stops twice, on the same two pins in runs 9, 11 and
+  12 (`slot[1][4]` of two detector buffers), and the later passes not at all. Each stop is
+  followed by another attempt with the nets of the named cell taken up, which then routes to no
+  marker, at the cost of about 13 minutes per attempt at fourteen threads.
 - The ECO's timing pass judges the buffers and nets that it adds without their wires. Its second
   pass and the size steps on the extraction cover this on run 7, where the last slew pin is at
   312.3 ps against 320 ps.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
-- On run 9 whole leaf nets of the output packer were late, and the ECO's clock pass, which moved
-  late port registers one at a time, at most four to a clock net and within 60 um, left 23 of them
-  over 47.2 ps. From `1d82b24` the pass first moves such a leaf's buffer as a whole; a dry run on
-  run 9's routed layout brought all 320 within -28.9 to +34.9 ps, before routing. Run 10 is the
-  first routed run of the new pass.
+- The clock pass's arrivals after its changes are estimates: the extraction plus the change of
+  the placement estimate of all nets. How close they come to the routed figures is known only
+  from run 12, the first routed run of `d6a30ae`.
 - The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
   passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
 - Release 1.0 has not been made, since the design is not signed off.
