@@ -59,7 +59,7 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
-	for check in check-stack check-layout check-ir check-clock-slew scan-shift four-state; do \
+	for check in check-stack check-layout check-ir check-clock-slew scan-shift scan-shift-icarus four-state; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -87,8 +87,10 @@ are those of run 7 after the ECO (commit `ce5ce43`) unless a row says otherwise.
 - The clock pass's arrivals after its changes are estimates: the extraction plus the change of
   the placement estimate of all nets. How close they come to the routed figures is known only
   from run 12, the first routed run of `d6a30ae`.
-- The Verilator scan shift run is two-state. The four-state version (`make scan-shift-icarus`)
-  passed on the clock-tree netlist of run 3 but is not part of `make signoff`.
+- The scan shift runs in Verilator (two-state, flops started at random values) and in Icarus
+  (four-state, `make scan-shift-icarus`, which sees an X or Z that leaves a chain); both are part
+  of `make signoff`. The Icarus run passed on run 11's layout in 10.4 minutes;
+  run 12's `make signoff` started before it joined the list.
 - Release 1.0 has not been made, since the design is not signed off.
 
 ## Use
@@ -117,7 +119,7 @@ that is signed off.
 | `make eco` | ECO on the routed database in four passes (clock nets twice, then slew, setup and hold twice), flow variants `eco_clock`, `eco_clock2`, `eco` and `eco2` |
 | `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, checked against the layout, LEF and Liberty copied to `views/` |
 | `make check-stack`, `make check-layout`, `make check-ir`, `make check-clock-slew` | own checks of the GDS, the final layout, the drop figures and the clock-path slew at SS, TT and FF |
-| `make scan-shift`, `make four-state` | scan shift through every chain, four-state run after reset |
+| `make scan-shift`, `make scan-shift-icarus`, `make four-state` | scan shift through every chain (two-state and four-state), four-state run after reset |
 | `make feed-points` | regenerates `signoff/feed_points.toml` from the floorplan |
 | `make ci-place`, `make check-floorplan` | synthesis through global placement with its checks, floorplan check |
 
