@@ -10,11 +10,16 @@ flat in ASAP7 on the seven metals M1 to M7 and holds 22 SRAM macros. It runs
 on ``clk_core`` at 1.06 GHz (943 ps) and ``clk_reg`` at 200 MHz, and it
 leaves M8 and M9 to the parent.
 
-The views in ``views/`` and the clock figures of section 5 were built from
-the routed layout of run 7 after the four passes of ``make eco`` with the
-scripts of ``ce5ce43`` (flow variant ``eco2``, RTL ``3a3f1b9``), described
-in the run records Runs 6 and 7: Port Registers at the Mean, Run 7 ECO:
-Clock Nets, Hold and Slew, and Run 7 ECO Rebuilt: Dont-Use List and Heads. Figures marked run 3 were
+The views in ``views/`` were built from the routed layout of run 12 (flow
+stages of run 9 at ``6d3d328``, the four passes of ``make eco`` with the
+scripts of ``d6a30ae``, flow variant ``eco2``, RTL ``3a3f1b9``), which
+sign-off passed, described in the run record Runs 11 and 12: the Resumed
+Clean Run and the Clock Pass's Estimate. The figures of sections 4 to 10
+are still those of run 7 after the four passes of ``make eco`` with the
+scripts of ``ce5ce43``, described in the run records Runs 6 and 7: Port
+Registers at the Mean, Run 7 ECO: Clock Nets, Hold and Slew, and Run 7 ECO
+Rebuilt: Dont-Use List and Heads; ``scripts/integration_tables.py`` prints
+their tables for a run. Figures marked run 3 were
 measured on the layout of run 3 (flow variant ``base``, commit ``5c7edd7``,
 RTL ``aff83f8``), described in the run record Run 3: First Full Pass to GDS.
 
@@ -419,9 +424,9 @@ ps, rests on the 50 ps of the typical view.
 11 Not checked
 ==============
 
-- The views are those of run 7 after the ECO, which sign-off passed in
-  full. A clean ``make signoff`` from an empty build folder has not been
-  run, so the block is not yet signed off.
+- The views are those of run 12, which sign-off passed in full; the
+  figures of sections 4 to 10 are run 7's and have not been taken again
+  from run 12.
 - The models hold no earliest clock-to-output arc (section 6.3), no shift
   mode and no typical corner. Their constraints are scalar at zero input
   slew, and the resistance of the parent's wires at the pins is not in them.

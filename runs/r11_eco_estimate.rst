@@ -153,7 +153,61 @@ undo step refused the moves that run 11's second pass routed into 21 misses.
 
 Run 12 is ``make signoff THREADS=14`` in a fresh clone of ``d6a30ae`` on a
 copy of run 9's flow stages (copied with their dates, so the keys kept
-them), started at 02:57 UTC. Its first clock pass judged the changes as
-the dry run did (0 of 320 over, -28.2 to 34.9 ps, before routing), and its
-first routing attempt stopped on the same DRT-1231 pin as runs 9 and 11.
-It had not finished when this record was written.
+them), started at 02:57 UTC. Its first 30 minutes shared the machine with
+run 11's sign-off at a lower priority, and its first pass with a CI run.
+
+==========================  ===========  ===============  ===========================
+Stage                       Wall time    Attempts         Port registers, routed
+==========================  ===========  ===============  ===========================
+ECO pass ``eco_clock``      70.1 min     3 (two stops)    -29.5 to +36.1 ps, 0 over
+ECO pass ``eco_clock2``     26.8 min     1                -29.5 to +32.6 ps, 0 over
+ECO pass ``eco``            25.9 min     1                -29.6 to +32.1 ps, 0 over
+==========================  ===========  ===============  ===========================
+
+The first pass judged -28.2 to +34.9 ps after its moves, as its dry run had,
+and routed to +36.1 ps; the second judged +32.2 ps and routed to +32.6 ps.
+The routing attempts of the first pass stopped on the same two DRT-1231 pins
+as runs 9 and 11. The timing pass found 17 setup endpoints below its 5 ps
+margin (-6.4 ps at worst) and sized five cells (+6.3 ps on its estimate),
+and put 41 delay buffers at 30 hold endpoints; its second pass found no
+setup endpoint below the margin and 3 hold endpoints.
+
+==========================  ===========  ===============  ===========================
+Stage                       Wall time    Attempts         Port registers, routed
+==========================  ===========  ===============  ===========================
+ECO pass ``eco2``           33.3 min     1                see the verdict
+sign-off (``-j 14``)        27.4 min     n/a              n/a
+==========================  ===========  ===============  ===========================
+
+The flow's final report on the layout of ``eco2`` gave setup +7.6 ps and
+hold -0.25 ps at one endpoint (its own corner set, which sign-off does not
+repeat; on run 11 it gave -1.08 ps where sign-off found +1.9 ps). Sign-off
+(``signoff run signoff/walleye_teq.toml -j 14 -D variant=eco2 --out
+build/signoff/full``), with the locked limits beside the clone::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  clocks       16 of 16 items passed, 1175 s
+  PASS  routing      6 of 6 items passed, 1641 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... power_mw=176.16 period_ns=0.943 setup_slack_ns=0.007569
+  hold_slack_ns=0.002133 ...
+  SIGNOFF PASS walleye_teq: 30 passed; not applicable: frozen, antenna,
+  levels, faults
+
+==================================  ======================  ======================
+Figure                              Run 11 (``5ae448d``)    Run 12 (``d6a30ae``)
+==================================  ======================  ======================
+Port registers from the mean, SS    51.8 ps, 17 over        30.0 ps, none over
+Port registers, TT and FF           41.5 ps, 35.8 ps        25.6 ps, 23.9 ps
+Setup at SS                         +6.0 ps                 +7.6 ps
+Hold at FF, TT, SS                  +1.9, +8.0, +17.8       +2.1, +9.3, +19.6
+Clock-pin slew at TT                49.1 ps                 49.7 ps
+Slew at SS                          302.6 ps, none over     304.3 ps, none over
+Static drop VDD, VSS                2.031%, 1.964%          2.032%, 1.964%
+Power                               176.18 mW               176.16 mW
+==================================  ======================  ======================
+
+The committed LEF abstract and Liberty models are run 12's (``make views``
+rebuilt the abstract unchanged). The own checks of run 12's ``make
+signoff`` were running when this record was written; ``make check-stack``
+had passed.

@@ -28,7 +28,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 9    6d3d328     ECO pass 2 (stopped)         -16.6        -70       -1.1      0         0          56%    ``r08_clean_runs.rst``
 10   8db9467     ECO pass 1 (session ended)   n/a          n/a       n/a       n/a       n/a        n/a    ``r08_clean_runs.rst``
 11   5ae448d     ECO, sign-off (fail)         +6.0         0         +1.9      0         0          56%    ``r11_eco_estimate.rst``
-12   d6a30ae     running (run 9 resumed)      see record   n/a       n/a       n/a       n/a        n/a    ``r11_eco_estimate.rst``
+12   d6a30ae     ECO, sign-off (pass)         +7.6         0         +2.1      0         0          56%    ``r11_eco_estimate.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -85,5 +85,6 @@ since ``8db9467``), which ran the four ECO passes, the views, sign-off and
 the own checks. Its figures are sign-off's (worst of every mode and
 corner), which failed on the port-register spread alone, its DRC count the
 router's and its area the flow's final report. Run 12 is the same on a copy
-of run 9's flow stages with the clock pass of ``d6a30ae``.
+of run 9's flow stages with the clock pass of ``d6a30ae``, with the figures
+of sign-off, which passed, the router and the flow's final report.
 
