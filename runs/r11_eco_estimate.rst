@@ -209,5 +209,10 @@ Power                               176.18 mW               176.16 mW
 
 The committed LEF abstract and Liberty models are run 12's (``make views``
 rebuilt the abstract unchanged). The own checks of run 12's ``make
-signoff`` were running when this record was written; ``make check-stack``
-had passed.
+signoff`` passed: ``make check-stack``, ``make check-layout`` (SLVT 29,255
+of 171,684 cells, 17.04%), ``make check-ir`` (2.032%), ``make
+check-clock-slew`` (64.4 ps at SS, 59.0 ps at TT, 57.0 ps at FF at the worst
+of 25,341 pins, against 70 ps), ``make scan-shift`` (8 chains) and ``make
+four-state``, and ``make signoff`` ended without an error at 06:18 UTC.
+Its ``make signoff`` predates ``9e4bb27`` and did not run the four-state
+scan shift, which passed on run 11's layout.

@@ -17,9 +17,11 @@ cells, red: the northeast keep-out).
 **SIGNOFF PASS** on run 12: `make signoff THREADS=14` in a fresh clone of `d6a30ae` whose `build/`
 held the seven flow stages of run 9, a clean run from an empty `build/` at `6d3d328` (RTL
 `3a3f1b9`), kept by their content keys; the four ECO passes, the views, sign-off and the own checks
-ran in run 12. The sign-off command judged the ECO's layout (variant `eco2`) with
+ran in run 12, and `make signoff` passed. The sign-off command judged the ECO's layout (variant `eco2`) with
 `signoff run signoff/walleye_teq.toml -j 14 -D variant=eco2 --out build/signoff/full`: 30 checks
-pass, the lock included, with an empty `signoff/pending`. Record `runs/r11_eco_estimate.rst`.
+pass, the lock included, with an empty `signoff/pending`, and every own check of that target
+passed (the four-state scan shift, added to it in `9e4bb27`, passed on run 11's layout). Record
+`runs/r11_eco_estimate.rst`.
 
 Not yet done: sign-off was not run with `--record` or `--release` on run 12's layout (`runs/signoff.csv`
 holds run 7's figures, against which the record check passed), the integration notes still give
@@ -41,9 +43,9 @@ are those of run 12 (commit `d6a30ae`) unless a row says otherwise.
 | Hold | met at every corner | +2.1 ps at FF, +9.3 ps at TT, +19.6 ps at SS | sign-off, run 12 |
 | clk_reg | 5.0 ns | met | sign-off, run 12 |
 | Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers at most 30.0 ps from the mean arrival at SS against 47.2 ps (25.6 ps at TT, 23.9 ps at FF; run 11: 51.8 ps at SS, 17 of 320 over) | sign-off, run 12 |
-| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 49.7 ps at TT on the register clock pins (sign-off); own check of all clock-tree pins on run 11: 68.3 ps at SS, 60.5 ps at TT, 58.4 ps at FF against 70 ps (`make check-clock-slew`) | sign-off, run 12; own check, run 11 |
+| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 49.7 ps at TT on the register clock pins (sign-off); 64.4 ps at SS, 59.0 ps at TT, 57.0 ps at FF over all 25,341 clock-tree pins against 70 ps (`make check-clock-slew`) | sign-off and own check, run 12 |
 | Slew | 320 ps, Liberty capacitance limits | 304.3 ps at SS worst, 0 pins over; 19.97 fF worst against 23.04 fF | sign-off electrical, run 12 |
-| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, run 12; `make scan-shift` and `make four-state` passed on run 11, `make scan-shift-icarus` on run 11 |
+| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, `make scan-shift` (8 chains pass), `make four-state` (passes), run 12; `make scan-shift-icarus` on run 11 |
 | SLVT share | at most 25% of instances | 17.04% (29,255 of 171,684 standard cells) | `make check-layout`, run 12 |
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
 | Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 12 |
