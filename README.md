@@ -91,8 +91,8 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `e8a8e72` it passed in 8.8 minutes with six threads and an empty HOME
-(37 minutes before these CI settings), on a machine shared with a layout run. It runs the model's unit tests and checks the committed
+On a clean checkout of commit `568ee61` it passed in 9.5 minutes with six threads and an empty HOME
+(37 minutes before these CI settings). It runs the model's unit tests and checks the committed
 vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its constraint, macro and supply checks, the floorplan check, and the early
 sign-off run on the placed database. The model tests and function checks run on four threads beside
