@@ -10,18 +10,14 @@ flat in ASAP7 on the seven metals M1 to M7 and holds 22 SRAM macros. It runs
 on ``clk_core`` at 1.06 GHz (943 ps) and ``clk_reg`` at 200 MHz, and it
 leaves M8 and M9 to the parent.
 
-The views in ``views/`` were built from the routed layout of run 12 (flow
-stages of run 9 at ``6d3d328``, the four passes of ``make eco`` with the
-scripts of ``d6a30ae``, flow variant ``eco2``, RTL ``3a3f1b9``), which
-sign-off passed, described in the run record Runs 11 and 12: the Resumed
-Clean Run and the Clock Pass's Estimate. The figures of sections 4 to 10
-are still those of run 7 after the four passes of ``make eco`` with the
-scripts of ``ce5ce43``, described in the run records Runs 6 and 7: Port
-Registers at the Mean, Run 7 ECO: Clock Nets, Hold and Slew, and Run 7 ECO
-Rebuilt: Dont-Use List and Heads; ``scripts/integration_tables.py`` prints
-their tables for a run. Figures marked run 3 were
-measured on the layout of run 3 (flow variant ``base``, commit ``5c7edd7``,
-RTL ``aff83f8``), described in the run record Run 3: First Full Pass to GDS.
+The views in ``views/`` and the figures of sections 2 to 10 come from the
+routed layout of run 12 (flow stages of run 9 at ``6d3d328``, the four
+passes of ``make eco`` with the scripts of ``d6a30ae``, flow variant
+``eco2``, RTL ``3a3f1b9``), which sign-off passed in full, described in the
+run record Runs 11 and 12: the Resumed Clean Run and the Clock Pass's
+Estimate. The tables of sections 5, 6.2, 6.3 and 10 were printed for that
+run by ``scripts/integration_tables.py`` from the view logs of ``make
+views`` and the output of the sign-off command.
 
 2 Hand-off views
 ================
@@ -74,7 +70,7 @@ a change of the grid needs both files of its own time, given as
 in ``views/`` with those in ``build/views`` through ``signoff/views.toml``.
 
 ==================================  ==========================================================  ==============================
-Script                              Compares                                                    Run 7 after the ECO
+Script                              Compares                                                    Run 12
 ==================================  ==========================================================  ==============================
 ``scripts/check_abstract.tcl``      the LEF as OpenROAD reads it against the database:          pass
                                     outline, each signal pin by name, direction, layer and
@@ -179,11 +175,11 @@ they cross.
 The static drop limit of 3% per rail (21 mV at 0.7 V) is used inside the
 block, so the parent's own drop to the feed points comes on top of it and
 must be budgeted by the parent. The block was judged at the workload power
-that sign-off measured on the ECO's layout of run 7, 176.3 mW, which
+that sign-off measured on the ECO's layout of run 12, 176.2 mW, which
 includes 3.0 mW per 256x128 and 0.8 mW per 64x28 on top of the macros'
 Liberty power. That is 252 mA at 0.7 V, or about 0.48 mA per feed point.
-Sign-off measured 1.965% on each rail on that layout, with feed points
-every 10 x 15 um.
+Sign-off measured 2.032% on VDD and 1.964% on VSS on that layout, with
+feed points every 10 x 15 um.
 
 5 Clocks
 ========
@@ -200,19 +196,22 @@ functional ports, which set the port timing of section 6.
 ======  ============  ==========  ======  ========  =========  ========  ===========
 Corner  Clock         Sinks       Count   Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  ============  ==========  ======  ========  =========  ========  ===========
-SS      ``clk_core``  registers   19,374  350.4     447.8      599.8     249.4
-SS      ``clk_core``  port regs   306     424.4     449.9      482.7     58.3
-SS      ``clk_reg``   registers   172     64.9      69.6       74.3      9.4
-SS      ``clk_reg``   port regs   49      64.9      69.1       73.7      8.8
-FF      ``clk_core``  registers   19,374  211.5     273.8      365.3     153.9
-FF      ``clk_core``  port regs   306     261.3     277.9      299.0     37.6
-FF      ``clk_reg``   registers   172     39.8      43.0       46.6      6.7
-FF      ``clk_reg``   port regs   49      39.8      42.5       45.2      5.4
+SS      ``clk_core``  registers   19,374  347.6     438.0      601.5     253.9
+SS      ``clk_core``  port regs   306     405.9     443.8      475.9     70.1
+SS      ``clk_reg``   registers   172     64.9      69.5       74.0      9.2
+SS      ``clk_reg``   port regs   49      64.9      69.0       73.9      9.1
+FF      ``clk_core``  registers   19,374  210.0     268.3      368.3     158.4
+FF      ``clk_core``  port regs   306     250.0     275.5      296.9     46.9
+FF      ``clk_reg``   registers   172     39.8      43.0       46.3      6.6
+FF      ``clk_reg``   port regs   49      39.8      42.4       45.6      5.8
 ======  ============  ==========  ======  ========  =========  ========  ===========
 
 The parent balances its tree against the mean. The tree stage and the ECO
-bring the ``clk_core`` port registers to the mean of all registers, and the
-port registers of the table lie within 35 ps of it at SS (no derate).
+bring the ``clk_core`` port registers to the mean of all registers: at SS
+without derate those of the table lie from 32.1 ps before it to 37.9 ps
+after it. Sign-off, which times the tree with the derates of the
+constraints, measured the port registers at most 30.0 ps from their mean at
+SS, 25.6 ps at TT and 23.9 ps at FF, against its limit of 47.2 ps.
 
 6 Port timing
 =============
@@ -243,29 +242,33 @@ synchronizers, with no removal check.
 6.2 Slack at the budgets
 ------------------------
 
-The worst slack of each group of ports is given below, setup at SS and hold
-at FF, as sign-off timed the ECO's layout of run 7 with the derates, loads
-and budgets of the constraints. Sign-off lists the worst path of each
-endpoint, so a dash marks a group whose paths are the worst at no endpoint.
+The worst slack of each port is given below, setup at SS and hold at FF,
+as sign-off timed the ECO's layout of run 12 with the derates, loads and
+budgets of the constraints. Sign-off lists the worst path of each
+endpoint, so a dash marks a port whose paths are the worst at no endpoint.
 
-=======================================  ============  ===============  ==============
-Ports                                    Clock         Setup SS (ps)    Hold FF (ps)
-=======================================  ============  ===============  ==============
-``smp_valid``                            ``clk_core``  62.6             \-
-``smp_sof``                              ``clk_core``  \-               23.3
-``smp_data``                             ``clk_core``  188.8            31.4
-``smp_ready``                            ``clk_core``  87.1             113.6
-``dec_ready``                            ``clk_core``  24.0             24.6
-``dec_valid``                            ``clk_core``  40.4             71.7
-``dec_sof``                              ``clk_core``  229.9            87.1
-``dec_data``                             ``clk_core``  211.8            72.0
-``reg_req``, ``reg_we``, ``reg_addr``,   ``clk_reg``   2,252.2          15.3
-``reg_wdata``
-``reg_ack``, ``reg_rdata``               ``clk_reg``   2,513.3          51.8
-``scan_in``                              ``clk_core``  375.7            16.8
-``scan_out``                             ``clk_core``  229.6            78.0
-``rst_core_n``, ``rst_reg_n``            own clock     936.5 (bound)    none
-=======================================  ============  ===============  ==============
+================  ============  ===============  ==============
+Ports             Clock         Setup SS (ps)    Hold FF (ps)
+================  ============  ===============  ==============
+``smp_valid``     ``clk_core``  \-               24.6
+``smp_sof``       ``clk_core``  44.5             \-
+``smp_data``      ``clk_core``  195.8            32.3
+``smp_ready``     ``clk_core``  85.5             117.4
+``dec_ready``     ``clk_core``  12.0             51.5
+``dec_valid``     ``clk_core``  47.1             74.5
+``dec_sof``       ``clk_core``  218.1            92.5
+``dec_data``      ``clk_core``  212.4            74.4
+``reg_req``       ``clk_reg``   2,589.2          23.5
+``reg_we``        ``clk_reg``   \-               28.1
+``reg_addr``      ``clk_reg``   2,249.2          \-
+``reg_wdata``     ``clk_reg``   \-               15.2
+``reg_ack``       ``clk_reg``   2,512.0          58.0
+``reg_rdata``     ``clk_reg``   2,575.3          51.6
+``scan_in``       ``clk_core``  359.9            11.8
+``scan_out``      ``clk_core``  289.7            78.4
+``rst_core_n``    own clock     938.3 (bound)    none
+``rst_reg_n``     own clock     936.5 (bound)    none
+================  ============  ===============  ==============
 
 The setup slack of ``dec_valid`` belongs to the reset release through its
 output gate, which is the long path of this port.
@@ -292,19 +295,18 @@ the flat figures, which are arrivals at the pin from the clock edge at
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
 Output           Edge   SS model     SS earliest  SS gap     FF model     FF earliest  FF gap
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
-``dec_valid``    rise   833.5        585.4        248.1      517.5        352.9        164.6
-``dec_valid``    fall   838.5        594.4        244.1      515.3        358.5        156.7
-``smp_ready``    rise   881.0        683.5        197.5      496.2        397.1        99.1
-``smp_ready``    fall   849.3        684.1        165.2      503.3        400.7        102.6
-``reg_ack``      rise   271.2        204.6        66.6       149.7        111.1        38.6
-``reg_ack``      fall   271.3        206.0        65.2       149.7        114.5        35.2
+``dec_valid``    rise   817.5        583.5        233.9      506.2        352.6        153.6
+``dec_valid``    fall   822.5        592.4        230.2      504.9        358.2        146.7
+``smp_ready``    rise   873.2        680.7        192.6      489.2        397.8        91.5
+``smp_ready``    fall   843.2        680.6        162.6      503.4        399.1        104.3
+``reg_ack``      rise   272.3        204.6        67.7       150.2        111.1        39.1
+``reg_ack``      fall   272.4        205.9        66.5       150.3        114.4        35.9
 ===============  =====  ===========  ===========  =========  ===========  ===========  =========
 
 All figures are in ps. The late arc of ``dec_valid`` comes from the core
 reset synchronizer through the output gate and its earliest arrival from
-the ``dec_valid`` register. The other outputs differ by at most 23 ps at SS
-and 14 ps at FF (``dec_data``, ``dec_sof``, ``reg_rdata``, ``scan_out``),
-which is their spread of clock latency and wire. The full list per output
+the ``dec_valid`` register. The other outputs differ by at most 23.3 ps at
+SS and 13.7 ps at FF, which is their spread of clock latency and wire. The full list per output
 is in ``build/views/logs/compare_ss.rpt`` and ``compare_ff.rpt``.
 
 7 Ports in operation
@@ -359,8 +361,10 @@ register back does not show that the core has it.
 
 The layout flow stitches 19,520 scan flops into 8 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, so that no chain crosses between the
-clocks. The chains of run 7 are listed below. ``make scan-shift`` shifts
-through every chain of the ECO's layout (passed on run 7).
+clocks. The chains of run 12 are listed below. ``make scan-shift`` shifts
+through every chain of the ECO's layout in a two-state simulation, and
+``make scan-shift-icarus`` in a four-state one that sees an X or Z leave a
+chain; both passed on run 12.
 
 ======================  ============  ======  ================
 Chain                   Clock         Length  ``scan_out``
@@ -408,31 +412,28 @@ estimates with the worst slack of the SRAM paths in flat timing.
 =============================  ======  ============  ==============
 Paths                          Corner  Slack (ps)    Estimated loss
 =============================  ======  ============  ==============
-from SRAM outputs, setup       SS      170.7         65 to 89
-from SRAM outputs, hold        FF      168.6         30 to 41
-to SRAM inputs, setup          SS      31.9          not known
-to SRAM inputs, hold           FF      7.8           not known
+from SRAM outputs, setup       SS      185.0         65 to 89
+from SRAM outputs, hold        FF      169.3         30 to 41
+to SRAM inputs, setup          SS      63.7          not known
+to SRAM inputs, hold           FF      5.1           not known
 =============================  ======  ============  ==============
 
-The slacks are sign-off's on the ECO's layout of run 7, over the endpoints
+The slacks are sign-off's on the ECO's layout of run 12, over the endpoints
 whose worst path starts or ends at an SRAM pin. The reads keep their margin
 under this estimate. The setup and hold times at the SRAM inputs have no
 corner basis, and any error in them moves the input slack by the same
-amount. The hold at the SRAM inputs in use, with its worst case 7.8
-ps, rests on the 50 ps of the typical view.
+amount. The hold at the SRAM inputs, with its worst case 5.1 ps, rests on
+the 50 ps of the typical view: an SRAM hold time 5.1 ps longer at FF than
+the typical one would fail that path.
 
 11 Not checked
 ==============
 
-- The views are those of run 12, which sign-off passed in full; the
-  figures of sections 4 to 10 are run 7's and have not been taken again
-  from run 12.
 - The models hold no earliest clock-to-output arc (section 6.3), no shift
   mode and no typical corner. Their constraints are scalar at zero input
   slew, and the resistance of the parent's wires at the pins is not in them.
 - The abstract was read back in OpenROAD only. No parent DRC or LVS was run
   with it, and no parent placement of the monitor in the keep-out was tried.
 - The SPEF, SDC and GDS copies are checked for nothing but the stack of the
-  GDS (``make check-stack``, which passed on the handed-off GDS of run 7
-  after the ECO).
+  GDS (``make check-stack``, which passed on the handed-off GDS of run 12).
 - The scan budgets in shift mode were not timed by the view scripts.
