@@ -845,6 +845,38 @@ Port-register aim              within 30 ps of the mean of all registers
 the final layout at SS, TT and FF in both modes and fails where one is over
 the SDC's limit.
 
+The tree as built was measured on the final layout of run 12 (the ECO's
+layout that sign-off passed) by ``scripts/clock_latency.tcl``, which
+``make views`` runs in a session of each corner. The figures below are the
+insertion delay from the clock pin to the register clock pins at the rising
+edge, without derate; port registers are the registers behind the
+functional ports.
+
+======  ============  ==========  ======  ========  =========  ========  ===========
+Corner  Clock         Sinks       Count   Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
+======  ============  ==========  ======  ========  =========  ========  ===========
+SS      ``clk_core``  registers   19,374  347.6     438.0      601.5     253.9
+SS      ``clk_core``  port regs   306     405.9     443.8      475.9     70.1
+SS      ``clk_reg``   registers   172     64.9      69.5       74.0      9.2
+SS      ``clk_reg``   port regs   49      64.9      69.0       73.9      9.1
+FF      ``clk_core``  registers   19,374  210.0     268.3      368.3     158.4
+FF      ``clk_core``  port regs   306     250.0     275.5      296.9     46.9
+FF      ``clk_reg``   registers   172     39.8      43.0       46.3      6.6
+FF      ``clk_reg``   port regs   49      39.8      42.4       45.6      5.8
+======  ============  ==========  ======  ========  =========  ========  ===========
+
+The spread over all ``clk_core`` registers, 253.9 ps at SS and 158.4 ps at
+FF, is not a budget of its own: sign-off times each path with the arrivals
+at its own launch and capture registers, and setup (+7.6 ps at SS) and hold
+(+2.1 ps at FF) are met on that layout. The port registers lie from 32.1 ps before to 37.9 ps after the mean
+of all registers at SS, over the 30 ps aim of step 5 at the late end.
+Sign-off, which times the tree with the derates of the constraints,
+measured them at most 30.0 ps from their mean at SS (25.6 ps at TT, 23.9 ps
+at FF) against its 47.2 ps. On the same layout ``make check-clock-slew``
+found at most 64.4 ps at SS, 59.0 ps at TT and 57.0 ps at FF over the
+25,341 clock-tree pins against 70 ps, and sign-off 49.7 ps at TT on the
+register clock pins against 60 ps.
+
 9.2 Clock crossings
 -------------------
 
