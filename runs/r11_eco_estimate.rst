@@ -216,3 +216,28 @@ of 25,341 pins, against 70 ps), ``make scan-shift`` (8 chains) and ``make
 four-state``, and ``make signoff`` ended without an error at 06:18 UTC.
 Its ``make signoff`` predates ``9e4bb27`` and did not run the four-state
 scan shift, which passed on run 11's layout.
+
+6 Record and release on run 12's layout
+=======================================
+
+With the figures settled, sign-off was run twice more on run 12's kept build
+in a fresh clone of ``080f6e9`` with the locked limits beside it, each at
+six threads beside another run. First with ``--record`` (``--out
+build/signoff/record``, 06:45 to 07:20 UTC), which wrote the figures into
+``runs/signoff.csv`` (committed in ``14c2020``)::
+
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS walleye_teq: 29 passed; not applicable: frozen, antenna,
+  levels, faults, record
+
+Then with ``--release`` (``--out build/signoff/release``, 07:24 to 08:06
+UTC), on the new record::
+
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... power_mw=176.16 period_ns=0.943 setup_slack_ns=0.007569
+  hold_slack_ns=0.002133 ...
+  SIGNOFF PASS walleye_teq: 30 passed; not applicable: frozen, antenna,
+  levels, faults
+
+Its report gives ``release: true`` and no check left out.

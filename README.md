@@ -23,11 +23,11 @@ pass, the lock included, with an empty `signoff/pending`, and every own check of
 passed (the four-state scan shift, added to it in `9e4bb27`, passed on run 11's layout). Record
 `runs/r11_eco_estimate.rst`.
 
-Not yet done: sign-off was not run with `--record` or `--release` on run 12's layout (`runs/signoff.csv`
-holds run 7's figures, against which the record check passed), the integration notes still give
-run 7's figures (the committed views are run 12's), and release 1.0 has not been made. The one
-`make signoff` that passed resumed run 9's flow stages; no single uninterrupted run from an empty
-`build/` has passed (run 8 and run 9 each stopped at a miss now fixed, record
+Sign-off was run again on run 12's layout at `080f6e9` with `--record` (SIGNOFF PASS, 29 passed;
+`runs/signoff.csv` holds its figures since `14c2020`) and then with `--release` (SIGNOFF PASS, 30
+passed, the record included). The integration notes give run 12's figures. Not yet done: release
+1.0. The one `make signoff` that passed resumed run 9's flow stages; no single uninterrupted run
+from an empty `build/` has passed (run 8 and run 9 each stopped at a miss now fixed, record
 `runs/r08_clean_runs.rst`). Run 11 (the same flow stages, ECO at `5ae448d`) failed on the
 port-register spread alone (51.8 ps, 17 of 320 over), which `d6a30ae` fixed in the ECO's clock
 pass.
@@ -61,10 +61,7 @@ are those of run 12 (commit `d6a30ae`) unless a row says otherwise.
 - Sign-off passed on run 12, whose flow stages are run 9's, kept by their keys. No single
   uninterrupted `make signoff` from an empty `build/` has passed; a clean run takes about five
   hours at fourteen threads, more than a working session leaves.
-- Sign-off has not been run on run 12's layout with `--record` (`runs/signoff.csv` holds run 7's
-  figures) or with `--release`, and release 1.0 has not been made.
-- The integration notes (`doc/integration.rst`) give run 7's figures; the committed views are run
-  12's. `scripts/integration_tables.py` prints the tables from run 12's views and sign-off output.
+- Release 1.0 has not been made.
 - The ECO's detailed routing stops on a pin access error (DRT-1231) at its third iteration, each
   time on a pin of an unchanged register, which keeps its preferred access point in the database.
   On run 9's routed layout the first ECO pass stops twice, on the same two pins in runs 9, 11 and
