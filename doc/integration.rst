@@ -17,7 +17,10 @@ passes of ``make eco`` with the scripts of ``d6a30ae``, flow variant
 run record Runs 11 and 12: the Resumed Clean Run and the Clock Pass's
 Estimate. The tables of sections 5, 6.2, 6.3 and 10 were printed for that
 run by ``scripts/integration_tables.py`` from the view logs of ``make
-views`` and the output of the sign-off command.
+views`` and the output of the sign-off command. Run 13, the clean run of
+release 1.0 at ``080f6e9``, built the same layout and the same views again
+from an empty build folder (run record Run 13: the Clean Run of Release
+1.0), so the figures hold for the released views.
 
 2 Hand-off views
 ================

@@ -29,6 +29,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 10   8db9467     ECO pass 1 (session ended)   n/a          n/a       n/a       n/a       n/a        n/a    ``r08_clean_runs.rst``
 11   5ae448d     ECO, sign-off (fail)         +6.0         0         +1.9      0         0          56%    ``r11_eco_estimate.rst``
 12   d6a30ae     ECO, sign-off (pass)         +7.6         0         +2.1      0         0          56%    ``r11_eco_estimate.rst``
+13   080f6e9     clean run, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r13_clean_run.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -88,3 +89,10 @@ router's and its area the flow's final report. Run 12 is the same on a copy
 of run 9's flow stages with the clock pass of ``d6a30ae``, with the figures
 of sign-off, which passed, the router and the flow's final report.
 
+Run 13 is ``make signoff THREADS=14`` on a clean checkout of ``080f6e9``
+with an empty build folder, which built every stage from synthesis to the
+views. Its sign-off step was stopped by the out-of-memory killer, and the
+same target run again in that checkout built nothing and passed. Its
+figures are sign-off's (worst of every mode and corner), its DRC count the
+router's and its area the flow's final report; its databases equal run
+12's.

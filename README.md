@@ -9,78 +9,79 @@ closed flat in ASAP7 on a seven-metal stack (M1 to M7) at 1.06 GHz, with 22 SRAM
 
 ![Layout](runs/layout.png)
 
-The picture is the routed design of run 12 after its ECO (blue: SRAM macros, shaded: standard
-cells, red: the northeast keep-out).
+The picture is the routed design of release 1.0 after its ECO, from run 13 (the same layout as
+run 12; blue: SRAM macros, shaded: standard cells, red: the northeast keep-out).
 
 ## Status
 
-**SIGNOFF PASS** on run 12: `make signoff THREADS=14` in a fresh clone of `d6a30ae` whose `build/`
-held the seven flow stages of run 9, a clean run from an empty `build/` at `6d3d328` (RTL
-`3a3f1b9`), kept by their content keys; the four ECO passes, the views, sign-off and the own checks
-ran in run 12, and `make signoff` passed. The sign-off command judged the ECO's layout (variant `eco2`) with
-`signoff run signoff/walleye_teq.toml -j 14 -D variant=eco2 --out build/signoff/full`: 30 checks
-pass, the lock included, with an empty `signoff/pending`, and every own check of that target
-passed (the four-state scan shift, added to it in `9e4bb27`, passed on run 11's layout). Record
-`runs/r11_eco_estimate.rst`.
+**SIGNOFF PASS. Release 1.0** (release note `doc/release.rst`).
 
-Sign-off was run again on run 12's layout at `080f6e9` with `--record` (SIGNOFF PASS, 29 passed;
-`runs/signoff.csv` holds its figures since `14c2020`) and then with `--release` (SIGNOFF PASS, 30
-passed, the record included). The integration notes give run 12's figures. Not yet done: release
-1.0. The one `make signoff` that passed resumed run 9's flow stages; no single uninterrupted run
-from an empty `build/` has passed (run 8 and run 9 each stopped at a miss now fixed, record
-`runs/r08_clean_runs.rst`). Run 11 (the same flow stages, ECO at `5ae448d`) failed on the
-port-register spread alone (51.8 ps, 17 of 320 over), which `d6a30ae` fixed in the ECO's clock
-pass.
+Run 13 is `make signoff THREADS=14` on a clean checkout of `080f6e9` with an empty `build/`. It
+built every stage from synthesis through the four ECO passes and the views (06:40 to about 10:53
+UTC on one machine). Its sign-off step was then stopped by the kernel's out-of-memory killer, caused by
+two more sign-off runs started beside it on the same machine; its own checks ran and passed,
+apart from `make check-ir`, which reads the sign-off report. `make signoff THREADS=14` was
+run again in the same checkout: it kept all twelve stages by their keys and rebuilt nothing, its
+sign-off command (`signoff run signoff/walleye_teq.toml -j 14 -D variant=eco2 --out
+build/signoff/full`) gave SIGNOFF PASS with 30 checks passed, the lock included, and an empty
+`signoff/pending`, and all seven own checks passed. `signoff run signoff/walleye_teq.toml -D
+variant=eco2 --release` on run 13's build at `66c32e4` (the same sign-off inputs, the record of
+`14c2020` included) gave SIGNOFF PASS with 30 checks passed. Record `runs/r13_clean_run.rst`.
+
+Run 13 rebuilt the layout of run 12 exactly: every database from floorplan to the last ECO pass is
+equal byte for byte, the GDS is the same layout, and the views are equal. Run 12 (the same flow
+stages, kept from run 9, with the ECO at `d6a30ae`) had passed sign-off too, and `--record` on its
+layout wrote `runs/signoff.csv` (record `runs/r11_eco_estimate.rst`).
 
 The table gives each target with its measured figure and the run that gave it. Sign-off figures
-are those of run 12 (commit `d6a30ae`) unless a row says otherwise.
+are those of run 13 (commit `080f6e9`) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one frame per 2,048 cycles | 2,048 cycles per frame (workload), 2,048.0 at half-rate input | sign-off bench, RTL `3a3f1b9` |
-| Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 12 |
-| clk_core setup | 943 ps at SS with OCV | +7.6 ps at SS (run 11: +6.0 ps; run 7 ECO: +10.5 ps) | sign-off, run 12 |
-| Hold | met at every corner | +2.1 ps at FF, +9.3 ps at TT, +19.6 ps at SS | sign-off, run 12 |
-| clk_reg | 5.0 ns | met | sign-off, run 12 |
-| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers at most 30.0 ps from the mean arrival at SS against 47.2 ps (25.6 ps at TT, 23.9 ps at FF; run 11: 51.8 ps at SS, 17 of 320 over) | sign-off, run 12 |
-| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 49.7 ps at TT on the register clock pins (sign-off); 64.4 ps at SS, 59.0 ps at TT, 57.0 ps at FF over all 25,341 clock-tree pins against 70 ps (`make check-clock-slew`) | sign-off and own check, run 12 |
-| Slew | 320 ps, Liberty capacitance limits | 304.3 ps at SS worst, 0 pins over; 19.97 fF worst against 23.04 fF | sign-off electrical, run 12 |
-| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, `make scan-shift` (8 chains pass), `make four-state` (passes), run 12; `make scan-shift-icarus` on run 11 |
-| SLVT share | at most 25% of instances | 17.04% (29,255 of 171,684 standard cells) | `make check-layout`, run 12 |
+| Function | bench, coverage, mutants, gate level | bench 16/16, coverage and mutants pass, gate-level runs 24/24, equivalence and rtl checks pass | sign-off, run 13 |
+| clk_core setup | 943 ps at SS with OCV | +7.6 ps at SS (run 11: +6.0 ps; run 7 ECO: +10.5 ps) | sign-off, run 13 |
+| Hold | met at every corner | +2.1 ps at FF, +9.3 ps at TT, +19.6 ps at SS | sign-off, run 13 |
+| clk_reg | 5.0 ns | met | sign-off, run 13 |
+| Port budgets | smp 380 ps, dec 470 ps, reg 2.25 ns | met in the SDC's port timing; `clk_core` port registers at most 30.0 ps from the mean arrival at SS against 47.2 ps (25.6 ps at TT, 23.9 ps at FF; run 11: 51.8 ps at SS, 17 of 320 over) | sign-off, run 13 |
+| Clock slew | 60 ps at TT on clock pins, SDC 70 ps on clock paths | 49.7 ps at TT on the register clock pins (sign-off); 64.4 ps at SS, 59.0 ps at TT, 57.0 ps at FF over all 25,341 clock-tree pins against 70 ps (`make check-clock-slew`) | sign-off and own check, run 13 |
+| Slew | 320 ps, Liberty capacitance limits | 304.3 ps at SS worst, 0 pins over; 19.97 fF worst against 23.04 fF | sign-off electrical, run 13 |
+| Modes | func and shift, full scan, clock gating | both timed; 8 chains (seven of 2,764 or 2,765 flops on `clk_core`, one of 170 on `clk_reg`) | sign-off, `make scan-shift` (8 chains pass), `make scan-shift-icarus` (8 chains pass), `make four-state` (passes), run 13 |
+| SLVT share | at most 25% of instances | 17.04% (29,255 of 171,684 standard cells) | `make check-layout`, run 13 |
 | Outline | 79,000 to 80,000 um2, 1.6:1 | 357.696 x 223.560 um die (79,966 um2), fixed in `flow/floorplan.mk` | all runs |
-| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 12 |
-| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 12 |
-| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; routing check passes | sign-off routing, run 12 |
-| Static IR drop | 3% per rail | 2.032% VDD, 1.964% VSS at 176.2 mW (feed points every 10 x 15 um) | sign-off ir, `make check-ir`, run 12 |
-| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 12 |
-| DRC and LVS | clean | both pass | sign-off, run 12 |
-| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist (run 5's synthesis, unchanged), size check passes | sign-off size, run 12 |
+| Keep-out | northeast fifth by fifth, no cells, no M1 to M4 | no cell and no M1 to M4 shape in it | `make check-layout`, run 13 |
+| Edges | samples west, decisions east, register port south | 175 of 175 pins on their edges | `make check-layout`, run 13 |
+| Layers | signals M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; routing check passes | sign-off routing, run 13 |
+| Static IR drop | 3% per rail | 2.032% VDD, 1.964% VSS at 176.2 mW (feed points every 10 x 15 um) | sign-off ir, `make check-ir`, run 13 |
+| Stack check | no M8, M9, V7, V8 in the GDS | no shape on them | `make check-stack`, run 13 |
+| DRC and LVS | clean | both pass | sign-off, run 13 |
+| Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist (run 5's synthesis, unchanged), size check passes | sign-off size, run 13 |
 
 ## Open
 
-- Sign-off passed on run 12, whose flow stages are run 9's, kept by their keys. No single
-  uninterrupted `make signoff` from an empty `build/` has passed; a clean run takes about five
-  hours at fourteen threads, more than a working session leaves.
-- Release 1.0 has not been made.
 - The ECO's detailed routing stops on a pin access error (DRT-1231) at its third iteration, each
   time on a pin of an unchanged register, which keeps its preferred access point in the database.
-  On run 9's routed layout the first ECO pass stops twice, on the same two pins in runs 9, 11 and
-  12 (`slot[1][4]` of two detector buffers), and the later passes not at all. Each stop is
+  On run 9's routed layout the first ECO pass stops twice, on the same two pins in runs 9, 11, 12
+  and 13 (`slot[1][4]` of two detector buffers), and the later passes not at all. Each stop is
   followed by another attempt with the nets of the named cell taken up, which then routes to no
   marker, at the cost of about 13 minutes per attempt at fourteen threads.
 - The ECO's timing pass judges the buffers and nets that it adds without their wires. Its second
-  pass and the size steps on the extraction cover this on run 12, where the last slew pin is at
+  pass and the size steps on the extraction cover this on run 13, where the last slew pin is at
   304.3 ps against 320 ps.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
 - The clock pass's arrivals after its changes are estimates: the extraction plus the change of
-  the placement estimate of all nets. On run 12 the first pass judged +34.9 ps at the latest port
+  the placement estimate of all nets. On runs 12 and 13 the first pass judged +34.9 ps at the latest port
   register and routed to +36.1 ps, the second judged +32.2 ps and routed to +32.6 ps.
-- Setup keeps +7.6 ps at SS and hold +2.1 ps at FF on run 12: small margins.
+- Setup keeps +7.6 ps at SS and hold +2.1 ps at FF on run 13: small margins. The hold at the SRAM
+  inputs (5.1 ps at FF) rests on the typical-only SRAM views (integration notes, section 10).
 - The scan shift runs in Verilator (two-state, flops started at random values) and in Icarus
   (four-state, `make scan-shift-icarus`, which sees an X or Z that leaves a chain); both are part
-  of `make signoff`. The Icarus run passed on run 11's layout in 10.4 minutes; run 12's
-  `make signoff` started before it joined the list and did not run it.
+  of `make signoff` and passed on run 13.
+- Sign-off's own notes list what it leaves out: its DRC deck runs on 166 of the die's 828 windows
+  (the default draw and a second one, `--seed 2` on run 12's layout, passed), its LVS traces
+  metal to the cells' pins without device extraction (the kit has no LVS deck), and its
+  equivalence compares the functional mode only. The release note lists them all.
 
 ## Use
 
