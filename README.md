@@ -14,7 +14,7 @@ run 12; blue: SRAM macros, shaded: standard cells, red: the northeast keep-out).
 
 ## Status
 
-**SIGNOFF PASS. Release 1.0** (release note `doc/release.rst`).
+**SIGNOFF PASS. Release 1.0 is commit `55e6268`** (tag `v1.0`; release note `doc/release.rst`).
 
 Run 13 is `make signoff THREADS=14` on a clean checkout of `080f6e9` with an empty `build/`. It
 built every stage from synthesis through the four ECO passes and the views (06:40 to about 10:53
@@ -89,7 +89,7 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `568ee61` it passed in 9.5 minutes with six threads and an empty HOME
+On a clean checkout of commit `55e6268` (release 1.0) it passed in 9.1 minutes with six threads and an empty HOME
 (37 minutes before these CI settings). It runs the model's unit tests and checks the committed
 vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its constraint, macro and supply checks, the floorplan check, and the early
