@@ -29,7 +29,8 @@ variant=eco2 --release` on run 13's build at `66c32e4` (the same sign-off inputs
 `14c2020` included) gave SIGNOFF PASS with 30 checks passed. Record `runs/r13_clean_run.rst`.
 
 Run 13 rebuilt the layout of run 12 exactly: every database from floorplan to the last ECO pass is
-equal byte for byte, the GDS is the same layout, and the views are equal. Run 12 (the same flow
+equal byte for byte, the GDS is the same layout (`scripts/gds_equal.py`), and the views are equal
+(the SPEF apart from its date line). Run 12 (the same flow
 stages, kept from run 9, with the ECO at `d6a30ae`) had passed sign-off too, and `--record` on its
 layout wrote `runs/signoff.csv` (record `runs/r11_eco_estimate.rst`).
 
