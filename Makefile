@@ -43,6 +43,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/gatesim.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

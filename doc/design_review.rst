@@ -308,3 +308,113 @@ differed from the plan, the row says so.
        phases 0, 3 and 6 in every pass, D1 included, so a tail that runs
        into the next pass keeps its phases.
      - Bank assertions in the RTL on every run, and the backpressure runs.
+
+2 Review of the release 1.1 ECO plan
+====================================
+
+The plan of the release 1.1 ECO (Walleye-TEQ Turbo Equalizer
+Specification, section 15) was reviewed before any flow work on it by a
+reviewer who had no part in it and who had only the requirements and that
+section. The findings are listed
+below with the change made and the test or run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The bound on ``cells_added`` (900) was below its own basis (97
+       registers, 556 cone cells and up to 250 buffers make 903), and the
+       basis counted about 200 hold endpoints where there are 229 to 323:
+       129 D pins, 97 scan inputs of new flops and up to 97 scan inputs of
+       existing flops relinked to them.
+     - moderate
+     - The bound is 1,150: the cells of the patch's synthesis plus 1.5
+       delay buffers, the ratio of run 5's hold ECO, for each of 323
+       endpoints.
+     - Goal ``cells_added`` of the ECO's sign-off.
+   * - ECO-2
+     - The timing pass was release 1.0's, which sizes cells for setup and
+       slew. A wider cell of release 1.0 would push a fixed neighbour, so
+       either a start cell moves or the placement is illegal, while the
+       basis of ``cells_moved`` = 0 covered only the first pass.
+     - moderate
+     - The ECO has its own timing pass (``flow/eco1_timing.tcl``), in which
+       every cell of release 1.0 is ``dont_touch`` during slew and setup
+       repair and the pass stops if one changed. Hold buffers go in front
+       of pins and are legalized with start cells fixed.
+     - Goal ``cells_moved`` and the ``placement`` item of ``[frozen]`` in
+       the ECO's sign-off.
+   * - ECO-3
+     - The ``nets_rerouted`` bound (27,000) came from 30 nets per new cell
+       of a hold ECO, did not cover the plan's own cell count, and did not
+       say whether it counts one pass or both.
+     - minor
+     - The bound is 35,000, 30 nets for each of up to 1,150 cells, and
+       covers both passes, since sign-off compares the final layout with
+       release 1.0's.
+     - Goal ``nets_rerouted`` of the ECO's sign-off.
+   * - ECO-4
+     - New cells started at the mean of their connections. ``smp_stall``
+       connects only to new nets, so it would settle between the
+       ``smp_valid`` pin and the counter, away from the other port
+       registers, on the clock net of some register of ``u_sbuf``, and the
+       counter's only anchor of release 1.0 was the core reset net, whose
+       driver can be far away.
+     - moderate
+     - Each new register is placed at its SOF_ERRORS twin
+       (``u_sbuf.smp_stall`` at ``u_sbuf.sof_error``, a register of
+       ``smp_valid`` in the packer channel) and takes the twin's clock net.
+       Only new gates are placed by the mean, and nets of release 1.0 with
+       more than 32 loads are no anchor.
+     - The port register spread of the ECO's sign-off (clocks item) at SS
+       against 47.2 ps. The ECO's log lists each register's clock net.
+   * - ECO-5
+     - Cones copied from the synthesized netlist load the ``reg_addr`` and
+       ``smp_valid`` port nets directly, while in the layout the net that
+       keeps the port's name runs from the pin to its input buffer, so the
+       new gates would hang on the pins. Reused internal nets take new
+       loads at the driver side of their repair buffers.
+     - moderate
+     - A port signal is taken after its input buffer. Reused internal nets
+       keep the new loads at the driver side, and the timing pass repairs
+       their slew and capacitance.
+     - The ECO's sign-off (pins and ports in ``[frozen]``, electrical) and
+       the views' timing models against release 1.0's.
+   * - ECO-6
+     - Release 1.0's synthesis kept one register of a set of equal
+       registers and the patched synthesis keeps another (12 detector
+       registers), so an equivalence that matches by name would leave
+       their cones unproven.
+     - moderate
+     - No change. Sign-off's equivalence pairs renamed and merged
+       registers itself, and its rtl check compares the layout with the
+       patched RTL, which holds both registers.
+     - The equiv and rtl items of the ECO's sign-off.
+   * - ECO-7
+     - At most two new sinks per clock net needed 16 leaf nets for the 32
+       new ``clk_reg`` registers, which the ``clk_reg`` tree of about 170
+       flops may not have.
+     - moderate
+     - A clock net takes at most four new sinks, and a register past that
+       takes the nearest net of its module on the same clock with room.
+       The ECO's log lists the new sinks per net.
+     - Clock-pin slew of the ECO's sign-off and ``make check-clock-slew``
+       at SS, TT and FF.
+   * - ECO-8
+     - The plan named no testbench cases for the change.
+     - minor
+     - The bench of the patched copy (``eco/tb.patch``) adds the runs of
+       section 14 for the stall count.
+     - The bench, coverage and mutant items of the ECO's sign-off.
+
+The reviewer's open questions were settled from the design. The crossing
+constraints of section 9.2 are set by clock, so they cover the new bits.
+The final database holds filler cells, which every ECO pass removes before
+placing and puts back after routing, and the dead-logic removal keeps
+registers, clock gates, macros and physical cells.

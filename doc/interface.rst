@@ -77,6 +77,9 @@ cycle. It is low in these cases:
 - inside a frame, on the second beat of a word while all four entries of
   the write queue are full.
 
+Each ``clk_core`` edge at which a beat is offered while ``smp_ready`` is low
+is counted in SMP_STALLS (section 4.4).
+
 The last word of a frame is written one cycle after its last beat at the
 earliest, so ``smp_ready`` is low in the cycle after the 1,024th beat of
 every frame, and a frame start follows the last beat of the frame before by
@@ -166,7 +169,7 @@ below.
 =========  ============  ======  ===========================================  ===============
 Address    Name          Access  Fields                                       Reset
 =========  ============  ======  ===========================================  ===============
-0x0000     ID            RO      bits 31:0 identifier                         0x5445_5131
+0x0000     ID            RO      bits 31:0 identifier                         0x5445_5132
 0x0004     CHANNEL       RW      bits 3:0 LEVEL (unsigned), bits 12:8 H1      0x0000_0606
                                  (two's complement, units of 1/16)
 0x0008     DECODER       RW      bits 1:0 ALPHA, bits 11:8 BETA               0x0000_0601
@@ -178,7 +181,12 @@ Address    Name          Access  Fields                                       Re
                                  frame, wraps at 2^32
 0x0018     STATUS        RO      bit 0 core out of reset and configured,      0
                                  bit 1 frame in flight
+0x001C     SMP_STALLS    RO      ``clk_core`` cycles with a sample beat       0
+                                 offered and not taken, wraps at 2^32
 =========  ============  ======  ===========================================  ===============
+
+This map is that of release 1.1. On release 1.0, ID reads 0x5445_5131 and
+0x001C is an unused address that reads 0.
 
 LEVEL and H1 are used by the detector passes D1 and D2, and ALPHA and BETA by
 the row half-iteration R. Their meaning is given in the Walleye-TEQ
@@ -193,13 +201,13 @@ after each reset.
 4.3 Status snapshots
 --------------------
 
-FRAMES_IN, FRAMES_OUT, SOF_ERRORS and STATUS are copies of core counters
+FRAMES_IN, FRAMES_OUT, SOF_ERRORS, SMP_STALLS and STATUS are copies of core counters
 that cross to ``clk_reg`` as one snapshot in a continuous handshake, about
 one snapshot every three ``clk_reg`` periods. A read returns the latest
 snapshot. Once both resets have been released for 8 ``clk_reg`` periods, that
 snapshot is never older than 8 ``clk_reg`` periods at the read edge, so a
 read at least 8 periods after a counter changed returns the new count. The
-three counters and STATUS of one snapshot are consistent with each other,
+four counters and STATUS of one snapshot are consistent with each other,
 but two reads may see two snapshots.
 
 The register block sees a core reset through a two-stage synchronizer.
@@ -214,6 +222,30 @@ A register block reset clears the copies but not the core counters. After
 ``rst_reg_n`` the counters and STATUS read 0 until the first snapshot after
 the release, which arrives about six ``clk_reg`` edges after it and returns
 the counts that the core kept through the reset.
+
+4.4 Sample stall count
+----------------------
+
+SMP_STALLS counts the rising edges of ``clk_core`` at which ``smp_valid`` is
+high and ``smp_ready`` is low, one for each edge, whatever ``smp_sof`` and
+``smp_data`` carry and whether or not a frame is open. A source that holds a
+beat for n edges before it is taken adds n to the count, and a source that
+withdraws a beat still adds the edges that it was offered for.
+
+The core counter is cleared while the core is in reset. Edges while
+``rst_core_n`` is low and the first two edges after it rises are not
+counted, although ``smp_ready`` is low at them. Counting starts with the
+third ``clk_core`` edge after the rise (the fourth when the rise meets an
+edge inside the synchronizer's resolution window). The edges after that on
+which ``smp_ready`` waits for the first configuration transfer (section 6.3)
+are counted when a beat is offered. A register block reset leaves the core
+counter running.
+
+The count of a stall is in the core counter from the next ``clk_core`` edge
+after the edge that it counts, and it reaches the register block with the next snapshot by the
+rules of section 4.3. With a source at one beat every second cycle and
+``dec_ready`` high, SMP_STALLS does not change in steady state
+(section 2.2).
 
 5 Configuration
 ===============
@@ -380,6 +412,9 @@ frame start                              frame start is taken two cycles after i
                                          (section 2.2).
 Frame start and a counter snapshot       FRAMES_IN counts the frame in the first snapshot taken after the
                                          beat, and the order between the two is free.
+Stalled beat and a counter snapshot      SMP_STALLS counts the edge in the first snapshot taken after it
+                                         is in the core counter (section 4.4), and the order between the
+                                         two is free.
 Frame start in the cycle the core        The frame takes the configuration that the core holds after the
 loads a new configuration                edge that accepts its first beat, so a load on that same edge is
                                          included. This case lies inside the free window of section 5.2.

@@ -1361,3 +1361,209 @@ keep the targeted bits out of the least reliable positions of R, so R writes
 nothing back over them. In f34 weaker positions in column 15 do the same for
 C, which then cannot correct the bits that a wrong start metric turns. A
 design that loses one of these effects leaves decision errors in the frame.
+
+15 Release 1.1 ECO
+==================
+
+Release 1.1 adds the sample stall counter SMP_STALLS (Interface
+Specification, sections 4.2 to 4.4) and changes ID to 0x5445_5132. The
+change arrives after release 1.0 was signed off, so it is made as a
+functional ECO on release 1.0's final routed database. Release 1.0's RTL,
+testbench and scripts stay as they are and ``make`` still builds its
+database. The RTL and testbench changes are the patches in ``eco/``, which
+``make eco1-src`` applies to a copy in ``build/eco1/src``.
+
+15.1 Change
+-----------
+
+The RTL change adds one register stage and one counter to the existing
+status path, as listed below.
+
+=====================================  ============  =================================================
+Register                               Clock         Next state
+=====================================  ============  =================================================
+``u_sbuf.smp_stall``                   ``clk_core``  ``smp_valid`` and not ``smp_ready_int``, cleared
+                                                     in core reset
+``u_ctrl.smp_stalls[31:0]``            ``clk_core``  plus 1 when ``smp_stall`` is set, cleared in core
+                                                     reset, wraps at 2^32
+``u_ctrl.snap_bus[128:97]``            ``clk_core``  ``smp_stalls``, loaded with the other snapshot bits
+``u_regs.status_smp_stalls[31:0]``     ``clk_reg``   ``snap_bus[128:97]``, loaded and cleared with the
+                                                     other status copies
+``u_regs.reg_rdata[31:0]`` (changed)   ``clk_reg``   read mux with 0x001C and the new ID
+=====================================  ============  =================================================
+
+``smp_ready`` is ``smp_ready_int`` gated by the synchronized core reset, so
+the registered ``smp_stall`` counts exactly the edges of section 4.4 of the
+Interface Specification. Registering it keeps the port input
+``smp_valid`` to one gate ahead of a flop, as for ``in_sof`` and
+``sof_error``, and delays the count by one cycle, the same delay as
+FRAMES_IN and SOF_ERRORS, so the four counters of one snapshot stay
+consistent.
+
+The new counter, its snapshot bits and their copies are status registers
+like FRAMES_IN and its copies, which the RTL keeps on the free-running
+clock with an enable. The RTL's clock gates (``teq_clock_gate``) serve wide
+data words that load at a low rate. The new registers follow the status
+registers and have no gate, which also keeps the clock tree of release 1.0
+as built, apart from their sinks.
+
+15.2 Cells and registers
+------------------------
+
+Synthesis of the patched copy with release 1.0's script and settings
+(``make eco1-synth``) gives 159,778 cells against release 1.0's 159,276.
+Flat synthesis maps the whole design again, so ABC restructures logic far
+from the patch, and of a set of equal registers it can keep another one (12
+detector registers are named differently). The ECO therefore names the
+registers that the patch changes (``u_regs.reg_rdata[*]``) and the scope in
+which it adds registers (``u_sbuf``, ``u_ctrl``, ``u_regs``), and sign-off's
+equivalence of the final layout with the patched netlist proves that
+nothing else changed.
+
+The fan-in cones of the 32 changed and 97 new registers, copied from the
+patched netlist back to registers, ports and nets of release 1.0 that the
+layout still holds, are listed below (``scripts/eco_cones.py`` on the two
+synthesized netlists).
+
+==============================================  ======
+Item                                            Count
+==============================================  ======
+New registers (scan flops)                      97
+New logic cells (synthesis buffers left out)    556
+New nets                                        653
+Nets of release 1.0 that the cones reuse        145
+Changed registers (new D net)                   32
+==============================================  ======
+
+The figures come from the synthesized netlist of release 1.0. The ECO runs
+the same analysis on the netlist of the final database, in which the flow
+has buffered and resized, so the reused nets and the cells copied can
+differ a little. The old read mux of ``reg_rdata`` becomes dead and is
+removed, with the cells of release 1.0 that only it used.
+
+15.3 Method
+-----------
+
+``make eco1`` runs two passes of the kind of section 13.1 on release 1.0's
+final layout (the ``eco2`` pass).
+
+1. ``eco1`` (``flow/eco1.tcl``) writes the layout's netlist, computes the
+   patch from the two synthesized netlists and the layout's netlist,
+   creates the new nets, registers and gates, connects the changed
+   registers' D pins to their new cones, and removes the gates that no
+   longer drive anything. Each new register is the ``SDFH`` scan twin of
+   its synthesized flop. The changed nets are routed incrementally with
+   the retries of section 13.1 on DRT-1231, and the stage report extracts
+   the result.
+2. ``eco1_timing`` (``flow/eco1_timing.tcl``) repairs the ECO's cells on
+   that extraction as release 1.0's timing pass does: slew and
+   capacitance, setup by sizing, and chains of ``BUFx2`` in front of hold
+   endpoints under 2 ps, then routing, extraction and GDS. Every cell of
+   release 1.0 is ``dont_touch`` during the repair, so none is resized or
+   moved, and the pass stops if one was.
+
+The new counter mirrors SOF_ERRORS bit for bit, so each new register is
+placed at its SOF_ERRORS twin (``u_sbuf.smp_stall`` at ``u_sbuf.sof_error``,
+``smp_stalls[i]`` at ``sof_errors[i]``, ``snap_bus[97+i]`` at
+``snap_bus[64+i]`` and ``status_smp_stalls[i]`` at ``status_sof_errors[i]``)
+and takes the twin's clock and scan enable nets, so it sees the clock at the
+arrival of its twin. A clock net takes at most four new sinks, and a
+register past that takes the net of the nearest register of its module on
+the same clock with room. The new gates start at the mean position of what
+they connect to (the driver of a net of release 1.0, or every pin of a new
+net), found in 40 rounds between the fixed registers. Nets of release 1.0
+with more than 32 loads (resets, load enables) are no anchor, because their
+driver can be far away. All new cells are then legalized with every start
+cell held fixed and two free sites on each side.
+
+A port signal that the cones read is taken after its input buffer, so no
+new load hangs on a port pin. Other nets of release 1.0 that the cones
+reuse take the new loads where the flow left them, at the driver side of
+any repair buffers, and the timing pass repairs their slew and capacitance.
+
+15.4 Scan chains
+----------------
+
+Each new register joins a chain of its own clock between the nearest flop
+of that chain and the next one, on the shortest chain that has a flop
+within 60 um, or else the nearest chain. The 32 ``clk_reg`` registers join
+chain 7, which grows from 170 to 202 flops. The 65 ``clk_core`` registers
+lie in the packer channel (``smp_stall``) and the detector's control strip
+(the counter and its snapshot bits), which chains 0 to 6 cross as vertical
+stripes, so they spread over the two or three chains within reach. Chains 0
+to 6 hold 2,764 or 2,765 flops in release 1.0, and the aim is at most 40
+flops between the longest and shortest after the ECO (1.5% of a chain),
+which lengthens a scan load by the same share. The ECO writes the new chain
+listing, and the scan shift runs (``make scan-shift``, both simulators) run
+through every chain of the ECO's layout.
+
+15.5 Timing of the new paths
+----------------------------
+
+The new paths and their budgets are listed below. Each is short against its
+budget, and the timing pass mends what the extraction shows.
+
+================================================  ===================================  =================
+Path                                              Budget                               Logic
+================================================  ===================================  =================
+``smp_valid`` to ``u_sbuf.smp_stall``             943 ps less 380 ps input delay,      one AND gate
+                                                  uncertainty and setup at SS          after the
+                                                                                       ready logic
+``smp_stall`` and counter bits to the counter     943 ps at SS                         32-bit increment
+``smp_stalls`` to ``snap_bus[128:97]``            943 ps at SS                         load mux
+``snap_bus[128:97]`` to ``status_smp_stalls``     943 ps ``set_max_delay`` without     load mux
+                                                  clock latency (section 9.2)
+``status_smp_stalls`` and ``reg_addr`` to         5.0 ns (``reg_addr``: 2.25 ns        read mux
+``reg_rdata``                                     input delay)
+Counter bit 0, scan links of new flops            hold at FF with 8 ps uncertainty     delay buffers
+                                                                                       from the timing
+                                                                                       pass
+================================================  ===================================  =================
+
+``u_sbuf.smp_stall`` is a port register of ``clk_core`` and counts in the
+spread of port register arrivals (47.2 ps at SS). It is placed at
+``u_sbuf.sof_error``, another register of ``smp_valid`` in the packer
+channel, and takes its clock net.
+
+15.6 Snapshot crossing with the wider bus
+-----------------------------------------
+
+The snapshot bus grows from 97 to 129 bits. The 32 new bits are loaded by
+the same enable and at the same edge as the other 97, when the core toggles
+``snap_ack``, and are not reset, so a core reset never tears a snapshot.
+``u_regs`` copies the bus at the first ``clk_reg`` edge at which its
+two-stage synchronizer shows the toggle, which is at least one ``clk_reg``
+period (5 ns) after the bus was loaded, and the bus does not change again
+until ``u_regs`` has sent its next request. Every new bit is bounded to
+943 ps like the others (section 9.2), so it has settled long before the
+copy. The new copies in ``u_regs`` are cleared by the register block reset
+and while the synchronized core reset is low, in the same statement as
+the other copies.
+
+15.7 Targets
+------------
+
+Every target of release 1.0 holds on the ECO's layout and is judged by the
+ECO's own sign-off configuration (``signoff/walleye_teq_eco1.toml``), which
+includes the same locked limits. Its ``[frozen]`` table starts from release
+1.0's final database and keeps ports, pins, pin order, outline, placement
+and clock tree, with the new registers (as new clock sinks) and the removed
+cells listed as exceptions. The ECO's own goals, set here before its first
+run, are listed below.
+
+=================  =======  ========================================================
+Figure             Bound    Basis
+=================  =======  ========================================================
+``cells_moved``    0        every start cell is held fixed while new cells are
+                            legalized, and is ``dont_touch`` in the timing pass
+``cells_added``    1,150    97 registers and 556 cone cells of the patch's
+                            synthesis, plus 1.5 delay buffers (run 5's hold ECO:
+                            145 buffers at 94 endpoints) for each of up to 323
+                            new hold endpoints (129 D pins, 97 scan inputs of
+                            new flops, up to 97 scan inputs relinked to them)
+``nets_rerouted``  35,000   about 30 nets taken up for each new cell (the nets of
+                            the cells within 1 um), as in run 5's hold ECO
+                            (4,096 to 4,368 nets for 145 buffers), for up to
+                            1,150 cells. Sign-off compares the final layout with
+                            the start, so the figure covers both passes.
+=================  =======  ========================================================

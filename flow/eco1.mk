@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# eco1.mk    Release 1.1 functional ECO on the release 1.0 layout
+# ----------------------------------------------------------------------------
+
+ECO1_SRC      := build/eco1/src
+ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_SYNTH_VARIANT  := eco1_synth
+ECO1_SYNTH_RESULTS   = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO1_SYNTH_VARIANT)
+ECO1_VARIANT        := eco1
+ECO1_RESULTS         = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO1_VARIANT)
+ECO1_TIMING_VARIANT := eco1_timing
+ECO1_TIMING_RESULTS  = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO1_TIMING_VARIANT)
+ECO1_CFG      := signoff/walleye_teq_eco1.toml
+
+# ============================================================================
+# Patched copy of the RTL and testbench
+# ============================================================================
+
+# The released sources stay as they are. The copy is made again whenever a
+# patch or a released source changes, and a patch that does not apply
+# exactly stops the build.
+ECO1_COPIED   := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/gate/*.sv)
+
+$(ECO1_SRC)/patched.done: $(ECO1_PATCHES) $(ECO1_COPIED)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch; \
+	done
+	touch $@
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/patched.done
+
+# ============================================================================
+# Synthesis of the patched copy
+# ============================================================================
+
+# The release's synthesis script and settings, on the patched RTL
+.PHONY: eco1-synth
+eco1-synth: eco1-src platform
+	$(call ORFS_VARIANT,$(ECO1_SYNTH_VARIANT)) VERILOG_FILES="$(CURDIR)/$(ECO1_SRC)/rtl/*.sv" synth
+
+# ============================================================================
+# ECO passes
+# ============================================================================
+
+# The first pass copies the changed and new cones into release 1.0's final
+# database (flow/eco1.tcl) and routes them, and the second repairs slew,
+# setup and hold of the ECO's cells on the extraction of the first
+# (flow/eco1_timing.tcl). Both are passes of flow/flow.mk's kind, with the
+# same route retries.
+ECO1_SCRIPTS = $(addprefix $(CURDIR)/,flow/eco1.mk flow/eco1.tcl flow/eco1_timing.tcl scripts/eco_cones.py) $(ECO_SCRIPTS)
+
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_CONES          = $(CURDIR)/scripts/eco_cones.py
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_SYNTH          = $(ECO1_SYNTH_RESULTS)/1_2_yosys.v
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_RELEASE_SYNTH  = $(FINAL_RESULTS)/1_2_yosys.v
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_RELEASE_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
+$(ECO1_RESULTS)/eco_pass.done: $(ECO_RESULTS)/eco_pass.done $(ECO1_SYNTH_RESULTS)/1_2_yosys.v $(ECO1_SCRIPTS)
+	$(call eco_pass,$(ECO_RESULTS),$(ECO1_VARIANT),$(ECO1_RESULTS),eco1.tcl,$(ECO_EXTRACT_ONLY))
+	touch $@
+
+$(ECO1_TIMING_RESULTS)/eco_pass.done: export ECO1_CELLS = $(ECO1_RESULTS)/eco1_cells.txt
+$(ECO1_TIMING_RESULTS)/eco_pass.done: $(ECO1_RESULTS)/eco_pass.done $(ECO1_SCRIPTS)
+	$(call eco_pass,$(ECO1_RESULTS),$(ECO1_TIMING_VARIANT),$(ECO1_TIMING_RESULTS),eco1_timing.tcl)
+	cp $(ECO1_RESULTS)/scan_chains.tsv $(ECO1_TIMING_RESULTS)/scan_chains.tsv
+	$(call ORFS_VARIANT,$(ECO1_TIMING_VARIANT)) do-gds
+	touch $@
