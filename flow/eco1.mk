@@ -53,6 +53,13 @@ eco1-synth: eco1-src platform
 # same route retries.
 ECO1_SCRIPTS = $(addprefix $(CURDIR)/,flow/eco1.mk flow/eco1.tcl flow/eco1_timing.tcl scripts/eco_cones.py) $(ECO_SCRIPTS)
 
+# The patch adds registers only in these units, and changes the logic of
+# only these registers of release 1.0 (the read data of the register port)
+ECO1_SCOPE    := u_sbuf.* u_ctrl.* u_regs.*
+ECO1_CHANGED  := u_regs.reg_rdata[*]
+
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_SCOPE          = $(ECO1_SCOPE)
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_CHANGED        = $(ECO1_CHANGED)
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_CONES          = $(CURDIR)/scripts/eco_cones.py
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_SYNTH          = $(ECO1_SYNTH_RESULTS)/1_2_yosys.v
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_RELEASE_SYNTH  = $(FINAL_RESULTS)/1_2_yosys.v
@@ -67,3 +74,36 @@ $(ECO1_TIMING_RESULTS)/eco_pass.done: $(ECO1_RESULTS)/eco_pass.done $(ECO1_SCRIP
 	cp $(ECO1_RESULTS)/scan_chains.tsv $(ECO1_TIMING_RESULTS)/scan_chains.tsv
 	$(call ORFS_VARIANT,$(ECO1_TIMING_VARIANT)) do-gds
 	touch $@
+
+.PHONY: eco1
+eco1: eco eco1-synth
+	$(call eco_target,$(ECO1_RESULTS)/eco_pass.done)
+	$(call eco_target,$(ECO1_TIMING_RESULTS)/eco_pass.done)
+
+# ============================================================================
+# Views and sign-off of release 1.1
+# ============================================================================
+
+# The hand-off views of the ECO's layout, kept in views/release1.1 for the
+# DSP and compared with those just built ([[rebuilt]] of the ECO's sign-off)
+ECO1_VIEWS     = FINAL_RESULTS=$(ECO1_TIMING_RESULTS) VIEWS_DIR=$(CURDIR)/build/eco1/views \
+                 VIEWS_COMMITTED=$(CURDIR)/views/release1.1
+ECO1_SIGNOFF  := build/signoff/eco1
+ECO1_CHECKS    = FINAL_RESULTS=$(ECO1_TIMING_RESULTS) GATESIM_RESULTS=$(ECO1_TIMING_RESULTS) \
+                 GATESIM_SYNTH=$(ECO1_SYNTH_RESULTS)/1_2_yosys.v GATESIM_DIR=$(CURDIR)/build/eco1/gatesim \
+                 SIGNOFF_REPORT=$(ECO1_SIGNOFF)/report.json
+
+.PHONY: eco1-views signoff-1.1
+eco1-views: eco1
+	$(MAKE) views $(ECO1_VIEWS)
+
+# Release 1.0's database when it is missing, the ECO, its views, the ECO's
+# sign-off and the own checks on the ECO's layout
+signoff-1.1:
+	$(MAKE) eco1-views
+	status=0; \
+	signoff run $(ECO1_CFG) -j $(THREADS) --out $(ECO1_SIGNOFF) || status=1; \
+	for check in check-stack check-layout check-ir check-clock-slew scan-shift scan-shift-icarus four-state; do \
+	  $(MAKE) $$check $(ECO1_CHECKS) || { echo "make signoff-1.1: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -24,6 +24,7 @@ set cones_report   $::env(REPORTS_DIR)/eco1_cones.rpt
 write_verilog $layout_netlist
 exec python3 $::env(ECO1_CONES) --old $::env(ECO1_RELEASE_SYNTH) --new $::env(ECO1_SYNTH) \
   --layout $layout_netlist --lef {*}[lsort [glob $::env(PLATFORM_DIR)/lef/*.lef]] \
+  --scope {*}$::env(ECO1_SCOPE) --changed {*}$::env(ECO1_CHANGED) \
   --out $edits --report $cones_report >@ stdout 2>@ stderr
 
 # ============================================================================
@@ -324,7 +325,7 @@ proc ::eco1_distance {a b} {
 }
 
 set added_sinks {}
-set sink_limit  4
+set sink_limit  [expr {$dry_run ? 1000000 : 4}]
 dict for {inst mates} $::eco1_registers {
   set here [dict get $position [$inst getName]]
   set best [dict get $twins $inst]
