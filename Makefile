@@ -44,6 +44,7 @@ include flow/checks.mk
 include flow/gatesim.mk
 include flow/views.mk
 include flow/eco1.mk
+include eco/function.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -102,7 +103,11 @@ ci:
 	{ $(MAKE) --no-print-directory model-check && \
 	  $(MAKE) --no-print-directory stamps-test && \
 	  signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	    --out build/signoff/ci && \
+	  $(MAKE) --no-print-directory eco1-src && \
+	  $(MAKE) --no-print-directory eco1-proof && \
+	  signoff run $(ECO1_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci_eco1; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \
 	placed=yes; \
 	$(MAKE) ci-odb $(CI_FLOW) || { failed="$$failed flow"; placed=no; }; \

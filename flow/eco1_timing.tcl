@@ -33,6 +33,10 @@ set_propagated_clock [all_clocks]
 # size and place: a wider cell would push a fixed neighbour, which the
 # ECO's frozen placement does not allow. They are dont_touch while slew and
 # setup are repaired, and hold buffers only go in front of pins.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
 set ecoed {}
 set handle [open $::env(ECO1_CELLS)]
 foreach name [split [read $handle] "\n"] {
@@ -52,10 +56,6 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 utl::info FLW 951 "eco1: [llength $held] cells of release 1.0 held, [dict size $ecoed] ECO cells free"
-
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-remove_fillers
-global_route -start_incremental
 
 # ============================================================================
 # Slew and setup

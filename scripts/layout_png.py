@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # layout_png.py    Small placement picture from a database
 # ----------------------------------------------------------------------------
-# Run as: openroad -python -exit scripts/layout_png.py DATABASE.odb OUT.png [WIDTH]
+# Run as: openroad -python -exit scripts/layout_png.py DATABASE.odb OUT.png [WIDTH [MARKED]]
+# MARKED is a file of instance names, one a line, drawn in orange.
 
 import struct
 import sys
@@ -12,6 +13,7 @@ import odb
 database_path = sys.argv[1]
 out_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 640
+marked_path = sys.argv[4] if len(sys.argv) > 4 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -79,6 +81,19 @@ for blockage in block.getBlockages():
 for instance in block.getInsts():
     if instance.getMaster().isBlock():
         fill(bounds(instance), (90, 130, 210), (20, 40, 110))
+
+# Marked cells, such as those of an ECO
+if marked_path:
+    with open(marked_path) as stream:
+        names = [line.strip() for line in stream if line.strip()]
+    for name in names:
+        instance = block.findInst(name)
+        if instance is None:
+            sys.exit(f"layout_png: no instance {name} in {database_path}")
+        x0, x1, y0, y1 = pixel_box(bounds(instance))
+        for y in range(max(y0 - 1, 0), min(y1 + 1, height - 1) + 1):
+            for x in range(max(x0 - 1, 0), min(x1 + 1, width - 1) + 1):
+                pixels[height - 1 - y][x] = [240, 120, 0]
 
 # Die outline
 for x in range(width):
