@@ -409,8 +409,9 @@ below with the change made and the test or run that covers each one.
    * - ECO-8
      - The plan named no testbench cases for the change.
      - minor
-     - The bench of the patched copy (``eco/tb.patch``) adds the runs of
-       section 14 for the stall count.
+     - The patched testbench (``eco/tb.patch``) checks the stall count in
+       every run, and ``make eco1-proof`` proves the wrap (section 15.8 of
+       the specification).
      - The bench, coverage and mutant items of the ECO's sign-off.
 
 The reviewer's open questions were settled from the design. The crossing

@@ -1567,3 +1567,50 @@ Figure             Bound    Basis
                             1,150 cells. Sign-off compares the final layout with
                             the start, so the figure covers both passes.
 =================  =======  ========================================================
+
+15.8 Verification
+-----------------
+
+Sign-off allows twelve runs of the testbench, and release 1.0 uses all of
+them, so the patched testbench (``eco/tb.patch``) checks the stall count
+inside the existing runs. It keeps its own count of the edges with
+``smp_valid`` high and ``smp_ready`` low by the rules of section 4.4 of the
+Interface Specification, and holds every counter read to it. A read at a
+quiet point must equal the testbench's counts exactly. A read in traffic
+must lie between the count 8 ``clk_reg`` periods before the read edge and
+the count at it, and no counter may fall between reads. The runs and what
+they add are listed below.
+
+========================================  ==============================================================
+Run                                       Stall count checks
+========================================  ==============================================================
+``workload``, ``lone``, ``config_race``   exact reads of the four counters and STATUS when idle
+``backpressure``                          reads in traffic every 10 to 150 ``clk_reg`` periods under
+                                          ``dec_ready`` back-pressure, which must count stalls
+``half_rate``                             SMP_STALLS keeps one value from the start of frame 2 to the
+                                          last beat at one beat every second cycle
+``core_reset``                            a nonzero count before the reset, 0 at the fifth ``clk_reg``
+                                          edge of the reset and at a read raised at the release, then
+                                          the stalls of a frame start held through the reset, exactly
+``core_reset_write``                      0 early and late in a core reset
+``reg_reset``                             a register block reset while stalls are counted, a read in
+                                          the first cycle after the release (0), and the count kept
+                                          through the reset in the next snapshot, with the waiting
+                                          beats withdrawn
+``config``, ``reset_min`` (three runs)    reads in traffic of all five status registers
+every run                                 ID reads 0x5445_5132, and 0x0020 is the unused address
+========================================  ==============================================================
+
+The wrap at 2^32 cannot be reached in simulation and the testbench cannot
+preload a counter of a gate-level netlist, so it is proved instead
+(``make eco1-proof``). The proof on the patched ``teq_ctrl`` shows by
+k-induction on z3 that a cycle in reset leaves the counter at 0, that a
+counted stall adds 1 modulo 2^32 and that the counter holds otherwise. The
+same target proves a copy whose counter saturates and fails unless that
+proof fails.
+
+The highest count in simulation is about 31,000, so bits 15 to 31 of the
+snapshot bits, their copies and the read mux are never 1 in a run, and the
+proof covers only the counter. A fault in those upper bits of the copy path
+is found only by the equivalence and rtl checks of the layout against the
+patched RTL, not by the testbench.
