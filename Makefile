@@ -50,13 +50,15 @@ include eco/function.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every stage to GDS and the ECO, the hand-off views, the sign-off command
-# and the project's own checks. The checks run even when one before them failed, and
-# the target fails at the end if any of them did.
+# Release 1.0: every stage to GDS and the ECO, the hand-off views, the
+# sign-off command and the project's own checks. The checks run even when
+# one before them failed, and the target fails at the end if any of them
+# did. make signoff is release 1.1 (flow/eco1.mk), which builds this
+# layout first.
 SIGNOFF_OUT  := build/signoff/full
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1.0
+signoff-1.0:
 	$(MAKE) eco
 	$(MAKE) views
 	status=0; \
@@ -132,4 +134,5 @@ help:
 	@echo "make ci          model, bench, flow to global placement, floorplan check, early sign-off"
 	@echo "make bench       sign-off's lock, design and bench checks"
 	@echo "make cases       regenerate tests/cases from the model"
-	@echo "make signoff     every level to GDS, then the sign-off command and the project's own checks"
+	@echo "make signoff     release 1.1: release 1.0's layout, the ECO, its views, sign-off and own checks"
+	@echo "make signoff-1.0 release 1.0: every level to GDS, its views, sign-off and own checks"

@@ -93,17 +93,25 @@ ECO1_CHECKS    = FINAL_RESULTS=$(ECO1_TIMING_RESULTS) GATESIM_RESULTS=$(ECO1_TIM
                  GATESIM_SYNTH=$(ECO1_SYNTH_RESULTS)/1_2_yosys.v GATESIM_DIR=$(CURDIR)/build/eco1/gatesim \
                  SIGNOFF_REPORT=$(ECO1_SIGNOFF)/report.json
 
-.PHONY: eco1-views signoff-1.1
+.PHONY: eco1-views signoff
 eco1-views: eco1
 	$(MAKE) views $(ECO1_VIEWS)
 
 # Release 1.0's database when it is missing, the ECO, its views, the ECO's
-# sign-off and the own checks on the ECO's layout
-signoff-1.1:
+# sign-off and the own checks on the ECO's layout. The checks that do not
+# read the sign-off report run beside it, the gate-level runs on two of the
+# threads, to keep the whole run inside one working day.
+ECO1_SIDE_CHECKS := check-stack check-layout check-clock-slew scan-shift scan-shift-icarus four-state
+ECO1_SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 4 ? $(THREADS) - 2 : 2 )))
+
+signoff:
 	$(MAKE) eco1-views
 	status=0; \
-	signoff run $(ECO1_CFG) -j $(THREADS) --out $(ECO1_SIGNOFF) || status=1; \
-	for check in check-stack check-layout check-ir check-clock-slew scan-shift scan-shift-icarus four-state; do \
-	  $(MAKE) $$check $(ECO1_CHECKS) || { echo "make signoff-1.1: $$check failed"; status=1; }; \
+	signoff run $(ECO1_CFG) -j $(ECO1_SIGNOFF_JOBS) --out $(ECO1_SIGNOFF) > build/eco1/signoff.log 2>&1 & run=$$!; \
+	for check in $(ECO1_SIDE_CHECKS); do \
+	  $(MAKE) $$check $(ECO1_CHECKS) GATESIM_THREADS=2 || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$run || status=1; \
+	cat build/eco1/signoff.log; \
+	$(MAKE) check-ir $(ECO1_CHECKS) || { echo "make signoff: check-ir failed"; status=1; }; \
 	exit $$status

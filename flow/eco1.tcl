@@ -485,6 +485,12 @@ foreach inst $::eco1_new_cells {
                     [expr {round($y - [[$inst getMaster] getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
 }
+# eco_place.tcl pads the new cells by their names, which STA does not find
+# for names with escaped brackets (STA-0349 for each new register), so the
+# registers get their two sites here, by their plain names.
+set_placement_padding -left 2 -right 2 -instances [get_cells [lmap inst [dict keys $::eco1_registers] {
+  string map {\\ {}} [$inst getName]
+}]]
 ::eco_place $before
 set handle [open $::env(RESULTS_DIR)/eco1_cells.txt w]
 foreach inst $::eco1_new_cells {

@@ -58,11 +58,124 @@ foreach inst $held {
 utl::info FLW 951 "eco1: [llength $held] cells of release 1.0 held, [dict size $ecoed] ECO cells free"
 
 # ============================================================================
-# Slew and setup
+# Slew and capacitance
 # ============================================================================
 
-set before [::eco_snapshot]
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design cannot buffer a net with a dont_touch load (RSZ-3006), so
+# the drivers of pins over a limit are sized up one step at a time instead,
+# each step judged on the extraction, until every pin of their nets is 5%
+# under. A driver of release 1.0 is left as it is and reported.
+proc ::eco1_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -format end
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      utl::error FLW 957 "eco1: unparsed line in the check report: $line"
+    }
+    dict set pins $pin 1
+  }
+  return [dict keys $pins]
+}
+
+proc ::eco1_driver {pin_name} {
+  set pin [get_pins -quiet [string map {[ \[ ] \]} $pin_name]]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  if {[get_property $pin direction] eq "output"} {
+    return $pin
+  }
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc ::eco1_net_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Stronger cells of the same function and Vt, smallest first
+proc ::eco1_stronger {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+(f|DC)?_(ASAP7_75t_[A-Z]+)$} $name -> base kind suffix]} {
+    return {}
+  }
+  set area  [get_property $lib_cell area]
+  set pairs {}
+  foreach cell [get_lib_cells -quiet */${base}x*_$suffix] {
+    set other [get_name $cell]
+    if {![regexp "^${base}x\[0-9p\]+(f|DC)?_$suffix\$" $other]
+        || [get_property $cell dont_use] || [get_property $cell area] <= $area} {
+      continue
+    }
+    lappend pairs [list $other [get_property $cell area]]
+  }
+  return [lmap pair [lsort -real -index 1 $pairs] {lindex $pair 0}]
+}
+
+set before      [::eco_snapshot]
+set slew_target [expr {0.95 * 320.0}]
+set pending     {}
+set resized     0
+set left        {}
+for {set round 0} {$round < 8} {incr round} {
+  set over [::eco1_violators]
+  foreach pin_name $over {
+    set driver [::eco1_driver $pin_name]
+    if {$driver eq ""} {
+      dict set left $pin_name "no cell driver"
+      continue
+    }
+    dict set pending [get_full_name $driver] $driver
+  }
+  set work {}
+  dict for {name driver} $pending {
+    if {[::eco1_net_slew $driver] > $slew_target || [lsearch -exact $over $name] >= 0} {
+      lappend work $driver
+    }
+  }
+  if {[llength $work] == 0} {
+    break
+  }
+  foreach driver $work {
+    set inst [get_cells -of_objects $driver]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[$db_inst isDoNotTouch]} {
+      dict set left [get_full_name $driver] "driver of release 1.0"
+      dict unset pending [get_full_name $driver]
+      continue
+    }
+    set stronger [::eco1_stronger [get_lib_cells -of_objects $inst]]
+    if {[llength $stronger] == 0} {
+      dict set left [get_full_name $driver] "no stronger [get_property $inst ref_name]"
+      dict unset pending [get_full_name $driver]
+      continue
+    }
+    replace_cell $inst [lindex $stronger 0]
+    incr resized
+  }
+}
+utl::info FLW 958 "eco1: $resized size steps on drivers over a slew or capacitance limit"
+dict for {name reason} $left {
+  utl::warn FLW 959 "eco1: slew or capacitance left at $name ($reason)"
+}
+
+# ============================================================================
+# Setup
+# ============================================================================
+
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -max_passes 10
 foreach inst $held {
   $inst setDoNotTouch 0

@@ -142,3 +142,22 @@ name      = ["reg_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.25]
 output_ns = [0.0, 2.25]
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+
+# make eco1-views builds into build/eco1/views and copies these three into
+# views/release1.1.
+
+[[rebuilt]]
+committed = "views/release1.1/walleye_teq.lef"
+built     = "build/eco1/views/walleye_teq.lef"
+
+[[rebuilt]]
+committed = "views/release1.1/walleye_teq_ss.lib"
+built     = "build/eco1/views/walleye_teq_ss.lib"
+
+[[rebuilt]]
+committed = "views/release1.1/walleye_teq_ff.lib"
+built     = "build/eco1/views/walleye_teq_ff.lib"
