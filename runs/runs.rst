@@ -30,6 +30,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 11   5ae448d     ECO, sign-off (fail)         +6.0         0         +1.9      0         0          56%    ``r11_eco_estimate.rst``
 12   d6a30ae     ECO, sign-off (pass)         +7.6         0         +2.1      0         0          56%    ``r11_eco_estimate.rst``
 13   080f6e9     clean run, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r13_clean_run.rst``
+14   18a9a8b     release 1.0 ECO passes       n/a          n/a       n/a       0         n/a        56%    ``r14_eco1_trials.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -96,3 +97,9 @@ same target run again in that checkout built nothing and passed. Its
 figures are sign-off's (worst of every mode and corner), its DRC count the
 router's and its area the flow's final report; its databases equal run
 12's.
+
+Run 14 is ``make eco THREADS=14`` on a clean checkout of ``18a9a8b`` with an
+empty build folder on a new machine, which rebuilds release 1.0's layout
+for the release 1.1 ECO. Its overflow is that of the flow's global route,
+and sign-off has not judged it. The ECO scripts were tried on its
+intermediate databases (record ``r14_eco1_trials.rst``).

@@ -16,7 +16,8 @@ run 12; blue: SRAM macros, shaded: standard cells, red: the northeast keep-out).
 
 **SIGNOFF PASS. Release 1.0 is commit `55e6268`** (tag `v1.0`; release note `doc/release.rst`).
 
-Run 13 is `make signoff THREADS=14` on a clean checkout of `080f6e9` with an empty `build/`. It
+Run 13 is `make signoff THREADS=14` (the release 1.0 target, now `make signoff-1.0`) on a clean
+checkout of `080f6e9` with an empty `build/`. It
 built every stage from synthesis through the four ECO passes and the views (06:40 to about 10:53
 UTC on one machine). Its sign-off step was then stopped by the kernel's out-of-memory killer, caused by
 two more sign-off runs started beside it on the same machine; its own checks ran and passed,
@@ -34,8 +35,19 @@ equal byte for byte, the GDS is the same layout (`scripts/gds_equal.py`), and th
 stages, kept from run 9, with the ECO at `d6a30ae`) had passed sign-off too, and `--record` on its
 layout wrote `runs/signoff.csv` (record `runs/r11_eco_estimate.rst`).
 
-The table gives each target with its measured figure and the run that gave it. Sign-off figures
-are those of run 13 (commit `080f6e9`) unless a row says otherwise.
+Release 1.1 adds the sample stall counter SMP_STALLS at 0x001C (ID 0x5445_5132) as a functional
+ECO on release 1.0's final layout, and it is **not signed off yet**. Its specification (interface
+sections 4.2 to 4.4), plan (specification section 15) and review (ECO-1 to ECO-8 in the design
+review) are written. The RTL and testbench changes are patches in `eco/` applied to a copy, and on
+that copy the ECO configuration's bench (16/16), coverage (100% of lines, 99.8% of branches) and
+mutants (30/30 and 20/20) pass, as does the wrap proof (`make eco1-proof`); CI runs them. The ECO
+scripts were tried on the intermediate databases of run 14, a rebuild of release 1.0 on a new
+machine (record `runs/r14_eco1_trials.rst`), but the ECO has not yet run on release 1.0's final
+layout, so none of release 1.1's layout figures exist. `make signoff` now builds release 1.1 and
+has not yet run to its end; `make signoff-1.0` builds and signs off release 1.0 as before.
+
+The table gives each target of release 1.0 with its measured figure and the run that gave it.
+Sign-off figures are those of run 13 (commit `080f6e9`) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,7 +90,14 @@ are those of run 13 (commit `080f6e9`) unless a row says otherwise.
   inputs (5.1 ps at FF) rests on the typical-only SRAM views (integration notes, section 10).
 - The scan shift runs in Verilator (two-state, flops started at random values) and in Icarus
   (four-state, `make scan-shift-icarus`, which sees an X or Z that leaves a chain); both are part
-  of `make signoff` and passed on run 13.
+  of release 1.0's sign-off target (`make signoff-1.0`, which was `make signoff` then) and passed
+  on run 13.
+- Release 1.1: the ECO on release 1.0's final layout, its views, the ECO configuration's sign-off
+  and own checks, a clean `make signoff` from an empty `build/`, `--record` and `--release` on the
+  ECO configuration, and the 1.1 sections of the release note and integration notes are open. The
+  patched testbench never sets bits 15 to 31 of the stall count, and the wrap proof covers the
+  counter only, so faults in the upper bits of the snapshot copy and read mux are left to the
+  equivalence and rtl checks of the layout.
 - Sign-off's own notes list what it leaves out: its DRC deck runs on 166 of the die's 828 windows
   (the default draw and a second one, `--seed 2` on run 12's layout, passed), its LVS traces
   metal to the cells' pins without device extraction (the kit has no LVS deck), and its
@@ -90,11 +109,14 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-On a clean checkout of commit `55e6268` (release 1.0) it passed in 9.1 minutes with six threads and an empty HOME
-(37 minutes before these CI settings). It runs the model's unit tests and checks the committed
-vectors, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
-global placement with its constraint, macro and supply checks, the floorplan check, and the early
-sign-off run on the placed database. The model tests and function checks run on four threads beside
+On a clean checkout of commit `55e6268` (release 1.0) it passed in 9.1 minutes with six threads and
+an empty HOME (37 minutes before these CI settings). With the checks of release 1.1 added it passed
+on a clean checkout of `1544b06` in 22.0 minutes, while run 14 used fourteen of the machine's fifteen
+cores beside it, so its time on a quiet machine is not measured yet. It runs the model's unit tests
+and checks the committed vectors, the sign-off command's lock, design, bench, coverage and mutant
+checks of release 1.0 and, on the patched copy, of the ECO configuration with the wrap proof, the
+flow through global placement with its constraint, macro and supply checks, the floorplan check,
+and the early sign-off run on the placed database. The model tests and function checks run on four threads beside
 the flow, which has two, and their log is kept in `build/ci`. The flow runs in the variant `ci` with
 the floorplan, macros, pins, grid, scan and constraints of the base flow, but its global placement
 leaves out the timing repair and its stages write no timing reports, so its database is not the one
@@ -102,7 +124,9 @@ that is signed off.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every stage to GDS, the ECO, the views, the sign-off command and the own checks (hours) |
+| `make signoff` | release 1.1: release 1.0's layout when it is missing, the functional ECO (`make eco1`), its views, the ECO configuration's sign-off and the own checks (hours) |
+| `make signoff-1.0` | release 1.0: every stage to GDS, its ECO passes, the views, the sign-off command and the own checks (hours) |
+| `make eco1-src`, `make eco1-synth`, `make eco1`, `make eco1-views`, `make eco1-proof` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the two ECO passes on release 1.0's final layout, their views, the SMP_STALLS wrap proof |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout flow by stage, each stage saved under `build/flow` |
@@ -137,7 +161,8 @@ NumPy. The vectors depend on NumPy's random generator streams (NumPy 2.4).
 | `tb/` | top-level testbench, unit testbenches (`tb/unit`) and gate-level benches (`tb/gate`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan, stage hooks, ECO, views and check targets |
 | `scripts/` | seven-metal platform derivation, floorplan and layout checks, stack, IR and clock-slew checks, grid study, feed points, M6 track count, view checks, gate-level netlist and cell models, layout picture |
-| `signoff/` | locked limits, sign-off configuration and the pending list |
+| `eco/` | release 1.1: RTL and testbench patches, the patched design's description, the wrap proof |
+| `signoff/` | locked limits, sign-off configurations of release 1.0 and of the release 1.1 ECO, and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and the layout pictures |
 | `views/` | LEF abstract and SS and FF Liberty of the block, written by `make views` |
