@@ -1333,8 +1333,9 @@ instead of its frame's copy, and the design as built passes it.
 
 The vector frames decode the same on a design with a single fault in
 several places of the datapath, because R and D2 damp most faults before C
-decides. Three frames are therefore built in the testbench itself. Each is a
-product codeword of chosen information bits sent over the noise-free channel
+decides. Three frames (four in the release 1.1 testbench) are therefore
+built in the testbench itself. Each is a product codeword of chosen
+information bits sent over the noise-free channel
 of section 2.4 with H1 = 0, with samples replaced on chosen symbols, and each
 decodes to its own information bits in the reference model. H1 = 0 makes
 every LLR depend on its own sample and a-priori values alone, so the LLRs
@@ -1354,6 +1355,11 @@ f34     13     0   0      0     The backward acquisition. A level 2 symbol 11 be
                                 expected sample opens sub-windows 225 and 233, so the
                                 acquired start metrics decide the last symbol of
                                 sub-windows 224 and 232.
+f35     6      0   3      15    Release 1.1 testbench only. R corrections by syndrome 3
+                                at column 0 (rows 4a + 3), a weak 1 at column 40 beside
+                                the second least reliable position of its tile (rows
+                                4a + 2), and a correction at column 113 in rows 64 to
+                                79, in the last tile that D1 writes to bank 1.
 ======  =====  ==  =====  ====  ======================================================
 
 In f32 and f34, BETA = 0 and weaker positions placed ahead in the same rows
@@ -1600,6 +1606,20 @@ Run                                       Stall count checks
 ``config``, ``reset_min`` (three runs)    reads in traffic of all five status registers
 every run                                 ID reads 0x5445_5132, and 0x0020 is the unused address
 ========================================  ==============================================================
+
+The patched testbench also sends frame f35 (section 14.1) alone in the
+``lone`` run, and ends the ``config`` run with one frame at a 3 ns
+``clk_core`` period, at which the snapshot acknowledge returns more than one
+``clk_reg`` period after its request, so a register block that does not
+wait for the acknowledge reads stale counters. Both answer mutants that a
+second draw of sign-off's mutant check (``--seed 2``) left alive: four of
+seven survivors are now caught. Of the other three, one is equivalent (an
+inverted sign bit of a constant 0 in a comparison that an even-value test
+already limits), and two (the oldest-context choice of the detector when
+both contexts hold a D1, and the bank hold of a phase-0 read) gave port
+traces equal to the design's in all twelve runs, which is evidence, not a
+proof, that no output can differ. The default draw catches 30 of 30 and 20
+of 20.
 
 The wrap at 2^32 cannot be reached in simulation and the testbench cannot
 preload a counter of a gate-level netlist, so it is proved instead

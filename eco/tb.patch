@@ -158,17 +158,28 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    localparam logic [31:0] CHANNEL_MASK     = 32'h0000_1F0F;
    localparam logic [31:0] DECODER_MASK     = 32'h0000_0F03;
    localparam logic [31:0] CHANNEL_RESET    = 32'h0000_0606;
-@@ -60,6 +61,9 @@
+@@ -35,6 +36,7 @@
+   localparam int          SETTLE_WRITE     = 12;      // clk_reg periods
+   localparam int          SETTLE_RESET     = 12;      // clk_reg periods
+   localparam real         CORE_START_NS    = 30.0;    // frame start taken after rst_core_n
++  localparam real         CORE_SLOW_NS     = 3.0;     // clk_core period of the last config frame
+   localparam int          REG_FIRST_EDGE   = 3;       // first access after rst_reg_n
+   localparam int          SNAPSHOT_AGE     = 8;       // clk_reg periods
+   localparam int          CLEARED_EDGE     = 5;       // read edge after rst_core_n falls, counters at 0
+@@ -59,7 +61,11 @@
+   localparam int          STRAY_STARTS     = 3;       // most smp_sof beats inside one frame
    localparam int          RACE_FRAMES      = 12;
    localparam int          RESET_ROUNDS     = 6;
-   localparam int          DESIGNS          = 3;       // designed frames, numbered from CASES
+-  localparam int          DESIGNS          = 3;       // designed frames, numbered from CASES
++  localparam int          DESIGNS          = 4;       // designed frames, numbered from CASES
++  localparam int          BURST_DESIGNS    = 3;       // designed frames sent back to back
 +  localparam int          HELD_FRAMES      = 3;       // frames sent with dec_ready held low
 +  localparam int          HELD_BEATS       = 400;     // random beats queued behind them
 +  localparam int          HELD_STALLS      = 200;     // stalls counted before the register block reset
  
    // ==========================================================================
    // Ports and design
-@@ -197,6 +201,30 @@
+@@ -197,6 +203,30 @@
    int          frames_in_model;
    int          frames_out_model;
    int          sof_errors_model;
@@ -199,7 +210,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
  
    // register model and configuration windows
    logic [31:0] reg_channel;
-@@ -212,6 +240,8 @@
+@@ -212,6 +242,8 @@
    real         reg_release_ns;
    real         core_release_ns;
    real         core_fall_ns;
@@ -208,7 +219,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    real         last_count_ns;
    real         min_margin_periods;
    bit          reg_prev_valid;
-@@ -358,6 +388,7 @@
+@@ -358,6 +390,7 @@
      open_case  = c;
      frames_in_model++;
      last_count_ns = $realtime;
@@ -216,7 +227,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      sof_cycles.push_back(core_cycle);
  
      if (c >= 0) begin
-@@ -392,6 +423,7 @@
+@@ -392,6 +425,7 @@
      if (beat.sof) begin
        sof_errors_model++;
        last_count_ns = $realtime;
@@ -224,7 +235,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      end
      if (beat.tag >= 0 && beat.index == 0)
        fail($sformatf("bench: f%02d began inside an open frame", beat.tag));
-@@ -523,6 +555,7 @@
+@@ -523,6 +557,7 @@
        frame_number.delete(0);
        frames_out_model++;
        last_count_ns = $realtime;
@@ -232,7 +243,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
        frames_done++;
        if (c >= 0)
          frames_checked++;
-@@ -628,6 +661,59 @@
+@@ -628,6 +663,59 @@
    end
  
    // ==========================================================================
@@ -292,7 +303,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    // Register port protocol
    // ==========================================================================
  
-@@ -704,7 +790,8 @@
+@@ -704,7 +792,8 @@
          if (count > REG_TIMEOUT)
            fail($sformatf("no reg_ack for the %s of 0x%04h", write ? "write" : "read", addr));
        end
@@ -302,7 +313,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
  
        if (epoch == reg_epoch) begin
          rdata = reg_rdata;
-@@ -756,6 +843,7 @@
+@@ -756,6 +845,7 @@
        ADDR_FRAMES_IN,
        ADDR_FRAMES_OUT,
        ADDR_SOF_ERRORS,
@@ -310,7 +321,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
        ADDR_STATUS:     return 1'b0;
        default:         value = '0;
      endcase
-@@ -769,6 +857,8 @@
+@@ -769,6 +859,8 @@
      reg_read(addr, value, done);
      if (done && fixed_value(addr, want) && value !== want)
        fail($sformatf("register 0x%04h reads %08h, expected %08h", addr, value, want));
@@ -319,7 +330,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    endtask
  
    task automatic reg_check_value(input logic [15:0] addr, input logic [31:0] want, input string name);
-@@ -787,19 +877,98 @@
+@@ -787,19 +879,98 @@
      reg_check(ADDR_DECODER);
    endtask
  
@@ -430,7 +441,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    endtask
  
    // ==========================================================================
-@@ -816,6 +985,11 @@
+@@ -816,6 +987,11 @@
      frames_in_model  = 0;
      frames_out_model = 0;
      sof_errors_model = 0;
@@ -442,7 +453,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      while (beat_queue.size() > 0 && !frame_start(beat_queue[0]))
        beat_queue.delete(0);
      queue_flushed = 1'b1;
-@@ -832,6 +1006,7 @@
+@@ -832,6 +1008,7 @@
    task automatic release_core_reset();
      rst_core_n      = 1'b1;
      core_release_ns = $realtime;
@@ -450,7 +461,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    endtask
  
    // A frame start must not fall between the assertion of rst_reg_n and SETTLE_RESET periods
-@@ -842,6 +1017,8 @@
+@@ -842,6 +1019,8 @@
      reg_reset_active = 1'b1;
      reg_judged       = 1'b1;
      rst_reg_n        = 1'b0;
@@ -459,7 +470,84 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      reg_epoch++;
      reg_req          = 1'b0;
      reg_channel      = CHANNEL_RESET;
-@@ -1140,7 +1317,8 @@
+@@ -1017,9 +1196,18 @@
+   // a level 1 symbol ends sub-windows 224 and 232, so the backward acquisition over the first
+   // decides the second bit of the last. Weak positions in lower rows and columns keep those
+   // bits out of the least reliable positions of R and C.
++  // Design 3: three groups of rows whose R output follows by hand, at ALPHA = 3 and BETA = 15.
++  // Rows 4a + 3 (a < 8) carry one error at column 0 that R corrects by syndrome 3 outside four
++  // weak positions. Rows 4a + 2 (a < 16) carry a weak one at column 40, and their second least
++  // reliable position is column 43 of the same tile, whose R value favours 0. Rows 64 to 79
++  // carry an error at column 113 that R corrects, in tile (19, 28), the last tile that D1
++  // writes to bank 1. The frame is sent alone, so R writes that tile back while the detector
++  // idles before D2. A lost correction, a tracked value on another bit of its tile or the D1
++  // value written again over R's each leave decision errors in C.
+   function automatic void make_design(input int number, output logic [31:0] channel, output logic [31:0] decoder);
+     int info_rows [4] = '{112, 115, 116, 119};
+     int weak_rows [6] = '{3, 7, 11, 19, 115, 119};
++    int tracked_columns [4] = '{3, 43, 81, 85};
+ 
+     design_code = '{default: '{default: 1'b0}};
+     case (number)
+@@ -1031,13 +1219,23 @@
+         channel = 32'h0000_0006;
+         decoder = 32'h0000_0F03;
+       end
+-      default: begin
++      2: begin
+         channel = 32'h0000_000D;
+         decoder = 32'h0000_0000;
+         foreach (info_rows[i])
+           for (int column = 15; column <= 17; column++)
+             design_code[info_rows[i]][column] = 1'b1;
+       end
++      default: begin
++        channel = 32'h0000_0006;
++        decoder = 32'h0000_0F03;
++        for (int a = 0; a < 8; a++)
++          design_code[4 * a + 3][1] = 1'b1;
++        for (int a = 0; a < 16; a++) begin
++          design_code[4 * a + 2][40] = 1'b1;
++          design_code[4 * a + 2][41] = 1'b1;
++        end
++      end
+     endcase
+     encode_design();
+     transmit_design(channel);
+@@ -1062,7 +1260,7 @@
+           end
+         end
+       end
+-      default: begin
++      2: begin
+         place(112, 16, 2);
+         place(116, 16, 2);
+         place(115, 14, -25);
+@@ -1074,6 +1272,23 @@
+             place(weak_rows[i], 14, -26);
+         end
+       end
++      default: begin
++        for (int a = 0; a < 8; a++) begin
++          place(4 * a + 3, 0, 3);
++          for (int column = 41; column <= 53; column += 4)
++            place(4 * a + 3, column, -14);
++        end
++        for (int a = 0; a < 16; a++) begin
++          place(4 * a + 2, 40, 3);
++          foreach (tracked_columns[i])
++            place(4 * a + 2, tracked_columns[i], -14);
++        end
++        for (int row = 64; row < 80; row++) begin
++          place(row, 113, -9);
++          for (int column = 41; column <= 53; column += 4)
++            place(row, column, -14);
++        end
++      end
+     endcase
+   endfunction
+ 
+@@ -1140,7 +1355,8 @@
  
    // The first read falls just past the snapshot age after the last count and both releases
    task automatic check_idle();
@@ -469,7 +557,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
  
      drain(60000);
      settled_ns = max_real(last_count_ns + core_period_ns, max_real(reg_release_ns, core_release_ns)) +
-@@ -1150,6 +1328,7 @@
+@@ -1150,6 +1366,7 @@
      reg_check_value(ADDR_FRAMES_IN,  frames_in_model,  "FRAMES_IN");
      reg_check_value(ADDR_FRAMES_OUT, frames_out_model, "FRAMES_OUT");
      reg_check_value(ADDR_SOF_ERRORS, sof_errors_model, "SOF_ERRORS");
@@ -477,7 +565,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      reg_check_value(ADDR_STATUS,     STATUS_IDLE,      "STATUS");
      check_config_registers();
    endtask
-@@ -1223,10 +1402,11 @@
+@@ -1223,10 +1440,11 @@
  
      wait_smp_ready(2000);
      check_config_registers();
@@ -490,7 +578,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      reg_check_value(ADDR_STATUS,     STATUS_IDLE, "STATUS");
    endtask
  
-@@ -1250,6 +1430,37 @@
+@@ -1250,6 +1468,37 @@
      check_idle();
    endtask
  
@@ -528,7 +616,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    task automatic test_half_rate();
      int  frames;
      real mean;
-@@ -1263,7 +1474,10 @@
+@@ -1263,7 +1512,10 @@
      while (!(frames_opened >= HALF_RATE_FRAME && !frame_open))
        @(posedge clk_core);
      half_check = 1'b1;
@@ -540,7 +628,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      half_check = 1'b0;
      check_stream(frames, 20000);
  
-@@ -1285,13 +1499,33 @@
+@@ -1285,13 +1537,33 @@
      offer_percent = 75;
      foreach (order[i])
        send_frame(order[i]);
@@ -575,7 +663,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    // Noisy frames in runs that share one configuration, so that the source can outrun the block
    task automatic stream_frames(input int count);
      int noisy [8] = '{3, 4, 5, 6, 7, 8, 9, 15};
-@@ -1318,11 +1552,11 @@
+@@ -1318,11 +1590,11 @@
          sent++;
        end
      end
@@ -590,7 +678,46 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      if (sof_errors_model == 0)
        fail("stream: no smp_sof beat was sent inside a frame");
      check_idle();
-@@ -1448,14 +1682,34 @@
+@@ -1344,9 +1616,13 @@
+     check_stream(4, 40000);
+     check_idle();
+ 
+-    for (int number = 0; number < DESIGNS; number++)
++    for (int number = 0; number < BURST_DESIGNS; number++)
+       send_designed(number);
+-    check_stream(4 + DESIGNS, 40000);
++    check_stream(4 + BURST_DESIGNS, 40000);
++    check_idle();
++
++    send_designed(BURST_DESIGNS);
++    check_stream(5 + BURST_DESIGNS, 30000);
+     check_idle();
+   endtask
+ 
+@@ -1435,6 +1711,22 @@
+     if (min_margin_periods > SETTLE_WRITE + 1.5)
+       fail("config: no frame started within 1.5 clk_reg periods of the settle limit");
+     check_idle();
++
++    // At CORE_SLOW_NS the snapshot acknowledge reaches the register block more than one
++    // clk_reg period after its request, so the counters only follow if each request waits for it.
++    set_core_period(CORE_SLOW_NS);
++    send_frame(12);
++    check_stream(total + 1, 60000);
++    check_idle();
++  endtask
++
++  task automatic set_core_period(input real period_ns);
++    @(posedge clk_core);
++    core_period_ns = period_ns;
++    core_high_ns   = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
++    core_low_ns    = period_ns - core_high_ns;
++    core_drive_ns  = 0.2 * period_ns;
++    $display("clk_core now %0.3f ns", period_ns);
+   endtask
+ 
+   // The next frame start is offered through the reset, so it is there in the first cycle after release
+@@ -1448,14 +1740,34 @@
        send_frame(next);
      end
      assert_core_reset();
@@ -627,7 +754,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    endtask
  
    // Frames queued in the bench are dropped as well, and a new configuration is written in the reset
-@@ -1466,16 +1720,18 @@
+@@ -1466,16 +1778,18 @@
      pushed_cases.delete();
      assert_core_reset();
      wait_reg(CLEARED_EDGE - 2);
@@ -650,7 +777,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      #(0.3 * core_period_ns);
      if (!(smp_valid === 1'b1 && smp_sof === 1'b1))
        fail("bench: no frame start offered at the core reset release");
-@@ -1493,6 +1749,9 @@
+@@ -1493,6 +1807,9 @@
      target = $urandom_range(850, 50);
      while (frames_done == 0 && out_beat < target)
        @(posedge clk_core);
@@ -660,7 +787,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      core_reset_mid_traffic();
      drain(60000);
      check_idle();
-@@ -1566,6 +1825,70 @@
+@@ -1566,6 +1883,70 @@
      send_frame(pick_case(1'b1));
      check_stream(6, 30000);
      check_idle();
@@ -731,7 +858,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1574,10 +1897,11 @@
+@@ -1574,10 +1955,11 @@
  
    task automatic random_registers(input int accesses);
      logic [15:0] addr;
@@ -746,7 +873,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
        if ($urandom_range(1))
          reg_write(addr, $urandom);
        else
-@@ -1908,6 +2232,16 @@
+@@ -1908,6 +2290,16 @@
      frames_in_model    = 0;
      frames_out_model   = 0;
      sof_errors_model   = 0;
@@ -763,7 +890,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      reg_channel        = CHANNEL_RESET;
      reg_decoder        = DECODER_RESET;
      reg_lock           = 1'b0;
-@@ -1920,6 +2254,8 @@
+@@ -1920,6 +2312,8 @@
      reg_release_ns     = -1.0e9;
      core_release_ns    = -1.0e9;
      core_fall_ns       = -1.0e9;
@@ -772,7 +899,7 @@ diff -ru a/tb/walleye_teq_tb.sv b/tb/walleye_teq_tb.sv
      last_count_ns      = -1.0e9;
      min_margin_periods = 1.0e9;
      reg_prev_valid     = 1'b0;
-@@ -1946,6 +2282,7 @@
+@@ -1946,6 +2340,7 @@
      reg_drive_ns  = 0.2 * reg_period_ns;
      $display("test %s, seed %0d, clk_core %0.3f ns, clk_reg %0.3f ns", test_name, seed, core_period_ns, reg_period_ns);
  
