@@ -75,10 +75,23 @@ $(ECO1_TIMING_RESULTS)/eco_pass.done: $(ECO1_RESULTS)/eco_pass.done $(ECO1_SCRIP
 	$(call ORFS_VARIANT,$(ECO1_TIMING_VARIANT)) do-gds
 	touch $@
 
-.PHONY: eco1
+.PHONY: eco1 eco1-frozen
 eco1: eco eco1-synth
 	$(call eco_target,$(ECO1_RESULTS)/eco_pass.done)
 	$(call eco_target,$(ECO1_TIMING_RESULTS)/eco_pass.done)
+	$(MAKE) --no-print-directory eco1-frozen
+
+# The [frozen] table of the ECO's sign-off: its new registers, which are new
+# sinks of the clock tree, and the dead cells that its first pass removed,
+# from that pass's reports. A run that adds or removes other cells changes
+# the committed file, which shows in git.
+ECO1_REPORTS   = $(FLOW_WORK)/reports/asap7/walleye_teq/$(ECO1_VARIANT)
+ECO1_FROZEN   := signoff/walleye_teq_eco1_frozen.toml
+
+eco1-frozen:
+	$(PYTHON) scripts/eco_frozen.py --cones $(ECO1_REPORTS)/eco1_cones.rpt --removed $(ECO1_REPORTS)/eco1_removed.rpt \
+	  --start build/flow/results/asap7/walleye_teq/$(ECO_VARIANT)/6_final.odb \
+	  --source "the ECO's first pass ($(ECO1_VARIANT))" --out $(ECO1_FROZEN)
 
 # ============================================================================
 # Views and sign-off of release 1.1

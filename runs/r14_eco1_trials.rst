@@ -111,6 +111,30 @@ names. The detailed route of this trial stopped on DRT-1231 at the same
 ``slot[1][4]/SI`` pin as the first ECO pass of release 1.0, and its second
 attempt was stopped to leave the machine to run 14.
 
+Sign-off's equivalence and rtl checks were run on the database of this
+trial after its placement and global route (a configuration like the
+ECO's, with that database as its layout), and both passed: the cones
+copied into the layout, with the 12 renamed detector registers, equal the
+patched synthesized netlist and the patched RTL in functional mode::
+
+  PASS  equiv        6 of 6 items passed, 169 s
+  PASS  rtl          6 of 6 items passed, 292 s
+
+Sign-off's frozen check on the same database, against the flow's routed
+layout as its start, counted the removed dead cells under ``placement``
+and the new registers under ``clock_tree``, and no start cell moved::
+
+  fail placement: 221 changes: _270660_ (removed), _270666_ (removed), ...
+  fail clock_tree: 97 changes: u_ctrl.smp_stalls[0] (added), ...
+  figures: cells_added=653 cells_removed=221 cells_resized=0 cells_moved=0 nets_rerouted=3630
+
+Filler cells, which every pass removes and places again, are not counted.
+The ECO's ``[frozen]`` table is therefore generated from the first pass's
+reports (``scripts/eco_frozen.py``, ``make eco1-frozen``), with the new
+registers and the removed cells as its exceptions. The committed table
+comes from this trial and is generated again by the ECO on release 1.0's
+final layout.
+
 The first version of the timing pass ran ``repair_design`` with the cells
 of release 1.0 held ``dont_touch``, and stopped::
 

@@ -2,7 +2,7 @@
 # walleye_teq_eco1.toml    Sign-off configuration of the release 1.1 ECO
 # ----------------------------------------------------------------------------
 
-include = ["signoff/walleye_teq.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/walleye_teq.limits.toml", "signoff/feed_points.toml", "signoff/walleye_teq_eco1_frozen.toml"]
 design  = "eco/walleye_teq_eco1.json"
 
 # About 176,000 instances and 22 macros: the decks, the gate-level runs and
@@ -20,12 +20,8 @@ gds   = "build/flow/results/asap7/walleye_teq/eco1_timing/6_final.gds"
 # Frozen layout and the ECO's own targets
 # ----------------------------------------------------------------------------
 
-# Release 1.0's final layout is the start. The new registers are new sinks of
-# its clock tree, and the cells of the old read mux are removed as dead logic.
-[frozen]
-start  = "build/flow/results/asap7/walleye_teq/eco2/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+# The [frozen] table and its exceptions are generated from the ECO's own
+# reports (make eco1-frozen), into signoff/walleye_teq_eco1_frozen.toml.
 
 [[goal]]
 figure = "cells_moved"
