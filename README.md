@@ -42,8 +42,9 @@ review) are written. The RTL and testbench changes are patches in `eco/` applied
 that copy the ECO configuration's bench (16/16), coverage (100% of lines, 99.8% of branches) and
 mutants (30/30 and 20/20) pass, as does the wrap proof (`make eco1-proof`); CI runs them. The ECO
 scripts were tried on the intermediate databases of run 14, a rebuild of release 1.0 on a new
-machine (record `runs/r14_eco1_trials.rst`), but the ECO has not yet run on release 1.0's final
-layout, so none of release 1.1's layout figures exist. `make signoff` now builds release 1.1 and
+machine (record `runs/r14_eco1_trials.rst`): on the flow's routed layout its first pass placed the
+cones, and sign-off's equiv and rtl checks passed on the result. The ECO has not yet run on
+release 1.0's final layout, so none of release 1.1's layout figures exist. `make signoff` now builds release 1.1 and
 has not yet run to its end; `make signoff-1.0` builds and signs off release 1.0 as before.
 
 The table gives each target of release 1.0 with its measured figure and the run that gave it.
