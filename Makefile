@@ -95,7 +95,10 @@ CI_FLOW            = FLOW_VARIANT=$(CI_VARIANT) THREADS=$(CI_FLOW_THREADS) SKIP_
                      GLOBAL_PLACEMENT_ARGS='-timing_driven_net_reweight_overflow 5'
 
 # The flow up to global placement is mostly single-threaded, so the model
-# tests and function checks run beside it on the other threads. The early
+# tests and function checks run beside it on the other threads. Release
+# 1.0's RTL and testbench are frozen, and the patched copy of release 1.1
+# holds all of both, so coverage and mutants run on the patched copy only,
+# and release 1.0's bench runs unchanged on its own RTL. The early
 # run waits for them, to keep within THREADS, and then runs beside the own
 # checks of the placed database.
 .PHONY: ci ci-odb
@@ -104,7 +107,7 @@ ci:
 	@failed=""; \
 	{ $(MAKE) --no-print-directory model-check && \
 	  $(MAKE) --no-print-directory stamps-test && \
-	  signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
+	  signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench \
 	    --out build/signoff/ci && \
 	  $(MAKE) --no-print-directory eco1-src && \
 	  $(MAKE) --no-print-directory eco1-proof && \

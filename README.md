@@ -114,10 +114,11 @@ On a clean checkout of commit `55e6268` (release 1.0) it passed in 9.1 minutes w
 an empty HOME (37 minutes before these CI settings). With the checks of release 1.1 added it passed
 on a clean checkout of `1544b06` in 22.0 minutes, while run 14 used fourteen of the machine's fifteen
 cores beside it, so its time on a quiet machine is not measured yet. It runs the model's unit tests
-and checks the committed vectors, the sign-off command's lock, design, bench, coverage and mutant
-checks of release 1.0 and, on the patched copy, of the ECO configuration with the wrap proof, the
-flow through global placement with its constraint, macro and supply checks, the floorplan check,
-and the early sign-off run on the placed database. The model tests and function checks run on four threads beside
+and checks the committed vectors, the sign-off command's lock, design and bench checks of release
+1.0, the ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy
+with the wrap proof, the flow through global placement with its constraint, macro and supply
+checks, the floorplan check, and the early sign-off run on the placed database. Coverage and
+mutants run on the patched copy only, which holds all of release 1.0's frozen RTL and testbench. The model tests and function checks run on four threads beside
 the flow, which has two, and their log is kept in `build/ci`. The flow runs in the variant `ci` with
 the floorplan, macros, pins, grid, scan and constraints of the base flow, but its global placement
 leaves out the timing repair and its stages write no timing reports, so its database is not the one
