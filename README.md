@@ -111,9 +111,10 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 On a clean checkout of commit `55e6268` (release 1.0) it passed in 9.1 minutes with six threads and
-an empty HOME (37 minutes before these CI settings). With the checks of release 1.1 added it passed
-on a clean checkout of `1544b06` in 22.0 minutes, while run 14 used fourteen of the machine's fifteen
-cores beside it, so its time on a quiet machine is not measured yet. It runs the model's unit tests
+an empty HOME (37 minutes before these CI settings). With the checks of release 1.1 it passed on a
+clean checkout of `441c805` in 19.3 minutes with an empty HOME, while run 14 used fourteen of the
+machine's fifteen cores beside it (22.0 minutes at `1544b06` and 23.6 at `1c86911`, which also ran
+release 1.0's coverage and mutants). Its time on a quiet machine is not measured yet. It runs the model's unit tests
 and checks the committed vectors, the sign-off command's lock, design and bench checks of release
 1.0, the ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy
 with the wrap proof, the flow through global placement with its constraint, macro and supply
