@@ -58,8 +58,8 @@ ECO1_SCRIPTS = $(addprefix $(CURDIR)/,flow/eco1.mk flow/eco1.tcl flow/eco1_timin
 ECO1_SCOPE    := u_sbuf.* u_ctrl.* u_regs.*
 ECO1_CHANGED  := u_regs.reg_rdata[*]
 
-$(ECO1_RESULTS)/eco_pass.done: export ECO1_SCOPE          = $(ECO1_SCOPE)
-$(ECO1_RESULTS)/eco_pass.done: export ECO1_CHANGED        = $(ECO1_CHANGED)
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_SCOPE         := $(ECO1_SCOPE)
+$(ECO1_RESULTS)/eco_pass.done: export ECO1_CHANGED       := $(ECO1_CHANGED)
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_CONES          = $(CURDIR)/scripts/eco_cones.py
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_SYNTH          = $(ECO1_SYNTH_RESULTS)/1_2_yosys.v
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_RELEASE_SYNTH  = $(FINAL_RESULTS)/1_2_yosys.v
