@@ -46,6 +46,92 @@ foreach name [split [read $handle] "\n"] {
 }
 close $handle
 
+# ============================================================================
+# Loads of the ECO on nets of release 1.0
+# ============================================================================
+
+# The cones read some nets of release 1.0 at their drivers. Each such net
+# takes all of its new loads behind one buffer placed at the driver, so the
+# release path keeps its own load. On release 1.0's layout the first pass's
+# wire to one new inverter cost the dec_valid path of u_core_reset 8 ps, and
+# 64 new loads put an AOI21x1 of u_regs at 70 fF against 23.
+set before [::eco_snapshot]
+set dbu    [$block getDbUnitsPerMicron]
+
+# The new nets have no extraction yet, so a buffer is sized by its loads
+proc ::eco1_buffer_for {count} {
+  foreach {most cell} {3 BUFx2 10 BUFx4f 20 BUFx6f 1000000 BUFx12f} {
+    if {$count <= $most} {
+      return [get_name [lindex [get_lib_cells */${cell}_ASAP7_75t_L] 0]]
+    }
+  }
+}
+
+proc ::eco1_sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set pin [get_pins -quiet $candidate]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+set shared {}
+foreach name [lsort [dict keys $ecoed]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 975 "eco1: ECO cell $name is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || [dict exists $ecoed [$driver getName]]} {
+      continue
+    }
+    dict lappend shared [$net getName] $iterm
+  }
+}
+
+set isolated 0
+dict for {net_name iterms} $shared {
+  set pins {}
+  foreach iterm $iterms {
+    set pin [::eco1_sta_pin $iterm]
+    if {$pin eq ""} {
+      utl::error FLW 976 "eco1: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend pins $pin
+  }
+  set net [$block findNet $net_name]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set buffer eco1_load_$isolated
+  insert_buffer -buffer_cell [::eco1_buffer_for [llength $pins]] -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $buffer -net_name eco1_load_net_$isolated
+  dict set ecoed $buffer 1
+  incr isolated
+}
+utl::info FLW 974 "eco1: new loads of $isolated nets of release 1.0 behind a buffer each"
+
 set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $ecoed [$inst getName]] && ![$inst isBlock] && [$inst getPlacementStatus] ne "NONE"} {
@@ -125,12 +211,11 @@ proc ::eco1_stronger {lib_cell} {
   return [lmap pair [lsort -real -index 1 $pairs] {lindex $pair 0}]
 }
 
-set before      [::eco_snapshot]
 set slew_target [expr {0.95 * 320.0}]
 set pending     {}
 set resized     0
 set left        {}
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   set over [::eco1_violators]
   foreach pin_name $over {
     set driver [::eco1_driver $pin_name]
@@ -159,8 +244,31 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set stronger [::eco1_stronger [get_lib_cells -of_objects $inst]]
     if {[llength $stronger] == 0} {
-      dict set left [get_full_name $driver] "no stronger [get_property $inst ref_name]"
+      # The strongest cell of its kind drives its loads through a new buffer,
+      # which the next rounds size
+      set loads {}
+      lassign [sta::sta_to_db_pin $driver] driver_iterm driver_bterm
+      foreach iterm [[$driver_iterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+          set pin [::eco1_sta_pin $iterm]
+          if {$pin ne ""} {
+            lappend loads $pin
+          }
+        }
+      }
       dict unset pending [get_full_name $driver]
+      if {[llength $loads] < 2} {
+        dict set left [get_full_name $driver] "no stronger [get_property $inst ref_name]"
+        continue
+      }
+      lassign [$db_inst getLocation] x y
+      set buffer eco1_fanout_$isolated
+      insert_buffer -buffer_cell [::eco1_buffer_for [llength $loads]] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer -net_name eco1_fanout_net_$isolated
+      dict set ecoed $buffer 1
+      incr isolated
+      dict set pending $buffer/Y [get_pins $buffer/Y]
       continue
     }
     replace_cell $inst [lindex $stronger 0]
