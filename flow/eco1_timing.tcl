@@ -78,6 +78,17 @@ proc ::eco1_sta_pin {iterm} {
   return ""
 }
 
+# insert_buffer appends a number to the name that it is given, so a new
+# buffer is found as the driver of one of its loads
+proc ::eco1_new_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [[$other getInst] getName]
+    }
+  }
+  utl::error FLW 977 "eco1: no driver after a buffer was inserted"
+}
+
 set shared {}
 foreach name [lsort [dict keys $ecoed]] {
   set inst [$block findInst $name]
@@ -123,11 +134,10 @@ dict for {net_name iterms} $shared {
     }
   }
   lassign [$driver getLocation] x y
-  set buffer eco1_load_$isolated
   insert_buffer -buffer_cell [::eco1_buffer_for [llength $pins]] -load_pins $pins \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $buffer -net_name eco1_load_net_$isolated
-  dict set ecoed $buffer 1
+    -buffer_name eco1_load_$isolated -net_name eco1_load_net_$isolated
+  dict set ecoed [::eco1_new_driver [lindex $iterms 0]] 1
   incr isolated
 }
 utl::info FLW 974 "eco1: new loads of $isolated nets of release 1.0 behind a buffer each"
@@ -247,12 +257,14 @@ for {set round 0} {$round < 16} {incr round} {
       # The strongest cell of its kind drives its loads through a new buffer,
       # which the next rounds size
       set loads {}
+      set load_iterms {}
       lassign [sta::sta_to_db_pin $driver] driver_iterm driver_bterm
       foreach iterm [[$driver_iterm getNet] getITerms] {
         if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
           set pin [::eco1_sta_pin $iterm]
           if {$pin ne ""} {
             lappend loads $pin
+            lappend load_iterms $iterm
           }
         }
       }
@@ -262,10 +274,10 @@ for {set round 0} {$round < 16} {incr round} {
         continue
       }
       lassign [$db_inst getLocation] x y
-      set buffer eco1_fanout_$isolated
       insert_buffer -buffer_cell [::eco1_buffer_for [llength $loads]] -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $buffer -net_name eco1_fanout_net_$isolated
+        -buffer_name eco1_fanout_$isolated -net_name eco1_fanout_net_$isolated
+      set buffer [::eco1_new_driver [lindex $load_iterms 0]]
       dict set ecoed $buffer 1
       incr isolated
       dict set pending $buffer/Y [get_pins $buffer/Y]
