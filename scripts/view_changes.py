@@ -18,6 +18,7 @@ from pathlib import Path
 
 CORNERS = (("SS", "walleye_teq_ss.lib"), ("FF", "walleye_teq_ff.lib"))
 LEF_NAME = "walleye_teq.lef"
+CAP_LISTED = 0.5
 GROUPS = (("clk_", "clock inputs"), ("rst_", "resets"), ("smp_", "sample port"), ("dec_", "decision port"),
           ("reg_", "register port"), ("scan_", "scan ports"), ("test_", "test mode"))
 
@@ -166,6 +167,7 @@ def compare_models(old_path, new_path, corner):
         fail(f"{corner}: ports differ: {sorted(set(old_pins) ^ set(new_pins))[:8]}")
     worst = {}
     capacitance = (0.0, "")
+    listed = []
     for name in sorted(old_pins):
         old_direction, old_cap, old_arcs = old_pins[name]
         new_direction, new_cap, new_arcs = new_pins[name]
@@ -174,6 +176,8 @@ def compare_models(old_path, new_path, corner):
         if set(old_arcs) != set(new_arcs):
             fail(f"{corner}: arcs of {name} differ: {sorted(set(old_arcs) ^ set(new_arcs))[:4]}")
         change = new_cap - old_cap
+        if abs(change) > CAP_LISTED:
+            listed.append((name, old_cap, new_cap))
         if abs(change) > abs(capacitance[0]):
             capacitance = (change, name)
         for arc, old_values in old_arcs.items():
@@ -184,7 +188,7 @@ def compare_models(old_path, new_path, corner):
             key = (group_of(name), kind_of(arc))
             if key not in worst or abs(delta) > abs(worst[key][0]):
                 worst[key] = (delta, name, arc[0])
-    return new_area - old_area, capacitance, worst, len(old_pins)
+    return new_area - old_area, capacitance, worst, len(old_pins), listed
 
 
 # ============================================================================
@@ -256,7 +260,7 @@ def main():
     print()
 
     for corner, name in CORNERS:
-        area, capacitance, worst, count = compare_models(Path(args.old) / name, Path(args.new) / name, corner)
+        area, capacitance, worst, count, listed = compare_models(Path(args.old) / name, Path(args.new) / name, corner)
         print(f"Timing model at {corner} ({count} pins, area change {area:+.3f} um2, largest pin "
               f"capacitance change {capacitance[0]:+.4f} fF{' at ' + capacitance[1] if capacitance[1] else ''}):")
         print()
@@ -265,6 +269,12 @@ def main():
             rows.append((group, kind, f"{delta:+.1f}", f"{pin} ({related})" if related else pin))
         print(table(("Ports", "Arc", "Largest change (ps)", "At"), rows))
         print()
+        if listed:
+            print(f"Pins whose capacitance changed by more than {CAP_LISTED} fF at {corner}:")
+            print()
+            print(table(("Pin", "Before (fF)", "After (fF)"),
+                        [(name, f"{old:.3f}", f"{new:.3f}") for name, old, new in listed]))
+            print()
 
 
 if __name__ == "__main__":
