@@ -1483,9 +1483,17 @@ driver can be far away. All new cells are then legalized with every start
 cell held fixed and two free sites on each side.
 
 A port signal that the cones read is taken after its input buffer, so no
-new load hangs on a port pin. Other nets of release 1.0 that the cones
-reuse take the new loads where the flow left them, at the driver side of
-any repair buffers, and the timing pass repairs their slew and capacitance.
+new load hangs on a port pin that has one. Other nets of release 1.0 that
+the cones reuse are read at their drivers, on the driver side of any repair
+buffers. The timing pass then puts all new loads of each such net behind one
+buffer placed at its driver (BUFx2 for up to 3 loads, BUFx4f up to 10,
+BUFx6f up to 20, BUFx12f above), so a release path keeps its own load and
+gains one buffer input on a short wire. A new driver that has no stronger
+cell of its kind gets a buffer for its loads in the same way. On release
+1.0's layout the first pass alone left the ``dec_valid`` path of the core
+reset at -0.8 ps (one new inverter at the end of a wire on its NOR2) and an
+AOI21x1 of ``u_regs`` at 70 fF against 23 fF (64 new loads), which the
+timing pass may not mend by resizing release cells (run 15).
 
 15.4 Scan chains
 ----------------
