@@ -440,3 +440,86 @@ the typical one would fail that path.
 - The SPEF, SDC and GDS copies are checked for nothing but the stack of the
   GDS (``make check-stack``, which passed on the handed-off GDS of run 12).
 - The scan budgets in shift mode were not timed by the view scripts.
+
+12 Release 1.1
+==============
+
+12.1 Change at the ports
+------------------------
+
+Release 1.1 adds the register SMP_STALLS at 0x001C and changes the ID
+value to 0x5445_5132 (Interface Specification, section 4.2). Its views are
+in ``views/release1.1``, built by ``make eco1-views`` from the layout of the
+release 1.1 ECO of run 15 (run record Run 15: the Release 1.1 ECO on
+Release 1.0's Final Layout). The views in ``views/`` stay those of release
+1.0, and sections 2 to 11 describe release 1.0.
+
+The abstract is unchanged. ``scripts/view_changes.py`` compared the two
+releases' views and found the same macro size, the same 177 pins with the
+same shapes, and the same obstructions, so the block drops into the parent's
+floorplan of release 1.0 as it is.
+
+12.2 Timing models
+------------------
+
+The table gives the largest change of any table value of each kind of arc
+between the release 1.0 and release 1.1 models, from
+``scripts/view_changes.py``. A positive change is a later output or a
+tighter constraint.
+
+==============  ===============  ===========  ===========  =====================
+Ports           Arc              SS (ps)      FF (ps)      Pin at SS
+==============  ===============  ===========  ===========  =====================
+clock inputs    clock insertion  +4.3         +2.6         ``clk_reg``
+decision port   clock to output  +19.2        +9.6         ``dec_valid``
+sample port     clock to output  +13.2        +13.8        ``smp_ready``
+register port   clock to output  +5.0         +2.6         ``reg_ack``
+register port   setup            +181.2       +87.1        ``reg_addr[13]``
+register port   hold             +44.3        +21.2        ``reg_addr[2]``
+scan ports      clock to output  +23.5        +14.8        ``scan_out[7]``
+scan ports      setup            +41.8        +36.8        ``scan_en``
+==============  ===============  ===========  ===========  =====================
+
+Every other kind of arc moved by less than 12 ps, and the output slews by
+less than 2 ps. The register port's address now also feeds the new read
+mux, which gives the largest change; its setup at SS is 489 ps against the
+2.75 ns that the 2.25 ns input budget leaves in the 5 ns period. The
+``dec_valid`` and ``smp_ready`` outputs leave up to 19 ps later. Both paths
+start at the core reset synchronizer, whose gate now also feeds the new
+counter's clear, but the paths were not traced to the cause. The parent's
+budgets for these ports are the specification's, and the block's sign-off
+judges them (section 12.4).
+
+The input capacitance of ``test_mode`` rises from 5.9 to 10.1 fF at SS
+(6.4 to 10.9 fF at FF), since the new counter's reset gate reads the pin.
+No other pin's capacitance changed by more than 0.5 fF.
+
+12.3 Scan chains
+----------------
+
+Each of the 97 new flops joins a chain of its own clock next to its
+nearest flop, so the chains lengthen as listed below. The scan ports and
+the shift procedure are unchanged, but a chain's length decides whether its
+``scan_out`` is inverted, and that changes for chains 1, 2 and 3.
+
+======================  ============  ======  ================
+Chain                   Clock         Length  ``scan_out``
+======================  ============  ======  ================
+0, 1, 2                 ``clk_core``  2,781   inverted
+3                       ``clk_core``  2,780   true
+4, 5, 6                 ``clk_core``  2,764   true
+7                       ``clk_reg``   202     true
+======================  ============  ======  ================
+
+12.4 What was checked
+---------------------
+
+Sign-off of the ECO configuration on run 15's layout passed every check
+but its record, which needs a first ``--record`` of that configuration
+(run record, section 5): setup +7.6 ps at SS, hold +2.1 ps at FF, the
+``clk_core`` port registers at most 29.8 ps from their mean at SS, and a
+static drop of 2.029% on VDD and 1.962% on VSS, all within 0.3 ps or 0.01
+points of release 1.0. The view checks of ``make views`` (abstract against
+the layout, each model against flat timing, clock insertion) passed on the
+release 1.1 views. The tables of sections 5, 6.2, 6.3 and 10 were not
+printed again for release 1.1.

@@ -7,10 +7,11 @@ rows and columns with a Chase-II decoder (two outer iterations), and sends the h
 the 14,400 information bits to the outer RS decoder. It is one hardened block, `walleye_teq`,
 closed flat in ASAP7 on a seven-metal stack (M1 to M7) at 1.06 GHz, with 22 SRAM macros.
 
-![Layout](runs/layout.png)
+![Layout](runs/layout_1.1.png)
 
-The picture is the routed design of release 1.0 after its ECO, from run 13 (the same layout as
-run 12; blue: SRAM macros, shaded: standard cells, red: the northeast keep-out).
+The picture is the routed design of release 1.1, release 1.0's layout with the SMP_STALLS ECO,
+from run 15 (blue: SRAM macros, shaded: standard cells, orange: the 896 cells of the ECO, red: the
+northeast keep-out). Release 1.0's picture is `runs/layout.png`.
 
 ## Status
 
@@ -36,16 +37,20 @@ stages, kept from run 9, with the ECO at `d6a30ae`) had passed sign-off too, and
 layout wrote `runs/signoff.csv` (record `runs/r11_eco_estimate.rst`).
 
 Release 1.1 adds the sample stall counter SMP_STALLS at 0x001C (ID 0x5445_5132) as a functional
-ECO on release 1.0's final layout, and it is **not signed off yet**. Its specification (interface
+ECO on release 1.0's final layout, and it is **not released yet**. Its specification (interface
 sections 4.2 to 4.4), plan (specification section 15) and review (ECO-1 to ECO-8 in the design
-review) are written. The RTL and testbench changes are patches in `eco/` applied to a copy, and on
-that copy the ECO configuration's bench (16/16), coverage (100% of lines, 99.8% of branches) and
-mutants (30/30 and 20/20) pass, as does the wrap proof (`make eco1-proof`); CI runs them. The ECO
-scripts were tried on the intermediate databases of run 14, a rebuild of release 1.0 on a new
-machine (record `runs/r14_eco1_trials.rst`): on the flow's routed layout its first pass placed the
-cones, and sign-off's equiv and rtl checks passed on the result. The ECO has not yet run on
-release 1.0's final layout, so none of release 1.1's layout figures exist. `make signoff` now builds release 1.1 and
-has not yet run to its end; `make signoff-1.0` builds and signs off release 1.0 as before.
+review) are written, and the RTL and testbench changes are patches in `eco/` applied to a copy.
+Run 15 (record `runs/r15_eco1_run.rst`) started `make signoff THREADS=14` on a clean checkout of
+`bdeaab1` with an empty `build/`: it rebuilt release 1.0's layout in about four hours, and the ECO
+then ran on that layout after three faults of the ECO scripts were fixed at commits `801ad19`,
+`07f8fee` and `69d49d3`, and one of the generated `[frozen]` table at `a1b3474`. The timing pass, the views and the sign-off of the ECO's layout were run by
+hand with the commands of `make signoff` at `a1b3474`, because the resumed build had lost the
+stage keys of release 1.0's ECO passes. Its sign-off command (`signoff run
+signoff/walleye_teq_eco1.toml -j 12`) passed 30 checks and failed only the record check, because
+`runs/signoff.csv` holds no figures of the ECO configuration before its first `--record`; all seven
+own checks passed on the ECO's layout. Release 1.1 still needs one `make signoff` from an
+empty `build/` that goes through in one piece, and `--record` and `--release` on the ECO
+configuration.
 
 The table gives each target of release 1.0 with its measured figure and the run that gave it.
 Sign-off figures are those of run 13 (commit `080f6e9`) unless a row says otherwise.
@@ -71,6 +76,22 @@ Sign-off figures are those of run 13 (commit `080f6e9`) unless a row says otherw
 | DRC and LVS | clean | both pass | sign-off, run 13 |
 | Cells | about 150,000 logic cells, sign-off ceiling 300,000 | 159,254 cells in the synthesized netlist (run 5's synthesis, unchanged), size check passes | sign-off size, run 13 |
 
+Release 1.1's layout keeps every figure of release 1.0, as the table below gives (sign-off of run
+15 at `a1b3474` against run 13; record `runs/r15_eco1_run.rst`).
+
+| Figure | Release 1.0 (run 13) | Release 1.1 ECO (run 15) |
+|---|---|---|
+| Setup at SS, hold at FF | +7.6 ps, +2.1 ps | +7.6 ps, +2.1 ps |
+| Port registers from the mean at SS | 30.0 ps | 29.8 ps |
+| Clock slew, sign-off at TT and own check at SS | 49.7 ps, 64.4 ps | 49.7 ps, 64.4 ps (25,438 pins) |
+| Worst slew, capacitance | 304.3 ps, 19.97 fF | 304.3 ps, 19.97 fF |
+| Static drop VDD, VSS | 2.032%, 1.964% | 2.029%, 1.962% |
+| SLVT share | 17.04% | 17.02% |
+| DRC, LVS, stack, keep-out, pin edges | pass | pass |
+| Bench, coverage, mutants, gate level, equiv, rtl | pass (release RTL) | pass (patched RTL; bench 16/16, 100% lines, 99.8% branches, gate level 24/24) |
+| Scan chains | 7 x 2,764 or 2,765, 1 x 170 | 2,781, 2,781, 2,781, 2,780, 3 x 2,764, 202 |
+| Frozen layout | n/a | 0 cells moved, 896 added (goal 1,150), 221 removed, 4,254 nets rerouted (goal 35,000) |
+
 ## Open
 
 - The ECO's detailed routing stops on a pin access error (DRT-1231) at its third iteration, each
@@ -93,12 +114,19 @@ Sign-off figures are those of run 13 (commit `080f6e9`) unless a row says otherw
   (four-state, `make scan-shift-icarus`, which sees an X or Z that leaves a chain); both are part
   of release 1.0's sign-off target (`make signoff-1.0`, which was `make signoff` then) and passed
   on run 13.
-- Release 1.1: the ECO on release 1.0's final layout, its views, the ECO configuration's sign-off
-  and own checks, a clean `make signoff` from an empty `build/`, `--record` and `--release` on the
-  ECO configuration, and the 1.1 sections of the release note and integration notes are open. The
-  patched testbench never sets bits 15 to 31 of the stall count, and the wrap proof covers the
-  counter only, so faults in the upper bits of the snapshot copy and read mux are left to the
-  equivalence and rtl checks of the layout.
+- Release 1.1: a `make signoff` from an empty `build/` that runs through in one piece (run 15
+  needed three fixes and was finished by hand), `--record` and `--release` on the ECO
+  configuration, and the release note section are open. The patched testbench never sets bits 15
+  to 31 of the stall count, and the wrap proof covers the counter only, so faults in the upper bits
+  of the snapshot copy and read mux are left to the equivalence and rtl checks of the layout.
+- Stage keys: ORFS merges the finish stage's GDS again whenever the finish target is asked for,
+  so in a resumed checkout `base/6_final.gds` becomes newer than the ECO passes' results, and
+  `scripts/stamps.py record` then removes the keys of the four ECO passes of release 1.0. A later
+  resume in a fresh checkout rebuilds them (about two hours). Run 15 met this; a clean run that
+  goes through in one piece does not.
+- The timing pass judges the buffers it adds on the extraction of the first pass, in which the
+  nets it splits keep their old parasitics, so its own slew and setup figures on those nets are
+  estimates until the layout is extracted again.
 - Sign-off's own notes list what it leaves out: its DRC deck runs on 166 of the die's 828 windows
   (the default draw and a second one, `--seed 2` on run 12's layout, passed), its LVS traces
   metal to the cells' pins without device extraction (the kit has no LVS deck), and its
@@ -114,7 +142,8 @@ On a clean checkout of commit `55e6268` (release 1.0) it passed in 9.1 minutes w
 an empty HOME (37 minutes before these CI settings). With the checks of release 1.1 it passed on a
 clean checkout of `441c805` in 19.3 minutes with an empty HOME, while run 14 used fourteen of the
 machine's fifteen cores beside it (22.0 minutes at `1544b06` and 23.6 at `1c86911`, which also ran
-release 1.0's coverage and mutants). Its time on a quiet machine is not measured yet. It runs the model's unit tests
+release 1.0's coverage and mutants). CI's own run of `bdeaab1`
+passed in 19.0 minutes (1,142 s). It runs the model's unit tests
 and checks the committed vectors, the sign-off command's lock, design and bench checks of release
 1.0, the ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy
 with the wrap proof, the flow through global placement with its constraint, macro and supply
@@ -168,4 +197,4 @@ NumPy. The vectors depend on NumPy's random generator streams (NumPy 2.4).
 | `signoff/` | locked limits, sign-off configurations of release 1.0 and of the release 1.1 ECO, and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and the layout pictures |
-| `views/` | LEF abstract and SS and FF Liberty of the block, written by `make views` |
+| `views/` | LEF abstract and SS and FF Liberty of release 1.0, written by `make views`; those of release 1.1 in `views/release1.1`, written by `make eco1-views` |
