@@ -514,9 +514,8 @@ Chain                   Clock         Length  ``scan_out``
 12.4 What was checked
 ---------------------
 
-Sign-off of the ECO configuration on run 15's layout passed every check
-but its record, which needs a first ``--record`` of that configuration
-(run record, section 5): setup +7.6 ps at SS, hold +2.1 ps at FF, the
+Sign-off of the ECO configuration on run 15's layout passed (SIGNOFF PASS
+with ``--record``, run record, section 5): setup +7.6 ps at SS, hold +2.1 ps at FF, the
 ``clk_core`` port registers at most 29.8 ps from their mean at SS, and a
 static drop of 2.029% on VDD and 1.962% on VSS, all within 0.3 ps or 0.01
 points of release 1.0. The view checks of ``make views`` (abstract against

@@ -180,7 +180,14 @@ The second sign-off run ended at 07:16 with every check passed but one::
   SIGNOFF FAIL walleye_teq_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
 The record check compares a run with the figures that ``--record`` wrote
-for the same configuration, and the ECO configuration has none yet. The
+for the same configuration, and the ECO configuration had none yet.
+``signoff run signoff/walleye_teq_eco1.toml -j 14 --record`` on the same
+layout and checkout, from 07:17 to 07:47, wrote them and passed::
+
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS walleye_teq_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The
 own checks passed on the ECO's layout: ``make check-stack``, ``make
 check-layout`` (SLVT 29,328 of 172,359 cells, 17.02%), ``make
 check-clock-slew`` (64.4 ps at SS, 59.0 ps at TT and 57.0 ps at FF over
@@ -222,8 +229,8 @@ listed separately.
 - No ``make signoff`` of release 1.1 has run through in one piece from an
   empty build folder. Run 15's parts came from five checkouts of one build,
   and the last steps were run by hand.
-- ``--record`` and ``--release`` were not run on the ECO configuration, and
-  release 1.1 has not been released.
+- ``--release`` was not run on the ECO configuration, and release 1.1 has
+  not been released.
 - The stage keys of release 1.0's four ECO passes were removed from the
   build (section 5), and ``eco_clock``'s results were emptied by the
   stopped resume, so this build cannot be resumed past release 1.0's flow

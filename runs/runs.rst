@@ -31,7 +31,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 12   d6a30ae     ECO, sign-off (pass)         +7.6         0         +2.1      0         0          56%    ``r11_eco_estimate.rst``
 13   080f6e9     clean run, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r13_clean_run.rst``
 14   18a9a8b     release 1.0 ECO passes       n/a          n/a       n/a       0         n/a        56%    ``r14_eco1_trials.rst``
-15   a1b3474     release 1.1 ECO, sign-off    +7.6         0         +2.1      n/a       0          56%    ``r15_eco1_run.rst``
+15   a1b3474     1.1 ECO, sign-off (pass)     +7.6         0         +2.1      n/a       0          56%    ``r15_eco1_run.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -108,6 +108,7 @@ intermediate databases (record ``r14_eco1_trials.rst``).
 Run 15 is ``make signoff THREADS=14`` on a clean checkout of ``bdeaab1``
 with an empty build folder on a new machine, which rebuilt release 1.0's
 layout and ran the release 1.1 ECO on it, resumed after three fixes of the
-ECO scripts and finished by hand at ``a1b3474``. Its figures are sign-off's
+ECO scripts and finished by hand at ``a1b3474``, where sign-off with
+``--record`` passed. Its figures are sign-off's
 on the ECO's layout (worst of every mode and corner), its DRC count the
 router's and its area the flow's final report.

@@ -47,10 +47,12 @@ then ran on that layout after three faults of the ECO scripts were fixed at comm
 hand with the commands of `make signoff` at `a1b3474`, because the resumed build had lost the
 stage keys of release 1.0's ECO passes. Its sign-off command (`signoff run
 signoff/walleye_teq_eco1.toml -j 12`) passed 30 checks and failed only the record check, because
-`runs/signoff.csv` holds no figures of the ECO configuration before its first `--record`; all seven
-own checks passed on the ECO's layout. Release 1.1 still needs one `make signoff` from an
-empty `build/` that goes through in one piece, and `--record` and `--release` on the ECO
-configuration.
+`runs/signoff.csv` held no figures of the ECO configuration before its first `--record`; all seven
+own checks passed on the ECO's layout. `signoff run signoff/walleye_teq_eco1.toml -j 14 --record`
+on the same layout and checkout then gave **SIGNOFF PASS** (30 checks passed; record not applicable,
+since it wrote the 14 figures of `walleye_teq_eco1` to `runs/signoff.csv`). Release 1.1 still needs
+one `make signoff` from an empty `build/` that goes through in one piece, and `--release` on the
+ECO configuration.
 
 The table gives each target of release 1.0 with its measured figure and the run that gave it.
 Sign-off figures are those of run 13 (commit `080f6e9`) unless a row says otherwise.
@@ -115,8 +117,8 @@ Release 1.1's layout keeps every figure of release 1.0, as the table below gives
   of release 1.0's sign-off target (`make signoff-1.0`, which was `make signoff` then) and passed
   on run 13.
 - Release 1.1: a `make signoff` from an empty `build/` that runs through in one piece (run 15
-  needed three fixes and was finished by hand), `--record` and `--release` on the ECO
-  configuration, and the release note section are open. The patched testbench never sets bits 15
+  needed four fixes and was finished by hand), `--release` on the ECO configuration, and the
+  release note section are open. The patched testbench never sets bits 15
   to 31 of the stall count, and the wrap proof covers the counter only, so faults in the upper bits
   of the snapshot copy and read mux are left to the equivalence and rtl checks of the layout.
 - Stage keys: ORFS merges the finish stage's GDS again whenever the finish target is asked for,
