@@ -122,10 +122,10 @@ Release 1.1's layout keeps every figure of release 1.0, as the table below gives
   to 31 of the stall count, and the wrap proof covers the counter only, so faults in the upper bits
   of the snapshot copy and read mux are left to the equivalence and rtl checks of the layout.
 - Stage keys: ORFS merges the finish stage's GDS again whenever the finish target is asked for,
-  so in a resumed checkout `base/6_final.gds` becomes newer than the ECO passes' results, and
-  `scripts/stamps.py record` then removes the keys of the four ECO passes of release 1.0. A later
-  resume in a fresh checkout rebuilds them (about two hours). Run 15 met this; a clean run that
-  goes through in one piece does not.
+  so in a resumed checkout `base/6_final.gds` became newer than the ECO passes' results, and
+  `scripts/stamps.py record` then removed the keys of the four ECO passes of release 1.0 (run 15).
+  The finish stage's key now follows its database (`flow/stages.toml`); no resumed build has
+  run with this change yet.
 - The timing pass judges the buffers it adds on the extraction of the first pass, in which the
   nets it splits keep their old parasitics, so its own slew and setup figures on those nets are
   estimates until the layout is extracted again.
