@@ -484,11 +484,32 @@ Every other kind of arc moved by less than 12 ps, and the output slews by
 less than 2 ps. The register port's address now also feeds the new read
 mux, which gives the largest change; its setup at SS is 489 ps against the
 2.75 ns that the 2.25 ns input budget leaves in the 5 ns period. The
-``dec_valid`` and ``smp_ready`` outputs leave up to 19 ps later. Both paths
-start at the core reset synchronizer, whose gate now also feeds the new
-counter's clear, but the paths were not traced to the cause. The parent's
-budgets for these ports are the specification's, and the block's sign-off
-judges them (section 12.4).
+``dec_valid`` and ``smp_ready`` outputs leave up to 19 ps later. Their late
+arcs start at the core reset synchronizer's second stage
+(``u_core_reset.stage2``), and the ECO changed that path in three places.
+The table below gives the latest ``dec_valid`` path at SS in flat timing
+(OpenSTA, one session per layout, on the extraction of release 1.0's last
+ECO pass and of the release 1.1 ECO of run 15).
+
+==========================================  =========  =========  ======
+Part of the path                            1.0 (ps)   1.1 (ps)   Change
+==========================================  =========  =========  ======
+Clock at ``u_core_reset.stage2``            473.7      481.6      +7.9
+Register and reset gate (NOR2x1)            80.7       84.6       +3.9
+Gate's buffer (AO21x2) and next buffer      76.6       83.3       +6.6
+Rest of the path to the port                232.7      232.9      +0.2
+Arrival at ``dec_valid``                    863.6      882.3      +18.7
+Setup slack against the 470 ps budget       48.8       30.6       -18.2
+==========================================  =========  =========  ======
+
+The leaf clock buffer of the synchronizer also clocks the four new
+snapshot flops (``u_ctrl.snap_bus[123]`` to ``[126]``), so it drives 17
+sinks and 16.1 fF instead of 13 and 12.7 fF. The reset gate's output now
+also drives the buffer that feeds the new counter's clear, and the next
+net was routed again by the ECO with 1.75 fF more wire. The late fall arc
+of ``smp_ready`` starts at the same register and shares the first two
+changes. The parent's budgets for these ports are the specification's,
+and the block's sign-off judges them (section 12.4).
 
 The input capacitance of ``test_mode`` rises from 5.9 to 10.1 fF at SS
 (6.4 to 10.9 fF at FF), since the new counter's reset gate reads the pin.
