@@ -1638,7 +1638,15 @@ same target proves a copy whose counter saturates and fails unless that
 proof fails.
 
 The highest count in simulation is about 31,000, so bits 15 to 31 of the
-snapshot bits, their copies and the read mux are never 1 in a run, and the
-proof covers only the counter. A fault in those upper bits of the copy path
-is found only by the equivalence and rtl checks of the layout against the
-patched RTL, not by the testbench.
+snapshot bits, their copies and the read mux are never 1 in a run. A second
+proof in the same target covers that path for every bit. In ``teq_ctrl``
+it shows that a snapshot load copies the five fields of one cycle
+(``smp_stalls``, ``cfg_ready``, ``sof_errors``, ``frames_out`` and
+``frames_in``) and that the bus holds otherwise. In ``teq_regs`` it shows
+that the status registers are 0 in the cycle after a register block reset
+or a core reset seen through ``core_alive``, take the whole snapshot bus on
+its arrival and hold otherwise, that a read of 0x001C returns the status
+copy of SMP_STALLS, and that a read of ID returns 0x5445_5132. The target
+also runs the proof on two faulty copies (the upper 16 bits of the status
+copy cleared in ``teq_regs``, bit 31 of the snapshot field set in
+``teq_ctrl``) and fails unless both fail.

@@ -5,6 +5,8 @@
 ECO1_PROOF      := eco/proof/smp_stalls_wrap.sby
 ECO1_PROOF_OUT  := build/eco1/proof
 ECO1_SATURATING  = $(ECO1_PROOF_OUT)/saturating
+ECO1_READ_PROOF := eco/proof/smp_stalls_read.sby
+ECO1_READ_OUT    = $(ECO1_PROOF_OUT)/read
 
 # ============================================================================
 # SMP_STALLS count, wrap and reset proof
@@ -39,4 +41,36 @@ eco1-proof: eco1-src
 	fi
 	grep -q 'DONE (FAIL, rc=2)' $(ECO1_SATURATING).log || { tail -20 $(ECO1_SATURATING).log; exit 1; }
 	@grep 'failed assertion' $(ECO1_SATURATING).log | head -2
-	@echo "eco1-proof: PASS (the saturating counter fails the proof, as it must)"
+	@echo "eco1-proof: the saturating counter fails the wrap proof, as it must"
+
+	for task in ctrl_prove regs_prove; do \
+	  sby -f $(ECO1_READ_PROOF) -d $(ECO1_READ_OUT)/$$task $$task; \
+	  grep -q 'successful proof by k-induction' $(ECO1_READ_OUT)/$$task/logfile.txt; \
+	done
+	for task in ctrl_cover regs_cover; do \
+	  sby -f $(ECO1_READ_PROOF) -d $(ECO1_READ_OUT)/$$task $$task; \
+	done
+
+	$(call eco1_read_mutant,teq_regs,$(ECO1_REGS_FAULT),regs_prove)
+	$(call eco1_read_mutant,teq_ctrl,$(ECO1_CTRL_FAULT),ctrl_prove)
+	@echo "eco1-proof: PASS (both proofs hold, and each mutant fails its proof, as it must)"
+
+# The snapshot and read proof on a copy of one unit with a fault in the
+# upper bits of SMP_STALLS, which must fail. $(1) unit, $(2) the change as a
+# sed command, $(3) task
+ECO1_REGS_FAULT := s/status_smp_stalls <= snap_bus\[128:97\];/status_smp_stalls <= {16'd0, snap_bus[112:97]};/
+ECO1_CTRL_FAULT := s/snap_bus <= {smp_stalls, cfg_ready,/snap_bus <= {smp_stalls | 32'h8000_0000, cfg_ready,/
+
+define eco1_read_mutant
+	mkdir -p $(ECO1_READ_OUT)/$(1)
+	sed "$(2)" $(ECO1_SRC)/rtl/$(1).sv > $(ECO1_READ_OUT)/$(1)/$(1).sv
+	if cmp -s $(ECO1_SRC)/rtl/$(1).sv $(ECO1_READ_OUT)/$(1)/$(1).sv; then \
+	  echo "eco1-proof: the line to change was not found in $(1).sv"; exit 1; \
+	fi
+	sed 's#^$(ECO1_SRC)/rtl/$(1).sv#$(ECO1_READ_OUT)/$(1)/$(1).sv#' $(ECO1_READ_PROOF) > $(ECO1_READ_OUT)/$(1).sby
+	if sby -f $(ECO1_READ_OUT)/$(1).sby -d $(ECO1_READ_OUT)/$(1)/prove $(3) > $(ECO1_READ_OUT)/$(1).log 2>&1; then \
+	  echo "eco1-proof: the read proof passed on a faulty $(1)"; exit 1; \
+	fi
+	grep -q 'DONE (FAIL, rc=2)' $(ECO1_READ_OUT)/$(1).log || { tail -20 $(ECO1_READ_OUT)/$(1).log; exit 1; }
+	@grep 'failed assertion' $(ECO1_READ_OUT)/$(1).log | head -2
+endef

@@ -119,8 +119,8 @@ Release 1.1's layout keeps every figure of release 1.0, as the table below gives
 - Release 1.1: a `make signoff` from an empty `build/` that runs through in one piece (run 15
   needed four fixes and was finished by hand), `--release` on the ECO configuration, and the
   release note section are open. The patched testbench never sets bits 15
-  to 31 of the stall count, and the wrap proof covers the counter only, so faults in the upper bits
-  of the snapshot copy and read mux are left to the equivalence and rtl checks of the layout.
+  to 31 of the stall count; `make eco1-proof` proves the counter's wrap and, for every bit, the
+  snapshot copy and the read of 0x001C, but no simulation reads a count above about 31,000.
 - Stage keys: ORFS merges the finish stage's GDS again whenever the finish target is asked for,
   so in a resumed checkout `base/6_final.gds` became newer than the ECO passes' results, and
   `scripts/stamps.py record` then removed the keys of the four ECO passes of release 1.0 (run 15).
@@ -160,7 +160,7 @@ that is signed off.
 |---|---|
 | `make signoff` | release 1.1: release 1.0's layout when it is missing, the functional ECO (`make eco1`), its views, the ECO configuration's sign-off and the own checks (hours) |
 | `make signoff-1.0` | release 1.0: every stage to GDS, its ECO passes, the views, the sign-off command and the own checks (hours) |
-| `make eco1-src`, `make eco1-synth`, `make eco1`, `make eco1-views`, `make eco1-proof` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the two ECO passes on release 1.0's final layout, their views, the SMP_STALLS wrap proof |
+| `make eco1-src`, `make eco1-synth`, `make eco1`, `make eco1-views`, `make eco1-proof` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the two ECO passes on release 1.0's final layout, their views, the SMP_STALLS wrap, snapshot and read proofs |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout flow by stage, each stage saved under `build/flow` |
