@@ -148,7 +148,7 @@ release 1.0's coverage and mutants). CI's own run of `bdeaab1`
 passed in 19.0 minutes (1,142 s). It runs the model's unit tests
 and checks the committed vectors, the sign-off command's lock, design and bench checks of release
 1.0, the ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy
-with the wrap proof, the flow through global placement with its constraint, macro and supply
+with the SMP_STALLS proofs, the flow through global placement with its constraint, macro and supply
 checks, the floorplan check, and the early sign-off run on the placed database. Coverage and
 mutants run on the patched copy only, which holds all of release 1.0's frozen RTL and testbench. The model tests and function checks run on four threads beside
 the flow, which has two, and their log is kept in `build/ci`. The flow runs in the variant `ci` with
@@ -195,7 +195,7 @@ NumPy. The vectors depend on NumPy's random generator streams (NumPy 2.4).
 | `tb/` | top-level testbench, unit testbenches (`tb/unit`) and gate-level benches (`tb/gate`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan, stage hooks, ECO, views and check targets |
 | `scripts/` | seven-metal platform derivation, floorplan and layout checks, stack, IR and clock-slew checks, grid study, feed points, M6 track count, view checks, gate-level netlist and cell models, layout picture |
-| `eco/` | release 1.1: RTL and testbench patches, the patched design's description, the wrap proof |
+| `eco/` | release 1.1: RTL and testbench patches, the patched design's description, the SMP_STALLS proofs |
 | `signoff/` | locked limits, sign-off configurations of release 1.0 and of the release 1.1 ECO, and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and the layout pictures |
