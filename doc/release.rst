@@ -1,14 +1,167 @@
-==========================
-Walleye-TEQ Release 1.0
-==========================
+=========================
+Walleye-TEQ Release Notes
+=========================
 
-1 Release
-=========
+Walleye-TEQ is handed to chip integration as one hardened macro,
+``walleye_teq``, closed flat in ASAP7 on the seven metals M1 to M7 at
+1.06 GHz, with 22 SRAM macros. Release 1.1 is the present release. Release
+1.0 stays buildable and signed off by its own target (section 2.5).
 
-Release 1.0 of the Walleye-TEQ block is the commit that adds this note
-to the repository. It hands the block to chip integration as one hardened
-macro, ``walleye_teq``, closed flat in ASAP7 on the seven metals M1 to M7
-at 1.06 GHz, with 22 SRAM macros.
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 is a release candidate until ``--release`` passes on its
+configuration (section 1.5). It adds the read-only
+register SMP_STALLS at 0x001C, which counts the ``clk_core`` cycles in
+which a sample beat was offered and not taken, and ID reads 0x5445_5132
+(Interface Specification, sections 4.2 to 4.4). Every other register,
+port, timing figure and behaviour is that of release 1.0.
+
+The change was made as a functional ECO on release 1.0's final routed
+database (Turbo Equalizer Specification, section 15). Release 1.0's RTL,
+testbench and scripts are unchanged, the RTL and testbench changes are the
+patches in ``eco/``, and ``make eco1`` copies the changed cones into the
+released layout in two passes.
+
+The released layout is that of run 16, ``make signoff THREADS=14`` on a
+clean checkout of ``2f37c58`` with an empty build folder, which built
+release 1.0's layout, the ECO, its views, the ECO configuration's sign-off
+and the own checks in one piece (run record Run 16: the Clean Run of
+Release 1.1). Its verdicts are listed below.
+
+- ``make signoff THREADS=14``: its sign-off command (``signoff run
+  signoff/walleye_teq_eco1.toml -j 12``) gave SIGNOFF PASS with 31 checks
+  passed, the lock, frozen, goals, rebuilt and record checks included, and
+  an empty ``signoff/pending``, and all seven own checks passed.
+- ``signoff run signoff/walleye_teq_eco1.toml --release`` on run 16's
+  build was started beside its sign-off step and stopped before its end,
+  with its first checks passed, so the release bars of 1.1 are still to
+  be run (section 1.5).
+- ``runs/signoff.csv`` holds the figures that ``--record`` wrote on run
+  15's layout, and the record checks of both runs compared with them
+  within 2%.
+
+1.2 Contents
+------------
+
+The parts that release 1.1 adds to those of release 1.0 are listed below.
+
+=============================  ==============================================================
+Part                           Contents
+=============================  ==============================================================
+Patches                        ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy in
+                               ``build/eco1/src`` by ``make eco1-src``; the patched design's
+                               description ``eco/walleye_teq_eco1.json``
+Proofs                         ``eco/proof``: the wrap of the counter, and the snapshot copy
+                               and read of every bit (``make eco1-proof``)
+ECO scripts                    ``flow/eco1.mk``, ``flow/eco1.tcl`` (cones, placement, scan,
+                               routing), ``flow/eco1_timing.tcl`` (slew, setup and hold of
+                               the ECO's cells), ``scripts/eco_cones.py``,
+                               ``scripts/eco_frozen.py``
+Views                          ``views/release1.1``: abstract and SS and FF timing models of
+                               the ECO's layout; GDS, netlist, SPEF and SDC in
+                               ``build/eco1/views``
+Sign-off configuration         ``signoff/walleye_teq_eco1.toml`` with the same limits, the
+                               generated ``[frozen]`` table
+                               (``signoff/walleye_teq_eco1_frozen.toml``) and the ECO's goals
+Documents                      Interface Specification, section 4; Turbo Equalizer
+                               Specification, section 15; Design Review, ECO-1 to ECO-8;
+                               Integration Notes, section 12
+=============================  ==============================================================
+
+1.3 Figures
+-----------
+
+The table gives sign-off's figures on the layouts of both releases, the
+worst of every mode and corner.
+
+===================================  =========================  ==============  ==============
+Figure                               Limit                      Release 1.0     Release 1.1
+===================================  =========================  ==============  ==============
+Setup, ``clk_core`` at 943 ps        met at SS with OCV         +7.6 ps         +7.6 ps
+Hold                                 met at every corner        +2.1 ps at FF   +2.1 ps at FF
+Port registers from the mean         47.2 ps                    30.0 ps at SS   29.8 ps at SS
+Clock-pin slew                       60 ps at TT                49.7 ps         49.7 ps
+Slew                                 320 ps                     304.3 ps        304.3 ps
+Capacitance                          Liberty limits             19.97 fF        19.97 fF
+Static drop, VDD and VSS             3% per rail                2.032%, 1.964%  2.029%, 1.962%
+Workload power                       none; SRAM power assumed   176.16 mW       176.19 mW
+Synthesized cells                    300,000                    159,254         159,756
+Placed cells                         none                       171,684         172,359
+SLVT share                           25% of instances           17.04%          17.02%
+Frame interval                       2,048 cycles               2,048 cycles    2,048 cycles
+Cells added, removed, moved          goals of the ECO           n/a             896, 221, 0
+Nets rerouted                        goal 35,000                n/a             4,254
+DRC and LVS                          clean                      pass            pass
+===================================  =========================  ==============  ==============
+
+Release 1.0's figures are those of run 13 and release 1.1's those of run
+16. The die (357.696 x 223.560 um), the pins and the abstract are the same
+in both.
+
+The function checks of the ECO configuration pass on the patched RTL: the
+bench (16 of 16), coverage, mutants, gate-level simulation (24 of 24),
+equivalence and the rtl check.
+
+1.4 Changes for the parent
+--------------------------
+
+The abstract is unchanged: the same size, 177 pins and obstructions. The
+timing models change on the register port's address (setup up to 181 ps
+later at SS, against the 2.75 ns that its budget leaves), on the
+``dec_valid`` and ``smp_ready`` outputs (up to 19 ps later) and on the scan
+ports, and ``test_mode`` carries 10.1 fF instead of 5.9 fF at SS. The
+scan chains are 2,781, 2,781, 2,781, 2,780 and three times 2,764 flops on
+``clk_core`` and 202 on ``clk_reg``, and ``scan_out`` of chains 1, 2 and 3
+changes polarity. Integration Notes, section 12, gives the details.
+
+1.5 Open items
+--------------
+
+The open items of release 1.0 (section 2.4) hold for release 1.1 too. The
+ECO adds the following.
+
+- ``--release`` on the ECO configuration has not run to its end on run
+  16's layout.
+- The testbench never reads a stall count above about 31,000; the upper
+  bits of the count, the snapshot and the read are covered by the proofs
+  of ``make eco1-proof`` and by the equivalence and rtl checks.
+- Two survivors of a second draw of the mutant check (``--seed 2``) gave
+  port traces equal to the design's in all twelve runs, which is evidence,
+  not proof, that they are equivalent (Turbo Equalizer Specification,
+  section 15.8).
+- The ECO's timing pass judges the buffers that it adds on the extraction
+  of the first pass, so its own slew and setup figures on the nets that it
+  splits are estimates until the final extraction, which sign-off reads.
+- The ``dec_valid`` port's setup slack in flat timing falls from 48.8 to
+  30.6 ps at SS, from four new flops on the reset synchronizer's leaf clock
+  buffer and the new load on its reset gate.
+
+1.6 Rebuilding
+--------------
+
+``make signoff THREADS=14`` on a clean checkout builds release 1.0's
+layout, the ECO, the views of release 1.1, the ECO configuration's sign-off
+and the own checks. Run 16 took 6 hours 2 minutes at fourteen threads: 4 hours 11 minutes to release
+1.0's last ECO pass, 61 minutes for the ECO from the patched synthesis to
+its GDS, 16 minutes of views and 35 minutes of sign-off with the own
+checks beside it.
+``make signoff-1.0`` builds and signs off release 1.0 alone. The thread
+count is part of each stage's key, because the router's results depend on
+it.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
+
+Release 1.0 is commit ``55e6268``, which added the first version of this
+note. The release 1.0 target was then ``make signoff``, and is now ``make
+signoff-1.0``.
 
 The released layout is that of run 13, ``make signoff THREADS=14`` on a
 clean checkout of ``080f6e9`` with an empty build folder, which built every
@@ -33,8 +186,8 @@ Its verdicts:
   compared with the record before it (run 7's figures) and passed within
   its 2% as well.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 =============================  ==============================================================
 Part                           Contents
@@ -68,8 +221,8 @@ Run records                    ``runs/runs.rst`` (run table), one record per dec
                                the layout picture, ``runs/signoff.csv``
 =============================  ==============================================================
 
-3 Figures
-=========
+2.3 Figures
+-----------
 
 The figures below are sign-off's on the released layout, the worst of
 every mode and corner where a check has several; the README's table gives
@@ -95,8 +248,8 @@ DRC and LVS                          clean                      pass
 The function checks pass with them: the bench (16 of 16), coverage,
 mutants, gate-level simulation (24 of 24), equivalence and the rtl check.
 
-4 Open items
-============
+2.4 Open items
+--------------
 
 The release leaves the following open. None is a failed check; each is a
 limit of what was checked or a small margin.
@@ -126,11 +279,11 @@ limit of what was checked or a small margin.
   the feed points; power leaves out glitches; the crossing check is
   structural only.
 
-5 Rebuilding
-============
+2.5 Rebuilding
+--------------
 
-``make signoff THREADS=14`` on a clean checkout builds every result from
-the committed files: synthesis to GDS, the four ECO passes, the views, the
+``make signoff-1.0 THREADS=14`` on a clean checkout builds every result of
+release 1.0 from the committed files: synthesis to GDS, the four ECO passes, the views, the
 sign-off command and the own checks. Run 13 took 4 hours 13 minutes to the views and about 5 hours in all at
 fourteen threads and about 20 GB of memory in detailed routing. The thread
 count is part of each stage's key, because the router's results depend on

@@ -32,6 +32,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 13   080f6e9     clean run, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r13_clean_run.rst``
 14   18a9a8b     release 1.0 ECO passes       n/a          n/a       n/a       0         n/a        56%    ``r14_eco1_trials.rst``
 15   a1b3474     1.1 ECO, sign-off (pass)     +7.6         0         +2.1      n/a       0          56%    ``r15_eco1_run.rst``
+16   2f37c58     1.1 clean, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r16_clean_run.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -112,3 +113,11 @@ ECO scripts and finished by hand at ``a1b3474``, where sign-off with
 ``--record`` passed. Its figures are sign-off's
 on the ECO's layout (worst of every mode and corner), its DRC count the
 router's and its area the flow's final report.
+
+Run 16 is ``make signoff THREADS=14`` on a clean checkout of ``2f37c58``
+with an empty build folder, which built release 1.0's layout, the release
+1.1 ECO, its views, the ECO configuration's sign-off and the own checks in
+one piece. Its figures are sign-off's on the ECO's layout (worst of every
+mode and corner), its overflow that of the flow's global route, its DRC
+count the router's and its area the flow's final report. Its databases
+equal run 15's.
