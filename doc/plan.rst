@@ -605,6 +605,11 @@ tau        Event
 1,111      last LLR write at the banks (``pass_done``)
 =========  =================================================================
 
+Each sample read of a pass is looked up three cycles before its word is on
+the read bus. At W = 8 window 7's first acquisition word arrives at
+``tau`` = 3, so its lookup falls in the cycle that takes the pass, before the
+pass's context is valid, and is made from the pass inputs instead.
+
 Two passes on different sample slots overlap for 87 cycles. A pass on the
 same sample slot as the one before waits until that one is done, because
 their sample reads would meet on the same banks.
@@ -929,11 +934,25 @@ pass runs, and R keeps alpha and beta until it ends. A later frame that
 takes the sample slot during D2 of the frame before it therefore never
 changes that frame's configuration. C uses none.
 
-During a core reset the core's acknowledge toggle follows the request
-toggle, so a transfer that is in flight is dropped without a copy. The first
-copy after the reset is the transfer that ``u_regs`` sends once it sees the
-core out of reset, which carries every write made during the reset, and
-``smp_ready`` stays low until it has been copied.
+During a core reset the core's acknowledge toggles follow the request
+toggles, so a transfer or snapshot that is in flight is dropped without a
+copy. After a core reset the first transfer must set the request toggle,
+because until its first copy the core follows a change of the toggle to 0
+without a copy. ``u_regs`` therefore clears a toggle left at 1 before that
+transfer, and only with no transfer pending, so the clear never meets a
+copy even when it reaches the core after its reset has ended. The first
+transfer is the one that ``u_regs`` sends once it sees the core out of
+reset. It carries every write made during the reset, and ``smp_ready`` stays
+low until it has been copied.
+
+A register block reset alone changes neither request toggle nor the
+configuration bus. A transfer in flight is therefore copied whole with its
+own bus value, and the first transfer after the release, which waits for
+its acknowledge, carries the reset values. A snapshot request goes only with
+none in flight, and the status copies take a snapshot only when it answers a
+request made while neither reset was seen, so a snapshot in flight at a
+reset is let in without a copy. Both resets together clear both request
+toggles at once, which defines them after power-on.
 
 10 Test
 =======
@@ -1372,9 +1391,11 @@ design that loses one of these effects leaves decision errors in the frame.
 ==================
 
 Release 1.1 adds the sample stall counter SMP_STALLS (Interface
-Specification, sections 4.2 to 4.4) and changes ID to 0x5445_5132. The
-change arrives after release 1.0 was signed off, so it is made as a
-functional ECO on release 1.0's final routed database. Release 1.0's RTL,
+Specification, sections 4.2 to 4.4) and changes ID to 0x5445_5132. It also
+mends two faults of release 1.0: window 7's first acquisition read at W = 8
+(section 8.1) and the configuration and snapshot handshakes under a reset
+(section 9.4). The changes arrive after release 1.0 was signed off, so they
+are made as one functional ECO on release 1.0's final routed database. Release 1.0's RTL,
 testbench and scripts stay as they are and ``make`` still builds its
 database. The RTL and testbench changes are the patches in ``eco/``, which
 ``make eco1-src`` applies to a copy in ``build/eco1/src``.
@@ -1398,6 +1419,29 @@ Register                               Clock         Next state
 ``u_regs.reg_rdata[31:0]`` (changed)   ``clk_reg``   read mux with 0x001C and the new ID
 =====================================  ============  =================================================
 
+The mends add one register, ``u_regs.restart`` (``clk_reg``), which is set
+while the core is seen in reset and cleared at the next transfer, and is
+placed at ``u_regs.resend``. They change the next state of the release 1.0
+registers below.
+
+=====================================  ============  =================================================
+Register                               Clock         Change
+=====================================  ============  =================================================
+``u_det.lookup_valid[2]``,             ``clk_core``  also set in the cycle that takes a pass, from the
+``u_det.lookup_slot[2]``                             pass inputs (window 7's first acquisition word)
+``u_regs.cfg_req``, ``u_regs.resend``  ``clk_reg``   held by a register block reset, a toggle left at
+                                                     1 cleared before the first transfer after a core
+                                                     reset, cleared by both resets together
+``u_regs.cfg_bus[14:0]``               ``clk_reg``   no launch during a register block reset or a
+                                                     clear
+``u_regs.snap_req``,                   ``clk_reg``   no request in flight at a new request, none while
+``u_regs.snap_wait``                                 either reset is seen, cleared by both resets
+                                                     together
+``u_ctrl.cfg_ack``, ``cfg_seen``,      ``clk_core``  until the first copy after a core reset, a change
+``cfg_ready``, ``cfg_shadow[14:0]``                  of the toggle to 0 is followed without a copy
+``u_ctrl.snap_ack``                    ``clk_core``  follows the request in core reset
+=====================================  ============  =================================================
+
 ``smp_ready`` is ``smp_ready_int`` gated by the synchronized core reset, so
 the registered ``smp_stall`` counts exactly the edges of section 4.4 of the
 Interface Specification. Registering it keeps the port input
@@ -1417,16 +1461,17 @@ as built, apart from their sinks.
 ------------------------
 
 Synthesis of the patched copy with release 1.0's script and settings
-(``make eco1-synth``) gives 159,778 cells against release 1.0's 159,276.
+(``make eco1-synth``) gives 159,269 cells against release 1.0's 159,276.
 Flat synthesis maps the whole design again, so ABC restructures logic far
-from the patch, and of a set of equal registers it can keep another one (12
+from the patch, and of a set of equal registers it can keep another one (19
 detector registers are named differently). The ECO therefore names the
-registers that the patch changes (``u_regs.reg_rdata[*]``) and the scope in
+registers that the patch changes (``u_regs.reg_rdata[*]`` and those of the
+second table of section 15.1) and the scope in
 which it adds registers (``u_sbuf``, ``u_ctrl``, ``u_regs``), and sign-off's
 equivalence of the final layout with the patched netlist proves that
 nothing else changed.
 
-The fan-in cones of the 32 changed and 97 new registers, copied from the
+The fan-in cones of the 73 changed and 98 new registers, copied from the
 patched netlist back to registers, ports and nets of release 1.0 that the
 layout still holds, are listed below (``scripts/eco_cones.py`` on the two
 synthesized netlists).
@@ -1434,18 +1479,19 @@ synthesized netlists).
 ==============================================  ======
 Item                                            Count
 ==============================================  ======
-New registers (scan flops)                      97
-New logic cells (synthesis buffers left out)    556
-New nets                                        653
-Nets of release 1.0 that the cones reuse        145
-Changed registers (new D net)                   32
+New registers (scan flops)                      98
+New logic cells (synthesis buffers left out)    610
+New nets                                        806
+Nets of release 1.0 that the cones reuse        171
+Changed registers (new D net)                   73
 ==============================================  ======
 
 The figures come from the synthesized netlist of release 1.0. The ECO runs
 the same analysis on the netlist of the final database, in which the flow
 has buffered and resized, so the reused nets and the cells copied can
-differ a little. The old read mux of ``reg_rdata`` becomes dead and is
-removed, with the cells of release 1.0 that only it used.
+differ a little. The old read mux of ``reg_rdata`` and the old next-state
+logic of the other changed registers become dead and are removed, with the
+cells of release 1.0 that only they used.
 
 15.3 Method
 -----------
@@ -1471,9 +1517,9 @@ final layout (the ``eco2`` pass).
 The new counter mirrors SOF_ERRORS bit for bit, so each new register is
 placed at its SOF_ERRORS twin (``u_sbuf.smp_stall`` at ``u_sbuf.sof_error``,
 ``smp_stalls[i]`` at ``sof_errors[i]``, ``snap_bus[97+i]`` at
-``snap_bus[64+i]`` and ``status_smp_stalls[i]`` at ``status_sof_errors[i]``)
-and takes the twin's clock and scan enable nets, so it sees the clock at the
-arrival of its twin. A clock net takes at most four new sinks, and a
+``snap_bus[64+i]`` and ``status_smp_stalls[i]`` at ``status_sof_errors[i]``),
+``u_regs.restart`` is placed at ``u_regs.resend``, and each takes its twin's
+clock and scan enable nets, so it sees the clock at the arrival of its twin. A clock net takes at most four new sinks, and a
 register past that takes the net of the nearest register of its module on
 the same clock with room. The new gates start at the mean position of what
 they connect to (the driver of a net of release 1.0, or every pin of a new
@@ -1500,8 +1546,8 @@ timing pass may not mend by resizing release cells (run 15).
 
 Each new register joins a chain of its own clock between the nearest flop
 of that chain and the next one, on the shortest chain that has a flop
-within 60 um, or else the nearest chain. The 32 ``clk_reg`` registers join
-chain 7, which grows from 170 to 202 flops. The 65 ``clk_core`` registers
+within 60 um, or else the nearest chain. The 33 ``clk_reg`` registers join
+chain 7, which grows from 170 to 203 flops. The 65 ``clk_core`` registers
 lie in the packer channel (``smp_stall``) and the detector's control strip
 (the counter and its snapshot bits), which chains 0 to 6 cross as vertical
 stripes, so they spread over the two or three chains within reach. Chains 0
@@ -1529,6 +1575,12 @@ Path                                              Budget                        
                                                   clock latency (section 9.2)
 ``status_smp_stalls`` and ``reg_addr`` to         5.0 ns (``reg_addr``: 2.25 ns        read mux
 ``reg_rdata``                                     input delay)
+``pass_take`` and the acquisition lookup to       943 ps at SS                         one AND-OR level
+``u_det.lookup_valid[2]`` and ``lookup_slot[2]``                                       after
+                                                                                       ``pass_take``
+``cfg_req_sync``, ``cfg_ack`` and ``cfg_ready``   943 ps at SS                         two gates
+to the ``u_ctrl`` handshake and shadow
+``u_regs`` handshake registers and ``cfg_bus``    5.0 ns                               a few gates
 Counter bit 0, scan links of new flops            hold at FF with 8 ps uncertainty     delay buffers
                                                                                        from the timing
                                                                                        pass
@@ -1570,15 +1622,15 @@ Figure             Bound    Basis
 =================  =======  ========================================================
 ``cells_moved``    0        every start cell is held fixed while new cells are
                             legalized, and is ``dont_touch`` in the timing pass
-``cells_added``    1,150    97 registers and 556 cone cells of the patch's
+``cells_added``    1,260    98 registers and 610 cone cells of the patch's
                             synthesis, plus 1.5 delay buffers (run 5's hold ECO:
-                            145 buffers at 94 endpoints) for each of up to 323
-                            new hold endpoints (129 D pins, 97 scan inputs of
-                            new flops, up to 97 scan inputs relinked to them)
-``nets_rerouted``  35,000   about 30 nets taken up for each new cell (the nets of
+                            145 buffers at 94 endpoints) for each of up to 367
+                            new hold endpoints (171 D pins, 98 scan inputs of
+                            new flops, up to 98 scan inputs relinked to them)
+``nets_rerouted``  37,800   about 30 nets taken up for each new cell (the nets of
                             the cells within 1 um), as in run 5's hold ECO
                             (4,096 to 4,368 nets for 145 buffers), for up to
-                            1,150 cells. Sign-off compares the final layout with
+                            1,260 cells. Sign-off compares the final layout with
                             the start, so the figure covers both passes.
 =================  =======  ========================================================
 

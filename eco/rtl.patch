@@ -18,7 +18,38 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -384,12 +385,14 @@
+@@ -102,8 +103,15 @@
+ 
+   // The bus is copied on the second cycle that the toggle differs, which
+   // leaves one full cycle for the bus bits to settle after the toggle.
++  // Until the first copy after a core reset, a change of the toggle to 0 is
++  // followed without a copy. u_regs clears a toggle left at 1 before its
++  // first transfer after a core reset, and that clear can arrive after the
++  // reset has ended. The first transfer always sets the toggle.
++  logic cfg_drop;
++
+   assign cfg_change = cfg_req_sync ^ cfg_ack;
+-  assign cfg_load   = cfg_change & cfg_seen;
++  assign cfg_drop   = cfg_change & ~cfg_ready & ~cfg_req_sync;
++  assign cfg_load   = cfg_change & cfg_seen & ~cfg_drop;
+ 
+   // In reset the acknowledge follows the toggle, so a transfer that was in
+   // flight is dropped and the first copy after reset is the one that u_regs
+@@ -115,9 +123,11 @@
+       cfg_ack   <= cfg_req_sync;
+       cfg_ready <= 1'b0;
+     end else begin
+-      cfg_seen <= cfg_change & ~cfg_load;
++      cfg_seen <= cfg_change & ~cfg_load & ~cfg_drop;
++      if (cfg_load || cfg_drop) begin
++        cfg_ack <= cfg_req_sync;
++      end
+       if (cfg_load) begin
+-        cfg_ack   <= cfg_req_sync;
+         cfg_ready <= 1'b1;
+       end
+     end
+@@ -384,12 +394,14 @@
    logic [31:0] frames_in;
    logic [31:0] frames_out;
    logic [31:0] sof_errors;
@@ -33,7 +64,7 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
      end else begin
        if (in_sof) begin
          frames_in <= frames_in + 32'd1;
-@@ -400,6 +403,9 @@
+@@ -400,20 +412,24 @@
        if (sof_error) begin
          sof_errors <= sof_errors + 32'd1;
        end
@@ -43,13 +74,60 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
      end
    end
  
-@@ -413,7 +419,7 @@
++  // In reset the acknowledge follows the request and no snapshot is taken,
++  // as for the configuration, so no acknowledge of a request from before the
++  // reset is left to meet a later one
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      snap_ack <= 1'b0;
+-    end else if (snap_req_sync != snap_ack) begin
++    if (!rst_n || snap_req_sync != snap_ack) begin
+       snap_ack <= snap_req_sync;
+     end
+   end
  
    always_ff @(posedge clk) begin
      if (rst_n && (snap_req_sync != snap_ack)) begin
 -      snap_bus <= {cfg_ready, sof_errors, frames_out, frames_in};
 +      snap_bus <= {smp_stalls, cfg_ready, sof_errors, frames_out, frames_in};
      end
+   end
+ 
+diff -ru a/rtl/teq_det.sv b/rtl/teq_det.sv
+--- a/rtl/teq_det.sv
++++ b/rtl/teq_det.sv
+@@ -442,6 +442,14 @@
+     end
+   end
+ 
++  // At W = 8, window 7's first acquisition word is looked up in the pass_take
++  // cycle itself, one edge before the new pass's context is valid, so that
++  // lookup is taken from the pass inputs.
++  logic acquire_take_hit;
++
++  assign acquire_take_hit = pass_take && forward_slot_hit && forward_window != 3'd0 &&
++                            32'(forward_window) < WINDOWS && acquire_shift == 12'sd0;
++
+   // Lookup stage
+   logic [2:0] lookup_valid;
+   logic [2:0] lookup_window [2];
+@@ -453,7 +461,7 @@
+     if (!rst_n)
+       lookup_valid <= 3'd0;
+     else
+-      lookup_valid <= {acquire_req_hit[0] || acquire_req_hit[1],
++      lookup_valid <= {acquire_req_hit[0] || acquire_req_hit[1] || acquire_take_hit,
+                        backward_req_hit[0] || backward_req_hit[1],
+                        forward_req_hit[0] || forward_req_hit[1]};
+   end
+@@ -465,7 +473,8 @@
+     lookup_window[1] <= backward_window;
+     lookup_sub[1]    <= backward_req_hit[1] ? backward_req_sub[1] : backward_req_sub[0];
+     lookup_slot[1]   <= backward_req_hit[1] ? context_sslot[1] : context_sslot[0];
+-    lookup_slot[2]   <= acquire_req_hit[1] ? context_sslot[1] : context_sslot[0];
++    lookup_slot[2]   <= acquire_req_hit[1] ? context_sslot[1] :
++                        acquire_take_hit   ? pass_sslot       : context_sslot[0];
+     lookup_odd       <= {backward_odd, forward_odd};
    end
  
 diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
@@ -91,7 +169,93 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
        default:         read_value = 32'd0;
      endcase
    end
-@@ -192,11 +195,13 @@
+@@ -131,28 +134,44 @@
+ 
+   logic [14:0] cfg_regs;
+   logic        cfg_pending;
++  logic        cfg_clear;
+   logic        resend;
++  logic        restart;
+   logic        launch;
+ 
+   assign cfg_regs    = {beta, alpha, h1, level};
+   assign cfg_pending = cfg_req ^ cfg_ack_sync;
+-  assign launch      = core_alive & ~cfg_pending & (resend | (cfg_regs != cfg_bus));
++  assign cfg_clear   = restart & cfg_req & ~cfg_pending;
++  assign launch      = rst_n & core_alive & ~cfg_pending & ~cfg_clear & (resend | (cfg_regs != cfg_bus));
+ 
+   // A core reset is seen through the synchronized core reset, and the whole
+-  // configuration goes again once the core is back.
++  // configuration goes again once the core is back. A register block reset
++  // alone leaves the toggle as it is, so a transfer in flight ends with its
++  // own bus value before the reset values follow.
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
++    if (!core_alive) begin
++      resend  <= 1'b1;
++      restart <= 1'b1;
++    end else if (!rst_n) begin
+       resend  <= 1'b1;
++    end else if (launch) begin
++      resend  <= 1'b0;
++      restart <= 1'b0;
++    end
++  end
++
++  // After a core reset the first transfer must set the toggle, because the
++  // core follows a change to 0 without a copy until then. A toggle left at 1
++  // is cleared first, with no transfer pending, so the clear never meets a
++  // copy. Both resets together clear it at once, which defines the toggles
++  // after power-on.
++  always_ff @(posedge clk) begin
++    if (!core_alive && !rst_n) begin
+       cfg_req <= 1'b0;
+-    end else begin
+-      if (!core_alive) begin
+-        resend <= 1'b1;
+-      end else if (launch) begin
+-        resend <= 1'b0;
+-      end
+-      if (launch) begin
+-        cfg_req <= ~cfg_req;
+-      end
++    end else if (cfg_clear) begin
++      cfg_req <= 1'b0;
++    end else if (launch) begin
++      cfg_req <= ~cfg_req;
+     end
+   end
+ 
+@@ -169,17 +188,23 @@
+   // --------------------------------------------------------------------------
+ 
+   logic snap_wait;
++  logic snap_pending;
+   logic snap_arrived;
+-  logic snap_next;
+ 
+-  assign snap_arrived = snap_wait & (snap_ack_sync == snap_req);
+-  assign snap_next    = ~snap_wait | snap_arrived;
++  assign snap_pending = snap_req ^ snap_ack_sync;
++  assign snap_arrived = snap_wait & ~snap_pending;
+ 
++  // A request goes only with none in flight, and a snapshot is copied only
++  // when it answers a request made while neither reset was seen, so a
++  // snapshot in flight at a reset is let in without a copy. Both resets
++  // together clear the toggle, as for the configuration.
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
++    if (!core_alive && !rst_n) begin
+       snap_req  <= 1'b0;
+       snap_wait <= 1'b0;
+-    end else if (snap_next) begin
++    end else if (!core_alive || !rst_n) begin
++      snap_wait <= 1'b0;
++    end else if (!snap_pending) begin
+       snap_req  <= ~snap_req;
+       snap_wait <= 1'b1;
+     end
+@@ -192,11 +217,13 @@
        status_frames_out <= '0;
        status_sof_errors <= '0;
        status_cfg_ready  <= 1'b0;

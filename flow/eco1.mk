@@ -54,9 +54,14 @@ eco1-synth: eco1-src platform
 ECO1_SCRIPTS = $(addprefix $(CURDIR)/,flow/eco1.mk flow/eco1.tcl flow/eco1_timing.tcl scripts/eco_cones.py) $(ECO_SCRIPTS)
 
 # The patch adds registers only in these units, and changes the logic of
-# only these registers of release 1.0 (the read data of the register port)
+# only these registers of release 1.0: the read data of the register port,
+# the two handshakes of the crossings, and the acquisition lookup of the
+# detector
 ECO1_SCOPE    := u_sbuf.* u_ctrl.* u_regs.*
-ECO1_CHANGED  := u_regs.reg_rdata[*]
+ECO1_CHANGED  := u_regs.reg_rdata[*] \
+                 u_regs.cfg_req u_regs.resend u_regs.cfg_bus[*] u_regs.snap_req u_regs.snap_wait \
+                 u_ctrl.cfg_ack u_ctrl.cfg_seen u_ctrl.cfg_ready u_ctrl.cfg_shadow[*] u_ctrl.snap_ack \
+                 u_det.lookup_valid[2] u_det.lookup_slot[2][*]
 
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_SCOPE         := $(ECO1_SCOPE)
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_CHANGED       := $(ECO1_CHANGED)

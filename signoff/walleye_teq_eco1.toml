@@ -29,11 +29,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1150
+max    = 1260
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 35000
+max    = 37800
 
 # ----------------------------------------------------------------------------
 # Macros
