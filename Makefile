@@ -111,6 +111,7 @@ ci:
 	    --out build/signoff/ci && \
 	  $(MAKE) --no-print-directory eco1-src && \
 	  $(MAKE) --no-print-directory eco1-proof && \
+	  $(MAKE) --no-print-directory eco1-units && \
 	  signoff run $(ECO1_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci_eco1; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \

@@ -943,12 +943,13 @@ transfer, and only with no transfer pending, so the clear never meets a
 copy even when it reaches the core after its reset has ended. The first
 transfer is the one that ``u_regs`` sends once it sees the core out of
 reset. It carries every write made during the reset, and ``smp_ready`` stays
-low until it has been copied.
+low until it has been copied. No copy is made during a core reset.
 
 A register block reset alone changes neither request toggle nor the
 configuration bus. A transfer in flight is therefore copied whole with its
 own bus value, and the first transfer after the release, which waits for
-its acknowledge, carries the reset values. A snapshot request goes only with
+its acknowledge, carries the reset values, even when a write is made while
+it waits. The write follows in the next transfer. A snapshot request goes only with
 none in flight, and the status copies take a snapshot only when it answers a
 request made while neither reset was seen, so a snapshot in flight at a
 reset is let in without a copy. Both resets together clear both request
@@ -1419,9 +1420,10 @@ Register                               Clock         Next state
 ``u_regs.reg_rdata[31:0]`` (changed)   ``clk_reg``   read mux with 0x001C and the new ID
 =====================================  ============  =================================================
 
-The mends add one register, ``u_regs.restart`` (``clk_reg``), which is set
-while the core is seen in reset and cleared at the next transfer, and is
-placed at ``u_regs.resend``. They change the next state of the release 1.0
+The mends add two registers of ``clk_reg``, both placed at
+``u_regs.resend``. ``u_regs.restart`` is set while the core is seen in reset,
+and ``u_regs.send_reset`` while the register block is in reset, and each is
+cleared at the next transfer. They change the next state of the release 1.0
 registers below.
 
 =====================================  ============  =================================================
@@ -1433,13 +1435,16 @@ Register                               Clock         Change
                                                      1 cleared before the first transfer after a core
                                                      reset, cleared by both resets together
 ``u_regs.cfg_bus[14:0]``               ``clk_reg``   no launch during a register block reset or a
-                                                     clear
+                                                     clear, the reset values at the first launch
+                                                     after a register block reset
 ``u_regs.snap_req``,                   ``clk_reg``   no request in flight at a new request, none while
 ``u_regs.snap_wait``                                 either reset is seen, cleared by both resets
                                                      together
-``u_ctrl.cfg_ack``, ``cfg_seen``,      ``clk_core``  until the first copy after a core reset, a change
-``cfg_ready``, ``cfg_shadow[14:0]``                  of the toggle to 0 is followed without a copy
-``u_ctrl.snap_ack``                    ``clk_core``  follows the request in core reset
+``u_ctrl.cfg_ack``, ``cfg_seen``,      ``clk_core``  until the first copy after a core reset, the
+``cfg_ready``, ``cfg_shadow[14:0]``                  acknowledge follows a toggle at 0 without a copy,
+                                                     and no copy is made in core reset
+``u_ctrl.snap_ack``                    ``clk_core``  follows the request at every edge, core reset
+                                                     included
 =====================================  ============  =================================================
 
 ``smp_ready`` is ``smp_ready_int`` gated by the synchronized core reset, so
@@ -1461,7 +1466,7 @@ as built, apart from their sinks.
 ------------------------
 
 Synthesis of the patched copy with release 1.0's script and settings
-(``make eco1-synth``) gives 159,269 cells against release 1.0's 159,276.
+(``make eco1-synth``) gives 160,284 cells against release 1.0's 159,276.
 Flat synthesis maps the whole design again, so ABC restructures logic far
 from the patch, and of a set of equal registers it can keep another one (19
 detector registers are named differently). The ECO therefore names the
@@ -1471,7 +1476,7 @@ which it adds registers (``u_sbuf``, ``u_ctrl``, ``u_regs``), and sign-off's
 equivalence of the final layout with the patched netlist proves that
 nothing else changed.
 
-The fan-in cones of the 73 changed and 98 new registers, copied from the
+The fan-in cones of the 73 changed and 99 new registers, copied from the
 patched netlist back to registers, ports and nets of release 1.0 that the
 layout still holds, are listed below (``scripts/eco_cones.py`` on the two
 synthesized netlists).
@@ -1479,10 +1484,10 @@ synthesized netlists).
 ==============================================  ======
 Item                                            Count
 ==============================================  ======
-New registers (scan flops)                      98
-New logic cells (synthesis buffers left out)    610
-New nets                                        806
-Nets of release 1.0 that the cones reuse        171
+New registers (scan flops)                      99
+New logic cells (synthesis buffers left out)    642
+New nets                                        840
+Nets of release 1.0 that the cones reuse        150
 Changed registers (new D net)                   73
 ==============================================  ======
 
@@ -1546,8 +1551,8 @@ timing pass may not mend by resizing release cells (run 15).
 
 Each new register joins a chain of its own clock between the nearest flop
 of that chain and the next one, on the shortest chain that has a flop
-within 60 um, or else the nearest chain. The 33 ``clk_reg`` registers join
-chain 7, which grows from 170 to 203 flops. The 65 ``clk_core`` registers
+within 60 um, or else the nearest chain. The 34 ``clk_reg`` registers join
+chain 7, which grows from 170 to 204 flops. The 65 ``clk_core`` registers
 lie in the packer channel (``smp_stall``) and the detector's control strip
 (the counter and its snapshot bits), which chains 0 to 6 cross as vertical
 stripes, so they spread over the two or three chains within reach. Chains 0
@@ -1622,15 +1627,15 @@ Figure             Bound    Basis
 =================  =======  ========================================================
 ``cells_moved``    0        every start cell is held fixed while new cells are
                             legalized, and is ``dont_touch`` in the timing pass
-``cells_added``    1,260    98 registers and 610 cone cells of the patch's
+``cells_added``    1,300    99 registers and 642 cone cells of the patch's
                             synthesis, plus 1.5 delay buffers (run 5's hold ECO:
-                            145 buffers at 94 endpoints) for each of up to 367
-                            new hold endpoints (171 D pins, 98 scan inputs of
-                            new flops, up to 98 scan inputs relinked to them)
-``nets_rerouted``  37,800   about 30 nets taken up for each new cell (the nets of
+                            145 buffers at 94 endpoints) for each of up to 370
+                            new hold endpoints (172 D pins, 99 scan inputs of
+                            new flops, up to 99 scan inputs relinked to them)
+``nets_rerouted``  39,000   about 30 nets taken up for each new cell (the nets of
                             the cells within 1 um), as in run 5's hold ECO
                             (4,096 to 4,368 nets for 145 buffers), for up to
-                            1,260 cells. Sign-off compares the final layout with
+                            1,300 cells. Sign-off compares the final layout with
                             the start, so the figure covers both passes.
 =================  =======  ========================================================
 
@@ -1702,3 +1707,40 @@ copy of SMP_STALLS, and that a read of ID returns 0x5445_5132. The target
 also runs the proof on two faulty copies (the upper 16 bits of the status
 copy cleared in ``teq_regs``, bit 31 of the snapshot field set in
 ``teq_ctrl``) and fails unless both fail.
+
+The mends have tests of their own. The ``lone`` run goes on with the
+``acquisition`` test (``+test=lone,acquisition``), which sends frames a00 to
+a13 (``eco/cases``, made by ``eco/gen_acquisition.py`` from the reference
+model) at CHANNEL 0x0F07 and DECODER 0x0403 and checks every decision beat
+against the model. Frame a00 carries +31 on symbols 7,136 to 7,151, window
+7's first acquisition word, and 0 elsewhere. Frames a01 to a06 put other
+runs or small random samples there, and a07 to a13 put a run on the first
+and second acquisition words of the other windows. The generator also
+decodes each frame with one acquisition word lost and fails if that changes
+no beat of a frame that is meant to show it. On the patched copy without the
+mend, frame a00 fails at beat 0 (0xAAAA against 0xAAAF).
+
+The handshakes are checked at their sources by ``teq_crossing_check``. While
+a configuration toggle waits for its acknowledge, no ``clk_reg`` edge may
+change ``cfg_req`` or ``cfg_bus``, in a register block reset too, except
+while the core is in reset. The status copies may take ``snap_bus`` only
+after ``snap_ack`` has answered the current request and before the bus is
+written again. The check runs in a zero-delay bench of the whole design
+(``walleye_teq_crossing_tb``) at 943 and 1,400 ps, and in a unit bench of
+``teq_regs``, ``teq_ctrl`` and ``teq_sync`` (``teq_crossing_tb``) in which
+every bus bit and toggle has its own delay of 40 to 900 ps, at ``clk_core``
+periods of 943, 1,400, 2,000 and 6,000 ps with prompt and late synchronizer
+resolution. Both benches drive a register block reset 4 ns after a launch
+for 20 ns, then 60 to 100 resets of either block or both at random phases,
+each of at least the minimum length. The unit bench also holds every core
+copy to a value that the registers held or to the reset values, and every
+status copy to a snapshot that the core took, and a clear of the
+configuration toggle after a core reset may come only with no transfer
+waiting. ``make eco1-units`` runs them, and runs three faulty copies of
+``teq_regs`` (a register block reset that clears the toggles, a status copy
+that does not wait for the acknowledge, a clear that does not wait for the
+transfer), each of which must break its rule. On the patched copy without
+the mends, all eleven runs fail. Sign-off's mutant check keeps the third
+fault as a survivor, because at the ports of the top-level testbench it
+shows only through the timing of a late acknowledge, and the unit run is
+the test that answers it.

@@ -251,8 +251,28 @@ mutants, gate-level simulation (24 of 24), equivalence and the rtl check.
 2.4 Open items
 --------------
 
-The release leaves the following open. None is a failed check; each is a
-limit of what was checked or a small margin.
+Two defects of the RTL are open in release 1.0. Release 1.1 mends both
+(Turbo Equalizer Specification, section 15), and release 1.0's RTL and
+layout are left as they are.
+
+- At W = 8, window 7's forward acquisition runs its first 16 steps on
+  samples of 0, because its first acquisition read is looked up in the cycle
+  that takes the pass, before the pass's context is valid, and is never
+  issued. Symbols 7,136 to 7,151 of every pass then enter the acquisition
+  as 0 instead of the channel samples (Turbo Equalizer Specification,
+  section 3.6). The decisions differ from the reference model only when
+  those symbols decide the acquired start metrics, which random frames
+  seldom show, but a frame with a strong run there and small samples
+  around it can differ in over a hundred of its 900 beats.
+- A register block reset (``rst_reg_n``) during a configuration transfer
+  can change ``cfg_req`` and ``cfg_bus`` while the core copies the bus, so
+  the core can take a configuration that was never written (for example
+  LEVEL from the reset values and H1 from the write), against Interface
+  Specification, section 7. The status snapshot has the same fault: after
+  ``rst_reg_n``, a snapshot that the core is still writing can be copied.
+
+Apart from these, the release leaves the following open. None is a failed
+check; each is a limit of what was checked or a small margin.
 
 - Margins: setup keeps +7.6 ps at SS and hold +2.1 ps at FF. The hold at
   the SRAM inputs (5.1 ps at FF) rests on the 50 ps hold time of the

@@ -74,3 +74,58 @@ define eco1_read_mutant
 	grep -q 'DONE (FAIL, rc=2)' $(ECO1_READ_OUT)/$(1).log || { tail -20 $(ECO1_READ_OUT)/$(1).log; exit 1; }
 	@grep 'failed assertion' $(ECO1_READ_OUT)/$(1).log | head -2
 endef
+
+# ============================================================================
+# Crossing unit runs and acquisition frames
+# ============================================================================
+
+# The crossing runs of the patched unit testbenches, on the crossing units and
+# on the whole design. A zero-delay run is then repeated on three faulty
+# copies of teq_regs, and each must break its handshake rule. In the first a
+# register block reset alone clears both toggles. In the second a snapshot is
+# copied without waiting for its acknowledge, and in the third the toggle is
+# cleared after a core reset while a transfer waits. The last two show only
+# when the core clock is slow enough for the copy or the clear to come first.
+# The acquisition frames of the top-level testbench must still be what the
+# model gives.
+ECO1_UNITS_OUT    := build/eco1/units
+ECO1_TOGGLE_FAULT := s/if (!core_alive \&\& !rst_n) begin/if (!rst_n) begin/
+ECO1_STATUS_FAULT := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
+ECO1_CLEAR_FAULT  := s/assign cfg_clear   = restart \& cfg_req \& ~cfg_pending;/assign cfg_clear   = restart \& cfg_req;/
+
+.PHONY: eco1-units
+eco1-units: eco1-src
+	@for tool in iverilog vvp verilator $(PYTHON); do \
+	  command -v $$tool > /dev/null || { echo "eco1-units: $$tool not found"; exit 1; }; \
+	done
+	rm -rf $(ECO1_UNITS_OUT)
+	mkdir -p $(ECO1_UNITS_OUT)
+
+	SIM_MODELS=$(CURDIR)/sim sh $(ECO1_SRC)/tb/unit/sys/run.sh crossing design
+
+	$(call eco1_crossing_mutant,toggle,$(ECO1_TOGGLE_FAULT),cfg_req changed,+zero_delay)
+	$(call eco1_crossing_mutant,status,$(ECO1_STATUS_FAULT),status copied before,+zero_delay +core_ps=6000)
+	$(call eco1_crossing_mutant,clear,$(ECO1_CLEAR_FAULT),cfg_req cleared,+zero_delay +core_ps=6000)
+	@echo "eco1-units: each faulty register block breaks its handshake rule, as it must"
+
+	$(PYTHON) eco/gen_acquisition.py --check
+	@echo "eco1-units: PASS"
+
+# The zero-delay crossing run on a faulty copy of teq_regs, which must fail
+# with the named rule. $(1) name, $(2) the change as a sed command, $(3) the
+# start of the rule's message, $(4) plusargs
+define eco1_crossing_mutant
+	mkdir -p $(ECO1_UNITS_OUT)/$(1)
+	sed "$(2)" $(ECO1_SRC)/rtl/teq_regs.sv > $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv
+	if cmp -s $(ECO1_SRC)/rtl/teq_regs.sv $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv; then \
+	  echo "eco1-units: the line to change was not found in teq_regs.sv"; exit 1; \
+	fi
+	iverilog -g2012 -o $(ECO1_UNITS_OUT)/$(1)/crossing.vvp -s teq_crossing_tb \
+	  $(addprefix $(ECO1_SRC)/tb/unit/sys/,teq_crossing_tb.sv teq_crossing_check.sv) $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv \
+	  $(addprefix $(ECO1_SRC)/rtl/,teq_ctrl.sv teq_sync.sv teq_reset_sync.sv)
+	if vvp -n $(ECO1_UNITS_OUT)/$(1)/crossing.vvp $(4) > $(ECO1_UNITS_OUT)/$(1).log 2>&1; then \
+	  echo "eco1-units: the crossing run passed on the faulty teq_regs ($(1))"; exit 1; \
+	fi
+	grep -q 'ERROR: crossing check .*$(3)' $(ECO1_UNITS_OUT)/$(1).log || { tail -20 $(ECO1_UNITS_OUT)/$(1).log; exit 1; }
+	@grep -m 1 'ERROR: crossing check' $(ECO1_UNITS_OUT)/$(1).log
+endef

@@ -30,8 +30,8 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
 +
    assign cfg_change = cfg_req_sync ^ cfg_ack;
 -  assign cfg_load   = cfg_change & cfg_seen;
-+  assign cfg_drop   = cfg_change & ~cfg_ready & ~cfg_req_sync;
-+  assign cfg_load   = cfg_change & cfg_seen & ~cfg_drop;
++  assign cfg_drop   = ~cfg_ready & ~cfg_req_sync;
++  assign cfg_load   = rst_n & cfg_change & cfg_seen & ~cfg_drop;
  
    // In reset the acknowledge follows the toggle, so a transfer that was in
    // flight is dropped and the first copy after reset is the one that u_regs
@@ -64,7 +64,7 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
      end else begin
        if (in_sof) begin
          frames_in <= frames_in + 32'd1;
-@@ -400,20 +412,24 @@
+@@ -400,20 +412,22 @@
        if (sof_error) begin
          sof_errors <= sof_errors + 32'd1;
        end
@@ -74,16 +74,16 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
      end
    end
  
-+  // In reset the acknowledge follows the request and no snapshot is taken,
-+  // as for the configuration, so no acknowledge of a request from before the
-+  // reset is left to meet a later one
++  // The acknowledge follows the request in reset too, where no snapshot is
++  // taken, so no acknowledge of a request from before a reset is left to
++  // meet a later one
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
 -      snap_ack <= 1'b0;
 -    end else if (snap_req_sync != snap_ack) begin
-+    if (!rst_n || snap_req_sync != snap_ack) begin
-       snap_ack <= snap_req_sync;
-     end
+-      snap_ack <= snap_req_sync;
+-    end
++    snap_ack <= snap_req_sync;
    end
  
    always_ff @(posedge clk) begin
@@ -142,7 +142,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -37,8 +37,9 @@
+@@ -37,13 +37,15 @@
    localparam logic [15:0] ADDR_FRAMES_OUT = 16'h0010;
    localparam logic [15:0] ADDR_SOF_ERRORS = 16'h0014;
    localparam logic [15:0] ADDR_STATUS     = 16'h0018;
@@ -153,7 +153,13 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
  
    localparam logic [3:0]  LEVEL_RESET     = 4'd6;
    localparam logic [4:0]  H1_RESET        = 5'd6;
-@@ -73,6 +74,7 @@
+   localparam logic [1:0]  ALPHA_RESET     = 2'd1;
+   localparam logic [3:0]  BETA_RESET      = 4'd6;
++  localparam logic [14:0] CFG_RESET       = {BETA_RESET, ALPHA_RESET, H1_RESET, LEVEL_RESET};
+ 
+   // --------------------------------------------------------------------------
+   // Synchronizers
+@@ -73,6 +75,7 @@
    logic [31:0] status_frames_in;
    logic [31:0] status_frames_out;
    logic [31:0] status_sof_errors;
@@ -161,7 +167,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
    logic        status_cfg_ready;
    logic [31:0] read_value;
  
-@@ -113,6 +115,7 @@
+@@ -113,6 +116,7 @@
        ADDR_FRAMES_OUT: read_value = status_frames_out;
        ADDR_SOF_ERRORS: read_value = status_sof_errors;
        ADDR_STATUS:     read_value = {30'd0, status_frames_in != status_frames_out, core_alive & status_cfg_ready};
@@ -169,13 +175,14 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
        default:         read_value = 32'd0;
      endcase
    end
-@@ -131,28 +134,44 @@
+@@ -131,28 +135,56 @@
  
    logic [14:0] cfg_regs;
    logic        cfg_pending;
 +  logic        cfg_clear;
    logic        resend;
 +  logic        restart;
++  logic        send_reset;
    logic        launch;
  
    assign cfg_regs    = {beta, alpha, h1, level};
@@ -223,10 +230,30 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
 +      cfg_req <= 1'b0;
 +    end else if (launch) begin
 +      cfg_req <= ~cfg_req;
++    end
++  end
++
++  // The first transfer after a register block reset carries the reset
++  // values even when it has to wait for one from before the reset, and a
++  // write made in that wait follows it
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      send_reset <= 1'b1;
++    end else if (launch) begin
++      send_reset <= 1'b0;
      end
    end
  
-@@ -169,17 +188,23 @@
+@@ -160,7 +192,7 @@
+   // is making; it only changes at a launch.
+   always_ff @(posedge clk) begin
+     if (launch) begin
+-      cfg_bus <= cfg_regs;
++      cfg_bus <= send_reset ? CFG_RESET : cfg_regs;
+     end
+   end
+ 
+@@ -169,17 +201,23 @@
    // --------------------------------------------------------------------------
  
    logic snap_wait;
@@ -255,7 +282,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
        snap_req  <= ~snap_req;
        snap_wait <= 1'b1;
      end
-@@ -192,11 +217,13 @@
+@@ -192,11 +230,13 @@
        status_frames_out <= '0;
        status_sof_errors <= '0;
        status_cfg_ready  <= 1'b0;

@@ -35,14 +35,15 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=half_rate",
       "+test=backpressure +seed=1",
-      "+test=lone",
+      "+test=lone,acquisition",
       "+test=config +seed=1",
       "+test=config_race +seed=1",
       "+test=core_reset +seed=1",

@@ -223,8 +223,8 @@ utl::info FLW 966 "eco1: [llength $removed] dead cells removed"
 
 # The new counter mirrors SOF_ERRORS bit for bit, so each new register is
 # held at the place of its SOF_ERRORS twin, and takes the twin's clock net.
-# The restart flag of the configuration transfer sits at resend, whose
-# next-state logic it shares.
+# The restart and send_reset flags of the configuration transfer sit at
+# resend, whose next-state logic they share.
 # The new gates then start at the mean of what they connect to: the driver of
 # a net of the release, or every other pin of a new net, and a few rounds
 # settle them between the registers. Nets of the release with more than 32
@@ -243,7 +243,7 @@ proc ::eco1_twin {name} {
   if {[regexp {^u_regs\.status_smp_stalls\[([0-9]+)\]$} $plain -> bit]} {
     return "u_regs.status_sof_errors\[$bit\]"
   }
-  if {$plain eq "u_regs.restart"} {
+  if {$plain eq "u_regs.restart" || $plain eq "u_regs.send_reset"} {
     return u_regs.resend
   }
   utl::error FLW 972 "eco1: no twin register for $name"

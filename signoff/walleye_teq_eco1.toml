@@ -29,11 +29,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1260
+max    = 1300
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 37800
+max    = 39000
 
 # ----------------------------------------------------------------------------
 # Macros
