@@ -100,16 +100,17 @@ CI_FLOW            = FLOW_VARIANT=$(CI_VARIANT) THREADS=$(CI_FLOW_THREADS) SKIP_
 # holds all of both, so coverage and mutants run on the patched copy only,
 # and release 1.0's bench runs unchanged on its own RTL. The early
 # run waits for them, to keep within THREADS, and then runs beside the own
-# checks of the placed database.
+# checks of the placed database. The single-threaded crossing proof takes the
+# flow's threads once placement is done.
 .PHONY: ci ci-odb
 ci:
 	@mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory eco1-src
 	@failed=""; \
 	{ $(MAKE) --no-print-directory model-check && \
 	  $(MAKE) --no-print-directory stamps-test && \
 	  signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench \
 	    --out build/signoff/ci && \
-	  $(MAKE) --no-print-directory eco1-src && \
 	  $(MAKE) --no-print-directory eco1-proof && \
 	  $(MAKE) --no-print-directory eco1-units && \
 	  signoff run $(ECO1_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
@@ -117,6 +118,7 @@ ci:
 	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \
 	placed=yes; \
 	$(MAKE) ci-odb $(CI_FLOW) || { failed="$$failed flow"; placed=no; }; \
+	$(MAKE) --no-print-directory eco1-handshake > $(CI_LOGS)/handshake.log 2>&1 & handshake=$$!; \
 	wait $$function || failed="$$failed function"; \
 	cat $(CI_LOGS)/function.log; \
 	if [ $$placed = yes ]; then \
@@ -127,6 +129,8 @@ ci:
 	  wait $$early || failed="$$failed early"; \
 	  cat $(CI_LOGS)/early.log; \
 	fi; \
+	wait $$handshake || failed="$$failed handshake"; \
+	tail -12 $(CI_LOGS)/handshake.log; \
 	if [ -n "$$failed" ]; then echo "make ci: FAIL ($${failed# })"; exit 1; fi; \
 	echo "make ci: PASS"
 

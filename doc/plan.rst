@@ -1744,3 +1744,40 @@ the mends, all eleven runs fail. Sign-off's mutant check keeps the third
 fault as a survivor, because at the ports of the top-level testbench it
 shows only through the timing of a late acknowledge, and the unit run is
 the test that answers it.
+
+A proof covers both handshakes at any clock ratio (``make eco1-handshake``
+on ``eco/proof/handshake.sby``). It joins the two reset synchronizers,
+``u_regs`` and ``u_ctrl`` with zero-delay crossing wires, and leaves both
+clocks, both reset pins and every other input free, so either clock can stop
+for any number of steps. The only assumptions are a power-on with both
+resets low and the minimum reset length of the Interface Specification,
+section 6.2, taken as at least three edges of each clock, in either order,
+while a pin is low. PDR proves the properties below.
+
+==================  ==============================================================
+Property            Statement
+==================  ==============================================================
+``copy_settled``    a configuration copy takes a bus that has not changed for two
+                    ``clk_core`` edges
+``copy_whole``      the copied bus was launched whole and answers the latest launch
+``snap_settled``    a status copy takes a snapshot bus unchanged for two
+                    ``clk_reg`` edges
+``snap_fresh``      that snapshot answers the current request
+``ready_fresh``     the copy that sets ``cfg_ready`` takes a bus launched after
+                    ``u_regs`` last saw the core in reset
+``first_transfer``  the first launch after a register block reset carries the
+                    reset values unless a write was accepted before it
+==================  ==============================================================
+
+k-induction on z3 does not close, because the free clocks admit long stalls
+from unreachable states. The covers reach each copy, a copy of a transfer in
+flight at a register block reset, a core reset during a transfer and
+overlapping resets. The target also proves three faulty copies and fails
+unless each fails its properties: a launch that does not wait for the
+acknowledge, a status copy that does not wait for its snapshot, and a core
+that writes the snapshot bus at every edge. The patched copy without the
+mends fails ``copy_settled``, ``copy_whole``, ``ready_fresh`` and
+``first_transfer``. That run is not part of the target, and its traces are
+in the run record of the mends. Synchronizers are ideal two-stage flops
+there, and wire delays enter only as the two edges of settling, which the
+unit runs above check with delays.

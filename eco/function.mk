@@ -129,3 +129,56 @@ define eco1_crossing_mutant
 	grep -q 'ERROR: crossing check .*$(3)' $(ECO1_UNITS_OUT)/$(1).log || { tail -20 $(ECO1_UNITS_OUT)/$(1).log; exit 1; }
 	@grep -m 1 'ERROR: crossing check' $(ECO1_UNITS_OUT)/$(1).log
 endef
+
+# ============================================================================
+# Crossing handshake proof
+# ============================================================================
+
+# Both handshakes with free clocks and reset pins under the minimum reset
+# length, on PDR (eco/proof/handshake.sby gives why not k-induction). The
+# covers show each copy and each reset case. Three faulty copies must then
+# fail the properties that they break: a launch that does not wait for the
+# acknowledge, a status copy that does not wait for its snapshot, and a core
+# that writes the snapshot bus at every edge.
+ECO1_HANDSHAKE      := eco/proof/handshake.sby
+ECO1_HANDSHAKE_OUT  := build/eco1/handshake
+ECO1_PENDING_FAULT  := s/ \& ~cfg_pending \& ~cfg_clear/ \& ~cfg_clear/
+ECO1_ARRIVED_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
+ECO1_WRITE_FAULT    := s/if (rst_n \&\& (snap_req_sync != snap_ack)) begin/if (rst_n) begin/
+
+.PHONY: eco1-handshake
+eco1-handshake: eco1-src
+	@for tool in sby yosys yosys-abc yosys-smtbmc z3; do \
+	  command -v $$tool > /dev/null || { echo "eco1-handshake: $$tool not found"; exit 1; }; \
+	done
+	rm -rf $(ECO1_HANDSHAKE_OUT)
+	mkdir -p $(ECO1_HANDSHAKE_OUT)
+
+	sby -f $(ECO1_HANDSHAKE) -d $(ECO1_HANDSHAKE_OUT)/prove prove
+	grep -q 'DONE (PASS, rc=0)' $(ECO1_HANDSHAKE_OUT)/prove/logfile.txt
+	sby -f $(ECO1_HANDSHAKE) -d $(ECO1_HANDSHAKE_OUT)/cover cover
+	test $$(grep -c 'summary:   reached cover statement' $(ECO1_HANDSHAKE_OUT)/cover/logfile.txt) -eq 6
+
+	$(call eco1_handshake_fault,pending,teq_regs,$(ECO1_PENDING_FAULT),copy_settled copy_whole)
+	$(call eco1_handshake_fault,arrived,teq_regs,$(ECO1_ARRIVED_FAULT),snap_settled snap_fresh)
+	$(call eco1_handshake_fault,write,teq_ctrl,$(ECO1_WRITE_FAULT),snap_settled)
+	@echo "eco1-handshake: PASS (the properties hold, every cover is reached, and each faulty copy fails)"
+
+# $(1) name, $(2) unit, $(3) the change as a sed command, $(4) the tasks that
+# must fail
+define eco1_handshake_fault
+	mkdir -p $(ECO1_HANDSHAKE_OUT)/$(1)
+	sed "$(3)" $(ECO1_SRC)/rtl/$(2).sv > $(ECO1_HANDSHAKE_OUT)/$(1)/$(2).sv
+	if cmp -s $(ECO1_SRC)/rtl/$(2).sv $(ECO1_HANDSHAKE_OUT)/$(1)/$(2).sv; then \
+	  echo "eco1-handshake: the line to change was not found in $(2).sv"; exit 1; \
+	fi
+	sed 's#^$(ECO1_SRC)/rtl/$(2).sv#$(ECO1_HANDSHAKE_OUT)/$(1)/$(2).sv#' $(ECO1_HANDSHAKE) > $(ECO1_HANDSHAKE_OUT)/$(1).sby
+	for task in $(4); do \
+	  if sby -f $(ECO1_HANDSHAKE_OUT)/$(1).sby -d $(ECO1_HANDSHAKE_OUT)/$(1)/$$task $$task \
+	      > $(ECO1_HANDSHAKE_OUT)/$(1)_$$task.log 2>&1; then \
+	    echo "eco1-handshake: $$task passed on the faulty $(2) ($(1))"; exit 1; \
+	  fi; \
+	  grep -q 'DONE (FAIL, rc=2)' $(ECO1_HANDSHAKE_OUT)/$(1)_$$task.log || { tail -20 $(ECO1_HANDSHAKE_OUT)/$(1)_$$task.log; exit 1; }; \
+	  echo "eco1-handshake: $$task fails on the faulty $(2) ($(1)), as it must"; \
+	done
+endef

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# handshake.sby    Configuration and snapshot crossing proof
+# ----------------------------------------------------------------------------
+
+# The proof runs on PDR, because k-induction on z3 does not close. The clocks
+# are free inputs, so a path can stall either domain for any number of
+# steps, and no depth reaches an induction without a full set of invariants.
+# The bmc task is a bounded check of the same properties on z3, and the cover
+# task shows each copy and each reset case. The cover task drops the asserts,
+# which takes the snapshot compare and the core counters out of its model.
+#
+# The tasks named after one property assert it alone. They are run on faulty
+# copies of the RTL, where each must fail.
+[tasks]
+prove
+bmc
+cover
+copy_settled    one
+copy_whole      one
+snap_settled    one
+snap_fresh      one
+ready_fresh     one
+first_transfer  one
+
+[options]
+multiclock on
+prove: mode prove
+one: mode prove
+bmc: mode bmc
+bmc: depth 30
+cover: mode cover
+cover: depth 60
+
+[engines]
+prove: abc pdr
+one: abc pdr
+bmc: smtbmc z3
+cover: smtbmc z3
+
+[script]
+read_verilog -sv -formal handshake_step.v
+~one: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake
+copy_settled: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=1
+copy_whole: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=2
+snap_settled: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=3
+snap_fresh: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=4
+ready_fresh: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=5
+first_transfer: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=6
+cover: chformal -assert -remove
+prep -top handshake
+
+[files]
+build/eco1/src/rtl/teq_reset_sync.sv
+build/eco1/src/rtl/teq_sync.sv
+build/eco1/src/rtl/teq_ctrl.sv
+build/eco1/src/rtl/teq_regs.sv
+eco/proof/handshake.sv
+
+# read_slang has no global clock, so the flop clocked at every solver step is
+# read with the Verilog frontend
+[file handshake_step.v]
+module handshake_step (input d, output reg q);
+  initial q = 1'b0;
+  always @($global_clock) q <= d;
+endmodule
