@@ -189,7 +189,12 @@ feed points every 10 x 15 um.
 
 ``clk_core`` and ``clk_reg`` need no phase or frequency relation. Both must
 run while a reset is asserted and for 8 ``clk_reg`` periods after it, and
-both run at 100 MHz in scan shift.
+both run at 100 MHz in scan shift. At other times either clock may stop. The
+figures that the Interface Specification gives in ``clk_reg`` periods and in
+ns (sections 4.3, 5.2 and 6.3) hold at the functional clocks, counted while
+both clocks run. At a 5 ns ``clk_reg`` they hold for ``clk_core`` periods up
+to 1.11 ns, which the 30 ns of section 6.3 sets, with one late resolution at
+every synchronizer.
 
 The insertion delay from the clock pin to the register clock pins is given
 below for the rising edge, without derate, as the timing models carry it in

@@ -80,10 +80,13 @@ cycle. It is low in these cases:
 Each ``clk_core`` edge at which a beat is offered while ``smp_ready`` is low
 is counted in SMP_STALLS (section 4.4).
 
-The last word of a frame is written one cycle after its last beat at the
-earliest, so ``smp_ready`` is low in the cycle after the 1,024th beat of
-every frame, and a frame start follows the last beat of the frame before by
-two cycles or more.
+The last word of a frame is written at the edge after its last beat, so
+``smp_ready`` is low in the cycle after the 1,024th beat of every frame, and
+a frame start follows the last beat of the frame before by two cycles or
+more. At W = 8 the slot of a frame is freed when its second detector pass
+reaches pass time 972 (Turbo Equalizer Specification, section 8.1), at least 213
+cycles before its first decision beat is offered, and a frame start that
+waits only for that slot is taken at the next edge.
 
 Frames take the sample slots 0, 1 and 2 in turn. At W = 8 the block takes
 one frame every 2,048 cycles while ``dec_ready`` is high during the output
@@ -112,9 +115,22 @@ its 900th beat.
 ``dec_valid`` can fall between beats of a frame, because C delivers 30 beats
 per 32 cycles. The rate of 2,048 cycles per frame needs ``dec_ready`` high
 during this burst of 900 beats in about 1,020 cycles. ``dec_ready`` may be
-low at any time. Holding it low stalls C and, after a few frames, the sample
-input, and it never drops or corrupts a beat. In simulation a lone frame's last decision beat left 3,597 cycles
-after its last sample beat.
+low at any time, and holding it low never drops or corrupts a beat. It
+stalls C and then the sample input. With ``dec_ready`` low from idle, the
+block takes five frames at W = 8 and then holds ``smp_ready`` low. When
+``dec_ready`` falls later, let frame k be the first whose C stops. The block
+then takes frames up to k + 4, or up to k + 3 when C of frame k has read at
+least four column stripes and the first detector pass of frame k + 2
+started right after that of frame k + 1.
+
+A lone frame's last decision beat leaves 3,586 to 3,617 cycles after its
+last sample beat, with ``dec_ready`` high during its burst. The figure moves
+only with the phase of the last sample beat against the 32-cycle sub-window
+counter, which starts with the core's reset: the last decision beat leaves
+at an edge n with n mod 32 = 1, where n counts the ``clk_core`` edges from
+the first one after ``rst_core_n`` rises (n mod 32 = 2 when the rise meets
+the synchronizer's resolution window). A hold of ``dec_ready`` during the burst
+delays the last beat by at most its own length.
 
 4 Register port
 ===============
@@ -269,7 +285,8 @@ A write is in effect for every frame whose first beat is accepted at least
 effect for a frame whose first beat was accepted before the write's
 ``reg_req`` rose. For a frame accepted between these two times the order is
 free, and the frame uses either the earlier or the later value of each
-register as a whole.
+register as a whole. A frame never uses an older value of a register than an
+earlier frame used.
 
 A single write with no transfer pending reaches the core in about 2
 ``clk_reg`` periods. The worst case, in which the write waits for a transfer
@@ -301,8 +318,8 @@ Reset           While asserted                                   After release
                 STATUS read 0 after a few ``clk_reg`` edges      uses the register values.
                 (section 4.3).
 ``rst_reg_n``   The register block is cleared, ``reg_ack``       The register block sends the whole
-                falls with the pin and ``reg_rdata`` reads 0     configuration, which is the reset values unless
-                from the first ``clk_reg`` edge. The core        a write came first, within 12 ``clk_reg``
+                falls with the pin and ``reg_rdata`` reads 0     configuration with the reset values, and then
+                from the first ``clk_reg`` edge. The core        any write made since, within 12 ``clk_reg``
                 keeps running with its current configuration     periods. Frames in flight keep their own
                 and counters, and frames in flight keep their    copies. The counters read 0 until the first
                 own copies.                                      snapshot after the release (section 4.3).
@@ -327,8 +344,9 @@ Reset           Minimum low time                    At functional clocks
                 periods
 ==============  ==================================  ======================
 
-The two resets may be asserted together, in either order and with any
-overlap. The result after both releases is the same as a power-on reset.
+At power-on both resets must be low together for at least the minimum
+length. The two resets may be asserted together, in either order and with
+any overlap. The result after both releases is the same as a power-on reset.
 
 6.3 First access after a reset
 ------------------------------
@@ -410,8 +428,10 @@ free                                     then taken.
 Last beat of a frame and the next        ``smp_ready`` is low in the cycle after the last beat, so the
 frame start                              frame start is taken two cycles after it at the earliest
                                          (section 2.2).
-Frame start and a counter snapshot       FRAMES_IN counts the frame in the first snapshot taken after the
-                                         beat, and the order between the two is free.
+Frame start and a counter snapshot       FRAMES_IN and SOF_ERRORS hold the count of a beat from the next
+                                         ``clk_core`` edge after the edge that takes it, as SMP_STALLS does
+                                         (section 4.4). FRAMES_IN counts the frame in the first snapshot
+                                         taken after that, and the order between the two is free.
 Stalled beat and a counter snapshot      SMP_STALLS counts the edge in the first snapshot taken after it
                                          is in the core counter (section 4.4), and the order between the
                                          two is free.
