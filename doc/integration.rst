@@ -459,6 +459,14 @@ release 1.1 ECO of run 15 (run record Run 15: the Release 1.1 ECO on
 Release 1.0's Final Layout). The views in ``views/`` stay those of release
 1.0, and sections 2 to 11 describe release 1.0.
 
+Release 1.1 also mends two faults of release 1.0, which the parent sees
+only as behaviour: window 7's first acquisition read at W = 8, and the
+configuration and snapshot handshakes under a reset (Turbo Equalizer
+Specification, section 15). Nothing changes at the pins. At power-on both
+resets must be low together for the minimum length (Interface
+Specification, section 6.2). The views and figures of this section are of
+the layout before the mends, and the mended layout will replace them.
+
 The abstract is unchanged. ``scripts/view_changes.py`` compared the two
 releases' views and found the same macro size, the same 177 pins with the
 same shapes, and the same obstructions, so the block drops into the parent's

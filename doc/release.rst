@@ -13,24 +13,28 @@ Walleye-TEQ is handed to chip integration as one hardened macro,
 1.1 Release
 -----------
 
-Release 1.1 is a release candidate until ``--release`` passes on its
-configuration (section 1.5). It adds the read-only
-register SMP_STALLS at 0x001C, which counts the ``clk_core`` cycles in
-which a sample beat was offered and not taken, and ID reads 0x5445_5132
-(Interface Specification, sections 4.2 to 4.4). Every other register,
+Release 1.1 is not made yet. It adds the read-only register SMP_STALLS at
+0x001C, which counts the ``clk_core`` cycles in which a sample beat was
+offered and not taken, and ID reads 0x5445_5132 (Interface Specification,
+sections 4.2 to 4.4). It also mends the two faults of release 1.0 that
+section 2.4 lists: window 7's first acquisition read at W = 8, and the
+configuration and snapshot handshakes under a reset. Every other register,
 port, timing figure and behaviour is that of release 1.0.
 
-The change was made as a functional ECO on release 1.0's final routed
+The changes are made as one functional ECO on release 1.0's final routed
 database (Turbo Equalizer Specification, section 15). Release 1.0's RTL,
 testbench and scripts are unchanged, the RTL and testbench changes are the
 patches in ``eco/``, and ``make eco1`` copies the changed cones into the
 released layout in two passes.
 
-The released layout is that of run 16, ``make signoff THREADS=14`` on a
-clean checkout of ``2f37c58`` with an empty build folder, which built
-release 1.0's layout, the ECO, its views, the ECO configuration's sign-off
-and the own checks in one piece (run record Run 16: the Clean Run of
-Release 1.1). Its verdicts are listed below.
+The mended patch has passed its function checks (run record Run 17: the
+Mends of Release 1.1) but has not been laid out yet. The patch before the
+mends, SMP_STALLS alone, was laid out in run 16, ``make signoff
+THREADS=14`` on a clean checkout of ``2f37c58`` with an empty build folder,
+which built release 1.0's layout, the ECO, its views, the ECO
+configuration's sign-off and the own checks in one piece (run record Run
+16: the Clean Run of Release 1.1). Its verdicts are listed below, and the
+figures of sections 1.3 and 1.4 are of that layout.
 
 - ``make signoff THREADS=14``: its sign-off command (``signoff run
   signoff/walleye_teq_eco1.toml -j 12``) gave SIGNOFF PASS with 31 checks
@@ -38,8 +42,7 @@ Release 1.1). Its verdicts are listed below.
   an empty ``signoff/pending``, and all seven own checks passed.
 - ``signoff run signoff/walleye_teq_eco1.toml --release`` on run 16's
   build was started beside its sign-off step and stopped before its end,
-  with its first checks passed, so the release bars of 1.1 are still to
-  be run (section 1.5).
+  with its first checks passed. It will run on the mended layout.
 - ``runs/signoff.csv`` holds the figures that ``--record`` wrote on run
   15's layout, and the record checks of both runs compared with them
   within 2%.
@@ -55,8 +58,11 @@ Part                           Contents
 Patches                        ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy in
                                ``build/eco1/src`` by ``make eco1-src``; the patched design's
                                description ``eco/walleye_teq_eco1.json``
-Proofs                         ``eco/proof``: the wrap of the counter, and the snapshot copy
-                               and read of every bit (``make eco1-proof``)
+Tests and proofs               ``eco/proof``: the wrap of the counter, the snapshot copy and
+                               read of every bit (``make eco1-proof``), and both crossing
+                               handshakes (``make eco1-handshake``); the acquisition frames
+                               ``eco/cases`` from ``eco/gen_acquisition.py``; the crossing
+                               unit runs of the patched testbench (``make eco1-units``)
 ECO scripts                    ``flow/eco1.mk``, ``flow/eco1.tcl`` (cones, placement, scan,
                                routing), ``flow/eco1_timing.tcl`` (slew, setup and hold of
                                the ECO's cells), ``scripts/eco_cones.py``,
@@ -67,9 +73,9 @@ Views                          ``views/release1.1``: abstract and SS and FF timi
 Sign-off configuration         ``signoff/walleye_teq_eco1.toml`` with the same limits, the
                                generated ``[frozen]`` table
                                (``signoff/walleye_teq_eco1_frozen.toml``) and the ECO's goals
-Documents                      Interface Specification, section 4; Turbo Equalizer
-                               Specification, section 15; Design Review, ECO-1 to ECO-8;
-                               Integration Notes, section 12
+Documents                      Interface Specification, sections 4 and 6; Turbo Equalizer
+                               Specification, sections 8.1, 9.4 and 15; Design Review,
+                               ECO-1 to ECO-8; Integration Notes, section 12
 =============================  ==============================================================
 
 1.3 Figures
@@ -121,11 +127,16 @@ changes polarity. Integration Notes, section 12, gives the details.
 1.5 Open items
 --------------
 
-The open items of release 1.0 (section 2.4) hold for release 1.1 too. The
-ECO adds the following.
+The open items of release 1.0 (section 2.4) hold for release 1.1 too,
+apart from its two faults, which release 1.1 mends. The ECO adds the
+following.
 
-- ``--release`` on the ECO configuration has not run to its end on run
-  16's layout.
+- The mended patch has no layout yet: its synthesis, ECO passes, views,
+  sign-off with ``--record`` and ``--release``, and own checks are still to
+  run.
+- The handshake proof models ideal two-stage synchronizers. A synchronizer
+  that resolves a cycle late is covered by the unit runs with wire delays
+  only.
 - The testbench never reads a stall count above about 31,000; the upper
   bits of the count, the snapshot and the read are covered by the proofs
   of ``make eco1-proof`` and by the equivalence and rtl checks.
