@@ -9,37 +9,49 @@ closed flat in ASAP7 on a seven-metal stack (M1 to M7) at 1.06 GHz, with 22 SRAM
 
 ![Layout](runs/layout_1.1.png)
 
-The picture is the routed design of release 1.1, release 1.0's layout with the SMP_STALLS ECO,
+The picture is the routed design of release 1.1 before the mends, release 1.0's layout with the SMP_STALLS ECO,
 from run 15, which run 16 rebuilt byte for byte (blue: SRAM macros, shaded: standard cells, orange: the 896 cells of the ECO, red: the
 northeast keep-out). Release 1.0's picture is `runs/layout.png`.
 
 ## Status
 
-**SIGNOFF PASS for release 1.1 from one clean `make signoff` (run 16).** Release 1.1 is not made
-yet, because `--release` on its configuration has not run to its end; release 1.0 is commit
-`55e6268`.
+**Release 1.1 is not signed off at this commit.** Its patch now also mends two faults of release
+1.0's RTL: window 7's first forward acquisition read at W = 8 was never issued, and a register
+block reset could change the configuration bus and toggle under the core's copy (and the status
+snapshot likewise). The mended patch has passed its function checks, but its ECO has not been laid
+out yet, so it has no layout, views or sign-off (section Open). Release 1.0 stays signed off by
+`make signoff-1.0` (run 13, `080f6e9`; `--release` passed), and its release note lists both
+faults as open.
 
-Run 16 is `make signoff THREADS=14` (release 1.1's target) on a clean checkout of `2f37c58` with
-an empty `build/`, which ran in one piece from 07:59 to 14:02 UTC on one machine, with short probes
-beside it in its first hour and the `--release` run beside its sign-off step. It rebuilt release 1.0's layout from synthesis through its four
-ECO passes (the same databases as runs 13 and 15), synthesized the patched copy, ran the two
-passes of the SMP_STALLS ECO on release 1.0's final layout, built the views of release 1.1, and
-ran the ECO configuration's sign-off (`signoff run signoff/walleye_teq_eco1.toml -j 12`), which
-gave **SIGNOFF PASS** with 31 checks passed, the lock and the record included, and an empty
-`signoff/pending`, and all seven own checks passed on the ECO's layout. `signoff run signoff/walleye_teq_eco1.toml --release` has not run to its end on this layout (section Open). Record
-`runs/r16_clean_run.rst`.
+The function checks of the mended patch pass (record `runs/r17_mends.rst`): the ECO
+configuration's bench (16 of 16, with 14 new model frames on every window's acquisition words),
+coverage and mutants (`signoff run signoff/walleye_teq_eco1.toml --only
+lock,design,bench,coverage,mutants`, one survivor answered by a unit run), the crossing unit runs
+with 40 to 900 ps on every crossing bit at 943 to 6,000 ps `clk_core` (`make eco1-units`), a PDR
+proof of both handshakes with free clocks and resets (`make eco1-handshake`), and the SMP_STALLS
+proofs (`make eco1-proof`). The new tests fail on the patch without the mends, and the handshake
+proof fails four of its six properties there.
+`make ci` passed on a clean clone of `82596ad` with an empty HOME in 25.9 minutes.
+
+Release 1.0's layout was built again from an empty build folder in run 17 (`make eco
+THREADS=14`, `8ea267a`), as the start of the mended ECO. Its flow stages gave the figures of runs 9
+to 16 (-16.56 ps before the ECO passes, no overflow, no router marker), and it was stopped in its
+first ECO pass to land these results.
+
+Before the mends, release 1.1's patch (SMP_STALLS only, commit `2f37c58`) was laid out and signed
+off in run 16: one clean `make signoff THREADS=14` gave **SIGNOFF PASS** with 31 checks passed and
+all seven own checks (record `runs/r16_clean_run.rst`). The table and the views in
+`views/release1.1` are of that layout, not of the mended patch.
 
 Release 1.1 adds the sample stall counter SMP_STALLS at 0x001C (ID 0x5445_5132) as a functional
-ECO on release 1.0's final layout. Its specification (interface sections 4.2 to 4.4), plan
-(specification section 15) and review (ECO-1 to ECO-8 in the design review) are in `doc/`, and the
-RTL and testbench changes are patches in `eco/` applied to a copy, so release 1.0's RTL, tests and
-scripts are unchanged. Release 1.0 stays signed off by `make signoff-1.0`: run 13 (`080f6e9`) gave
-SIGNOFF PASS with all own checks, and `--release` passed on its build (record
-`runs/r13_clean_run.rst`).
+ECO on release 1.0's final layout, with the two mends. Its specification (interface sections 4.2
+to 4.4), plan (specification section 15) and review (ECO-1 to ECO-8 in the design review) are in
+`doc/`, and the RTL and testbench changes are patches in `eco/` applied to a copy, so release
+1.0's RTL, tests and scripts are unchanged.
 
-The table gives each target with its measured figure on release 1.1's layout and the run that gave
-it. Sign-off figures are those of run 16 (commit `2f37c58`) on the ECO's layout, and release 1.0's
-figure from run 13 follows in parentheses where it differs.
+The table gives each target with its measured figure on release 1.1's layout before the mends and
+the run that gave it. Sign-off figures are those of run 16 (commit `2f37c58`) on the ECO's layout,
+and release 1.0's figure from run 13 follows in parentheses where it differs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,6 +93,16 @@ Release 1.1's layout keeps every figure of release 1.0, as the table below gives
 
 ## Open
 
+- Release 1.1 with the mends: the patched synthesis, the two ECO passes, the views, the ECO
+  configuration's sign-off and the own checks have not run on the mended patch, and `--record` and
+  `--release` follow them. The dry cone analysis on the two synthesized netlists gives 99 new
+  registers, 642 cone cells and 73 changed registers (goals `cells_added` 1,300, `nets_rerouted`
+  39,000, specification section 15.7). The committed `views/release1.1` and
+  `signoff/walleye_teq_eco1_frozen.toml` are of run 16's layout and will change with it.
+- The mends' residual cases: the handshake proof models ideal two-stage synchronizers, and a
+  synchronizer that resolves a cycle late is covered by the unit runs with delays only. The
+  top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
+  acquisition word change no decision when that word is lost, so they stand as decode checks.
 - The ECO's detailed routing stops on a pin access error (DRT-1231) at its third iteration, each
   time on a pin of an unchanged register, which keeps its preferred access point in the database.
   On run 9's routed layout the first ECO pass stops twice, on the same two pins in runs 9 to
@@ -101,8 +123,7 @@ Release 1.1's layout keeps every figure of release 1.0, as the table below gives
   (four-state, `make scan-shift-icarus`, which sees an X or Z that leaves a chain); both are part
   of release 1.0's sign-off target (`make signoff-1.0`, which was `make signoff` then) and passed
   on run 13.
-- Release 1.1: `signoff run signoff/walleye_teq_eco1.toml --release` has not run to its end on
-  run 16's layout (started beside its sign-off step and stopped to land the results). The patched testbench never sets bits 15 to 31 of the stall count; `make
+- Release 1.1: the patched testbench never sets bits 15 to 31 of the stall count; `make
   eco1-proof` proves the counter's wrap and, for every bit, the snapshot copy and the read of
   0x001C, but no simulation reads a count above about 31,000. The `dec_valid` port's setup slack
   in flat timing fell from 48.8 to 30.6 ps at SS (integration notes, section 12.2). Two survivors
@@ -131,10 +152,13 @@ an empty HOME (37 minutes before these CI settings). With the checks of release 
 clean checkout of `441c805` in 19.3 minutes with an empty HOME, while run 14 used fourteen of the
 machine's fifteen cores beside it (22.0 minutes at `1544b06` and 23.6 at `1c86911`, which also ran
 release 1.0's coverage and mutants). CI's own run of `bdeaab1`
-passed in 19.0 minutes (1,142 s). It runs the model's unit tests
+passed in 19.0 minutes (1,142 s). With the tests and proof of the mends it passed on a clean clone
+of `82596ad` in 25.9 minutes with an empty HOME, beside run 17 at fourteen threads. It runs the
+model's unit tests
 and checks the committed vectors, the sign-off command's lock, design and bench checks of release
 1.0, the ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy
-with the SMP_STALLS proofs, the flow through global placement with its constraint, macro and supply
+with the SMP_STALLS proofs, the crossing unit runs and the handshake proof, the flow through
+global placement with its constraint, macro and supply
 checks, the floorplan check, and the early sign-off run on the placed database. Coverage and
 mutants run on the patched copy only, which holds all of release 1.0's frozen RTL and testbench. The model tests and function checks run on four threads beside
 the flow, which has two, and their log is kept in `build/ci`. The flow runs in the variant `ci` with
@@ -147,6 +171,7 @@ that is signed off.
 | `make signoff` | release 1.1: release 1.0's layout when it is missing, the functional ECO (`make eco1`), its views, the ECO configuration's sign-off and the own checks (hours) |
 | `make signoff-1.0` | release 1.0: every stage to GDS, its ECO passes, the views, the sign-off command and the own checks (hours) |
 | `make eco1-src`, `make eco1-synth`, `make eco1`, `make eco1-views`, `make eco1-proof` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the two ECO passes on release 1.0's final layout, their views, the SMP_STALLS wrap, snapshot and read proofs |
+| `make eco1-units`, `make eco1-handshake` | release 1.1: the crossing unit runs with wire delays and their faulty copies, and the PDR proof of both crossing handshakes |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout flow by stage, each stage saved under `build/flow` |
@@ -181,7 +206,7 @@ NumPy. The vectors depend on NumPy's random generator streams (NumPy 2.4).
 | `tb/` | top-level testbench, unit testbenches (`tb/unit`) and gate-level benches (`tb/gate`) |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan, stage hooks, ECO, views and check targets |
 | `scripts/` | seven-metal platform derivation, floorplan and layout checks, stack, IR and clock-slew checks, grid study, feed points, M6 track count, view checks, gate-level netlist and cell models, layout picture |
-| `eco/` | release 1.1: RTL and testbench patches, the patched design's description, the SMP_STALLS proofs |
+| `eco/` | release 1.1: RTL and testbench patches, the patched design's description, the acquisition frames (`eco/cases`, generated by `eco/gen_acquisition.py`), the SMP_STALLS and handshake proofs |
 | `signoff/` | locked limits, sign-off configurations of release 1.0 and of the release 1.1 ECO, and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and the layout pictures |
