@@ -119,8 +119,11 @@ judged the 320 port registers at -28.2 to +34.9 ps around their mean, as in
 runs 12 to 16, and its detailed route stopped twice on DRT-1231 at the two
 pins of runs 9 to 16 (``slot[1][4]/SI`` of ``u_win[2]``'s acquisition
 stream, ``slot[1][4]/SE`` of ``u_win[0]``'s backward a-priori stream). The
-run was stopped in the third attempt, at 01:45 UTC, to land these results,
-so the four ECO passes of release 1.0 are still to run.
+third attempt routed to no marker, and the pass ended at 01:43 UTC with its
+key recorded. The run was stopped at 01:44 UTC in the second pass,
+``eco_clock2``, to land these results, so three of release 1.0's four ECO
+passes are still to run. The flow stages and ``eco_clock`` keep their keys
+in the build folder.
 
 4 Not run
 =========

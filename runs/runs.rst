@@ -33,7 +33,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 14   18a9a8b     release 1.0 ECO passes       n/a          n/a       n/a       0         n/a        56%    ``r14_eco1_trials.rst``
 15   a1b3474     1.1 ECO, sign-off (pass)     +7.6         0         +2.1      n/a       0          56%    ``r15_eco1_run.rst``
 16   2f37c58     1.1 clean, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r16_clean_run.rst``
-17   8ea267a     ECO pass 1 (stopped)         -16.6        -70       n/a       0         0          56%    ``r17_mends.rst``
+17   8ea267a     ECO pass 2 (stopped)         -16.6        -70       n/a       0         0          56%    ``r17_mends.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -127,4 +127,4 @@ Run 17 is ``make eco THREADS=14`` on a clean checkout of ``8ea267a`` with an
 empty build folder, the start of the release 1.1 ECO with the mends. Its
 figures are the flow's final report before the ECO passes (setup WNS and
 TNS at SS), its overflow that of the global route, its DRC count the
-router's and its area the flow's. It was stopped in its first ECO pass.
+router's and its area the flow's. It was stopped in its second ECO pass.

@@ -35,8 +35,9 @@ proof fails four of its six properties there.
 
 Release 1.0's layout was built again from an empty build folder in run 17 (`make eco
 THREADS=14`, `8ea267a`), as the start of the mended ECO. Its flow stages gave the figures of runs 9
-to 16 (-16.56 ps before the ECO passes, no overflow, no router marker), and it was stopped in its
-first ECO pass to land these results.
+to 16 (-16.56 ps before the ECO passes, no overflow, no router marker), its first ECO pass
+(`eco_clock`) routed on its third attempt after the two usual DRT-1231 stops, and it was stopped in
+the second pass to land these results.
 
 Before the mends, release 1.1's patch (SMP_STALLS only, commit `2f37c58`) was laid out and signed
 off in run 16: one clean `make signoff THREADS=14` gave **SIGNOFF PASS** with 31 checks passed and
