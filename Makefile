@@ -101,38 +101,51 @@ CI_FLOW            = FLOW_VARIANT=$(CI_VARIANT) THREADS=$(CI_FLOW_THREADS) SKIP_
 # and release 1.0's bench runs unchanged on its own RTL. The early
 # run waits for them, to keep within THREADS, and then runs beside the own
 # checks of the placed database. The single-threaded crossing proof takes the
-# flow's threads once placement is done.
+# flow's threads once placement is done. Each of the eleven steps writes its
+# result to build/ci/results, and the recipe closes on one count line of
+# passed and failed steps, so that a step that did not report counts as
+# failed.
 .PHONY: ci ci-odb
 ci:
 	@mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory eco1-src
-	@failed=""; \
-	{ $(MAKE) --no-print-directory model-check && \
-	  $(MAKE) --no-print-directory stamps-test && \
-	  signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench \
-	    --out build/signoff/ci && \
-	  $(MAKE) --no-print-directory eco1-proof && \
-	  $(MAKE) --no-print-directory eco1-units && \
-	  signoff run $(ECO1_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci_eco1; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	@results=$(CI_LOGS)/results; rm -f $$results; \
+	step() { name=$$1; shift; \
+	  if "$$@"; then echo "pass $$name" >> $$results; else echo "fail $$name" >> $$results; return 1; fi; }; \
+	{ step model-check $(MAKE) --no-print-directory model-check; \
+	  step stamps-test $(MAKE) --no-print-directory stamps-test; \
+	  step bench signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench \
+	    --out build/signoff/ci; \
+	  step eco1-proof $(MAKE) --no-print-directory eco1-proof; \
+	  step eco1-units $(MAKE) --no-print-directory eco1-units; \
+	  step eco1-bench signoff run $(ECO1_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci_eco1; \
+	  ! grep -q '^fail' $$results; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \
 	placed=yes; \
-	$(MAKE) ci-odb $(CI_FLOW) || { failed="$$failed flow"; placed=no; }; \
-	$(MAKE) --no-print-directory eco1-handshake > $(CI_LOGS)/handshake.log 2>&1 & handshake=$$!; \
-	wait $$function || failed="$$failed function"; \
+	step flow $(MAKE) ci-odb $(CI_FLOW) || placed=no; \
+	step eco1-handshake $(MAKE) --no-print-directory eco1-handshake > $(CI_LOGS)/handshake.log 2>&1 & handshake=$$!; \
+	wait $$function; \
 	cat $(CI_LOGS)/function.log; \
 	if [ $$placed = yes ]; then \
-	  signoff run $(SIGNOFF_CFG) -j $(CI_EARLY_THREADS) --early $(CI_ODB) \
+	  step early signoff run $(SIGNOFF_CFG) -j $(CI_EARLY_THREADS) --early $(CI_ODB) \
 	    --out build/signoff/early > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
-	  $(MAKE) ci-place $(CI_FLOW) || failed="$$failed ci-place"; \
-	  $(MAKE) check-floorplan $(CI_FLOW) || failed="$$failed check-floorplan"; \
-	  wait $$early || failed="$$failed early"; \
+	  step ci-place $(MAKE) ci-place $(CI_FLOW); \
+	  step check-floorplan $(MAKE) check-floorplan $(CI_FLOW); \
+	  wait $$early; \
 	  cat $(CI_LOGS)/early.log; \
+	else \
+	  for name in early ci-place check-floorplan; do echo "fail $$name (not run: no placed database)" >> $$results; done; \
 	fi; \
-	wait $$handshake || failed="$$failed handshake"; \
+	wait $$handshake; \
 	tail -12 $(CI_LOGS)/handshake.log; \
-	if [ -n "$$failed" ]; then echo "make ci: FAIL ($${failed# })"; exit 1; fi; \
-	echo "make ci: PASS"
+	passed=$$(grep -c '^pass' $$results); \
+	failed=$$(grep -c '^fail' $$results); \
+	if [ $$((passed + failed)) -ne 11 ]; then echo "make ci: $$((passed + failed)) of 11 steps reported"; failed=$$((11 - passed)); fi; \
+	if [ $$failed -ne 0 ]; then echo "make ci: FAIL ($$(grep '^fail' $$results | cut -d' ' -f2 | paste -sd' '))"; \
+	else echo "make ci: PASS"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 ci-odb: platform
 	$(ORFS) $(CI_PLACED_ODB)

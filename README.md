@@ -165,7 +165,8 @@ mutants run on the patched copy only, which holds all of release 1.0's frozen RT
 the flow, which has two, and their log is kept in `build/ci`. The flow runs in the variant `ci` with
 the floorplan, macros, pins, grid, scan and constraints of the base flow, but its global placement
 leaves out the timing repair and its stages write no timing reports, so its database is not the one
-that is signed off.
+that is signed off. Each of these eleven steps records its result, and `make ci` closes on one
+line with the number of steps passed and failed (`ci: 11 passed, 0 failed`).
 
 | Command | What it does |
 |---|---|
