@@ -45,8 +45,9 @@ def main():
         "[frozen]",
         f'start  = "{args.start}"',
         'keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
-        'reason = "the new SMP_STALLS registers are new sinks of the clock tree, and the removed cells '
-        'are the dead logic of the old register read mux, which the ECO takes out"',
+        'reason = "the new registers of SMP_STALLS and of the two mends are new sinks of the clock tree, '
+        'and the removed cells are release logic that the changed cones leave without a load, which the ECO '
+        'takes out"',
         "except = [",
         f"  # {len(registers)} new registers",
     ]
