@@ -109,40 +109,39 @@ CI_FLOW            = FLOW_VARIANT=$(CI_VARIANT) THREADS=$(CI_FLOW_THREADS) SKIP_
 ci:
 	@mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory eco1-src
-	@results=$(CI_LOGS)/results; rm -f $$results; \
+	@results=$(CI_LOGS)/results; rm -f $$results; touch $$results; \
 	step() { name=$$1; shift; \
 	  if "$$@"; then echo "pass $$name" >> $$results; else echo "fail $$name" >> $$results; return 1; fi; }; \
-	{ step model-check $(MAKE) --no-print-directory model-check; \
-	  step stamps-test $(MAKE) --no-print-directory stamps-test; \
+	{ step model-check $(MAKE) --no-print-directory model-check || true; \
+	  step stamps-test $(MAKE) --no-print-directory stamps-test || true; \
 	  step bench signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench \
-	    --out build/signoff/ci; \
-	  step eco1-proof $(MAKE) --no-print-directory eco1-proof; \
-	  step eco1-units $(MAKE) --no-print-directory eco1-units; \
+	    --out build/signoff/ci || true; \
+	  step eco1-proof $(MAKE) --no-print-directory eco1-proof || true; \
+	  step eco1-units $(MAKE) --no-print-directory eco1-units || true; \
 	  step eco1-bench signoff run $(ECO1_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci_eco1; \
-	  ! grep -q '^fail' $$results; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	    --out build/signoff/ci_eco1 || true; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \
 	placed=yes; \
 	step flow $(MAKE) ci-odb $(CI_FLOW) || placed=no; \
-	step eco1-handshake $(MAKE) --no-print-directory eco1-handshake > $(CI_LOGS)/handshake.log 2>&1 & handshake=$$!; \
-	wait $$function; \
+	{ step eco1-handshake $(MAKE) --no-print-directory eco1-handshake || true; } > $(CI_LOGS)/handshake.log 2>&1 & handshake=$$!; \
+	wait $$function || true; \
 	cat $(CI_LOGS)/function.log; \
 	if [ $$placed = yes ]; then \
-	  step early signoff run $(SIGNOFF_CFG) -j $(CI_EARLY_THREADS) --early $(CI_ODB) \
-	    --out build/signoff/early > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
-	  step ci-place $(MAKE) ci-place $(CI_FLOW); \
-	  step check-floorplan $(MAKE) check-floorplan $(CI_FLOW); \
-	  wait $$early; \
+	  { step early signoff run $(SIGNOFF_CFG) -j $(CI_EARLY_THREADS) --early $(CI_ODB) \
+	    --out build/signoff/early || true; } > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	  step ci-place $(MAKE) ci-place $(CI_FLOW) || true; \
+	  step check-floorplan $(MAKE) check-floorplan $(CI_FLOW) || true; \
+	  wait $$early || true; \
 	  cat $(CI_LOGS)/early.log; \
 	else \
 	  for name in early ci-place check-floorplan; do echo "fail $$name (not run: no placed database)" >> $$results; done; \
 	fi; \
-	wait $$handshake; \
+	wait $$handshake || true; \
 	tail -12 $(CI_LOGS)/handshake.log; \
-	passed=$$(grep -c '^pass' $$results); \
-	failed=$$(grep -c '^fail' $$results); \
+	passed=$$(grep -c '^pass' $$results || true); \
+	failed=$$(grep -c '^fail' $$results || true); \
 	if [ $$((passed + failed)) -ne 11 ]; then echo "make ci: $$((passed + failed)) of 11 steps reported"; failed=$$((11 - passed)); fi; \
-	if [ $$failed -ne 0 ]; then echo "make ci: FAIL ($$(grep '^fail' $$results | cut -d' ' -f2 | paste -sd' '))"; \
+	if [ $$failed -ne 0 ]; then echo "make ci: FAIL ($$(grep '^fail' $$results | cut -d' ' -f2 | paste -sd' ' || true))"; \
 	else echo "make ci: PASS"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
