@@ -453,19 +453,17 @@ the typical one would fail that path.
 ------------------------
 
 Release 1.1 adds the register SMP_STALLS at 0x001C and changes the ID
-value to 0x5445_5132 (Interface Specification, section 4.2). Its views are
-in ``views/release1.1``, built by ``make eco1-views`` from the layout of the
-release 1.1 ECO of run 15 (run record Run 15: the Release 1.1 ECO on
-Release 1.0's Final Layout). The views in ``views/`` stay those of release
-1.0, and sections 2 to 11 describe release 1.0.
+value to 0x5445_5132 (Interface Specification, section 4.2). It also mends
+two faults of release 1.0, which the parent sees only as behaviour: window
+7's first acquisition read at W = 8, and the configuration and snapshot
+handshakes under a reset (Turbo Equalizer Specification, section 15).
+Nothing changes at the pins. At power-on both resets must be low together
+for the minimum length (Interface Specification, section 6.2).
 
-Release 1.1 also mends two faults of release 1.0, which the parent sees
-only as behaviour: window 7's first acquisition read at W = 8, and the
-configuration and snapshot handshakes under a reset (Turbo Equalizer
-Specification, section 15). Nothing changes at the pins. At power-on both
-resets must be low together for the minimum length (Interface
-Specification, section 6.2). The views and figures of this section are of
-the layout before the mends, and the mended layout will replace them.
+The views are in ``views/release1.1``, built by ``make eco1-views`` from
+the layout of the release 1.1 ECO of run 18 (run record Run 18: the Mended
+ECO of Release 1.1). The views in ``views/`` stay those of release 1.0, and
+sections 2 to 11 describe release 1.0.
 
 The abstract is unchanged. ``scripts/view_changes.py`` compared the two
 releases' views and found the same macro size, the same 177 pins with the
@@ -483,55 +481,57 @@ tighter constraint.
 ==============  ===============  ===========  ===========  =====================
 Ports           Arc              SS (ps)      FF (ps)      Pin at SS
 ==============  ===============  ===========  ===========  =====================
-clock inputs    clock insertion  +4.3         +2.6         ``clk_reg``
-decision port   clock to output  +19.2        +9.6         ``dec_valid``
-sample port     clock to output  +13.2        +13.8        ``smp_ready``
-register port   clock to output  +5.0         +2.6         ``reg_ack``
-register port   setup            +181.2       +87.1        ``reg_addr[13]``
-register port   hold             +44.3        +21.2        ``reg_addr[2]``
-scan ports      clock to output  +23.5        +14.8        ``scan_out[7]``
-scan ports      setup            +41.8        +36.8        ``scan_en``
+clock inputs    clock insertion  +4.3         +2.1         ``clk_reg``
+decision port   clock to output  +17.8        +9.9         ``dec_valid``
+sample port     clock to output  -7.2         +4.8         ``smp_ready``
+register port   clock to output  +4.6         +2.4         ``reg_ack``
+register port   setup            +150.5       +81.6        ``reg_we``
+register port   hold             +43.3        +20.7        ``reg_addr[2]``
+scan ports      clock to output  +18.4        +15.0        ``scan_out[0]``
+scan ports      setup            +30.7        +20.5        ``scan_en``
 ==============  ===============  ===========  ===========  =====================
 
 Every other kind of arc moved by less than 12 ps, and the output slews by
-less than 2 ps. The register port's address now also feeds the new read
-mux, which gives the largest change; its setup at SS is 489 ps against the
-2.75 ns that the 2.25 ns input budget leaves in the 5 ns period. The
-``dec_valid`` and ``smp_ready`` outputs leave up to 19 ps later. Their late
-arcs start at the core reset synchronizer's second stage
+less than 2 ps. The register port's inputs now also feed the new read mux
+and the changed configuration transfer logic, which gives the largest
+changes. The latest register-port setup at SS is 465 ps (``reg_addr[0]``)
+against the 2.75 ns that the 2.25 ns input budget leaves in the 5 ns
+period. The ``dec_valid`` output leaves up to 18 ps later. Its late arc
+starts at the core reset synchronizer's second stage
 (``u_core_reset.stage2``), and the ECO changed that path in three places.
+
 The table below gives the latest ``dec_valid`` path at SS in flat timing
-(OpenSTA, one session per layout, on the extraction of release 1.0's last
-ECO pass and of the release 1.1 ECO of run 15).
+(OpenSTA, one session per layout, with the SS libraries alone, the final
+SDC and the extraction of release 1.0's last ECO pass and of the release
+1.1 ECO of run 18).
 
 ==========================================  =========  =========  ======
 Part of the path                            1.0 (ps)   1.1 (ps)   Change
 ==========================================  =========  =========  ======
-Clock at ``u_core_reset.stage2``            473.7      481.6      +7.9
-Register and reset gate (NOR2x1)            80.7       84.6       +3.9
-Gate's buffer (AO21x2) and next buffer      76.6       83.3       +6.6
-Rest of the path to the port                232.7      232.9      +0.2
-Arrival at ``dec_valid``                    863.6      882.3      +18.7
-Setup slack against the 470 ps budget       48.8       30.6       -18.2
+Clock at ``u_core_reset.stage2``            497.7      507.7      +10.0
+Register and reset gate (NOR2x1)            80.7       84.5       +3.8
+Gate's buffer (AO21x2) and next buffer      78.0       82.4       +4.4
+Rest of the path to the port                232.7      233.5      +0.8
+Arrival at ``dec_valid``                    889.1      908.1      +19.0
+Setup slack against the 470 ps budget       46.6       30.1       -16.5
 ==========================================  =========  =========  ======
 
 The leaf clock buffer of the synchronizer also clocks the four new
 snapshot flops (``u_ctrl.snap_bus[123]`` to ``[126]``), so it drives 17
-sinks and 16.1 fF instead of 13 and 12.7 fF. The reset gate's output now
-also drives the buffer that feeds the new counter's clear, and the next
-net was routed again by the ECO with 1.75 fF more wire. The late fall arc
-of ``smp_ready`` starts at the same register and shares the first two
-changes. The parent's budgets for these ports are the specification's,
-and the block's sign-off judges them (section 12.4).
+sinks and 15.2 fF instead of 13 and 12.7 fF. The reset gate's output now
+also drives the buffer that feeds the new counter's clear (1.2 fF instead
+of 0.7 fF), which slows the gate and its buffer. The parent's budgets for
+these ports are the specification's, and the block's sign-off judges them
+(section 12.4).
 
-The input capacitance of ``test_mode`` rises from 5.9 to 10.1 fF at SS
-(6.4 to 10.9 fF at FF), since the new counter's reset gate reads the pin.
+The input capacitance of ``test_mode`` rises from 5.9 to 9.4 fF at SS
+(6.4 to 10.1 fF at FF), since the new counter's reset gate reads the pin.
 No other pin's capacitance changed by more than 0.5 fF.
 
 12.3 Scan chains
 ----------------
 
-Each of the 97 new flops joins a chain of its own clock next to its
+Each of the 99 new flops joins a chain of its own clock next to its
 nearest flop, so the chains lengthen as listed below. The scan ports and
 the shift procedure are unchanged, but a chain's length decides whether its
 ``scan_out`` is inverted, and that changes for chains 1, 2 and 3.
@@ -542,17 +542,17 @@ Chain                   Clock         Length  ``scan_out``
 0, 1, 2                 ``clk_core``  2,781   inverted
 3                       ``clk_core``  2,780   true
 4, 5, 6                 ``clk_core``  2,764   true
-7                       ``clk_reg``   202     true
+7                       ``clk_reg``   204     true
 ======================  ============  ======  ================
 
 12.4 What was checked
 ---------------------
 
-Sign-off of the ECO configuration on run 15's layout passed (SIGNOFF PASS
-with ``--record``, run record, section 5): setup +7.6 ps at SS, hold +2.1 ps at FF, the
-``clk_core`` port registers at most 29.8 ps from their mean at SS, and a
-static drop of 2.029% on VDD and 1.962% on VSS, all within 0.3 ps or 0.01
-points of release 1.0. The view checks of ``make views`` (abstract against
-the layout, each model against flat timing, clock insertion) passed on the
+Sign-off of the ECO configuration on run 18's layout passed (SIGNOFF PASS,
+run record Run 18, section 4): setup +4.95 ps at SS, hold +2.1 ps at FF,
+the ``dec_valid`` output +29.1 ps at SS, the ``clk_core`` port registers at
+most 29.6 ps from their mean at SS, and a static drop of 2.029% on VDD and
+1.962% on VSS. The view checks of ``make views`` (abstract against the
+layout, each model against flat timing, clock insertion) passed on the
 release 1.1 views. The tables of sections 5, 6.2, 6.3 and 10 were not
 printed again for release 1.1.

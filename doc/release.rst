@@ -13,13 +13,13 @@ Walleye-TEQ is handed to chip integration as one hardened macro,
 1.1 Release
 -----------
 
-Release 1.1 is not made yet. It adds the read-only register SMP_STALLS at
-0x001C, which counts the ``clk_core`` cycles in which a sample beat was
-offered and not taken, and ID reads 0x5445_5132 (Interface Specification,
-sections 4.2 to 4.4). It also mends the two faults of release 1.0 that
-section 2.4 lists: window 7's first acquisition read at W = 8, and the
-configuration and snapshot handshakes under a reset. Every other register,
-port, timing figure and behaviour is that of release 1.0.
+Release 1.1 adds the read-only register SMP_STALLS at 0x001C, which counts
+the ``clk_core`` cycles in which a sample beat was offered and not taken,
+and ID reads 0x5445_5132 (Interface Specification, sections 4.2 to 4.4).
+It also mends the two faults of release 1.0 that section 2.4 lists: window
+7's first acquisition read at W = 8, and the configuration and snapshot
+handshakes under a reset. Every other register, port, timing figure and
+behaviour is that of release 1.0.
 
 The changes are made as one functional ECO on release 1.0's final routed
 database (Turbo Equalizer Specification, section 15). Release 1.0's RTL,
@@ -27,27 +27,24 @@ testbench and scripts are unchanged, the RTL and testbench changes are the
 patches in ``eco/``, and ``make eco1`` copies the changed cones into the
 released layout in two passes.
 
-The mended patch has passed its function checks (run record Run 17: the
-Mends of Release 1.1) but has not been laid out yet. The patch before the
-mends, SMP_STALLS alone, was laid out in run 16, ``make signoff
-THREADS=14`` on a clean checkout of ``2f37c58`` with an empty build folder,
-which built release 1.0's layout, the ECO, its views, the ECO
-configuration's sign-off and the own checks in one piece (run record Run
-16: the Clean Run of Release 1.1). Its verdicts are listed below, and the
-figures of sections 1.3 and 1.4 are of that layout.
+The released layout is that of run 18, ``make signoff THREADS=14`` at
+``b086c4b`` on the build of run 17, which had rebuilt release 1.0's layout
+from an empty build folder (run records Run 17: the Mends of Release 1.1,
+and Run 18: the Mended ECO of Release 1.1). Its verdicts:
 
 - ``make signoff THREADS=14``: its sign-off command (``signoff run
   signoff/walleye_teq_eco1.toml -j 12``) gave SIGNOFF PASS with 31 checks
   passed, the lock, frozen, goals, rebuilt and record checks included, and
   an empty ``signoff/pending``, and all seven own checks passed.
-- ``signoff run signoff/walleye_teq_eco1.toml --release`` on run 16's
-  build was started beside its sign-off step and stopped before its end,
-  with its first checks passed. It will run on the mended layout.
 - ``runs/signoff.csv`` holds the figures that ``--record`` wrote on run
-  15's layout, and the record checks of both runs compared with them
-  within 2%.
+  15's layout, and the record check of run 18 compared with them within
+  2%. The largest move is the setup slack, from 7.6 to 4.95 ps, against a
+  band of 18.9 ps.
+- ``signoff run signoff/walleye_teq_eco1.toml --release`` on run 18's build
+  was started beside its sign-off step and had not ended at this commit.
 
 1.2 Contents
+
 ------------
 
 The parts that release 1.1 adds to those of release 1.0 are listed below.
@@ -87,25 +84,25 @@ worst of every mode and corner.
 ===================================  =========================  ==============  ==============
 Figure                               Limit                      Release 1.0     Release 1.1
 ===================================  =========================  ==============  ==============
-Setup, ``clk_core`` at 943 ps        met at SS with OCV         +7.6 ps         +7.6 ps
+Setup, ``clk_core`` at 943 ps        met at SS with OCV         +7.6 ps         +4.95 ps
 Hold                                 met at every corner        +2.1 ps at FF   +2.1 ps at FF
-Port registers from the mean         47.2 ps                    30.0 ps at SS   29.8 ps at SS
-Clock-pin slew                       60 ps at TT                49.7 ps         49.7 ps
-Slew                                 320 ps                     304.3 ps        304.3 ps
+Port registers from the mean         47.2 ps                    30.0 ps at SS   29.6 ps at SS
+Clock-pin slew                       60 ps at TT                49.7 ps         49.4 ps
+Slew                                 320 ps                     304.3 ps        304.1 ps
 Capacitance                          Liberty limits             19.97 fF        19.97 fF
 Static drop, VDD and VSS             3% per rail                2.032%, 1.964%  2.029%, 1.962%
-Workload power                       none; SRAM power assumed   176.16 mW       176.19 mW
-Synthesized cells                    300,000                    159,254         159,756
-Placed cells                         none                       171,684         172,359
-SLVT share                           25% of instances           17.04%          17.02%
+Workload power                       none; SRAM power assumed   176.16 mW       176.25 mW
+Synthesized cells                    300,000                    159,254         160,262
+Placed cells                         none                       171,684         172,519
+SLVT share                           25% of instances           17.04%          16.99%
 Frame interval                       2,048 cycles               2,048 cycles    2,048 cycles
-Cells added, removed, moved          goals of the ECO           n/a             896, 221, 0
-Nets rerouted                        goal 35,000                n/a             4,254
+Cells added, removed, moved          goals of the ECO           n/a             1,156, 321, 0
+Nets rerouted                        goal 39,000                n/a             6,720
 DRC and LVS                          clean                      pass            pass
 ===================================  =========================  ==============  ==============
 
 Release 1.0's figures are those of run 13 and release 1.1's those of run
-16. The die (357.696 x 223.560 um), the pins and the abstract are the same
+18. The die (357.696 x 223.560 um), the pins and the abstract are the same
 in both.
 
 The function checks of the ECO configuration pass on the patched RTL: the
@@ -116,13 +113,13 @@ equivalence and the rtl check.
 --------------------------
 
 The abstract is unchanged: the same size, 177 pins and obstructions. The
-timing models change on the register port's address (setup up to 181 ps
+timing models change on the register port's inputs (setup up to 151 ps
 later at SS, against the 2.75 ns that its budget leaves), on the
-``dec_valid`` and ``smp_ready`` outputs (up to 19 ps later) and on the scan
-ports, and ``test_mode`` carries 10.1 fF instead of 5.9 fF at SS. The
-scan chains are 2,781, 2,781, 2,781, 2,780 and three times 2,764 flops on
-``clk_core`` and 202 on ``clk_reg``, and ``scan_out`` of chains 1, 2 and 3
-changes polarity. Integration Notes, section 12, gives the details.
+``dec_valid`` output (up to 18 ps later) and on the scan ports, and
+``test_mode`` carries 9.4 fF instead of 5.9 fF at SS. The scan chains are
+2,781, 2,781, 2,781, 2,780 and three times 2,764 flops on ``clk_core`` and
+204 on ``clk_reg``, and ``scan_out`` of chains 1, 2 and 3 changes
+polarity. Integration Notes, section 12, gives the details.
 
 1.5 Open items
 --------------
@@ -131,9 +128,6 @@ The open items of release 1.0 (section 2.4) hold for release 1.1 too,
 apart from its two faults, which release 1.1 mends. The ECO adds the
 following.
 
-- The mended patch has no layout yet: its synthesis, ECO passes, views,
-  sign-off with ``--record`` and ``--release``, and own checks are still to
-  run.
 - The handshake proof models ideal two-stage synchronizers. A synchronizer
   that resolves a cycle late is covered by the unit runs with wire delays
   only.
@@ -147,8 +141,8 @@ following.
 - The ECO's timing pass judges the buffers that it adds on the extraction
   of the first pass, so its own slew and setup figures on the nets that it
   splits are estimates until the final extraction, which sign-off reads.
-- The ``dec_valid`` port's setup slack in flat timing falls from 48.8 to
-  30.6 ps at SS, from four new flops on the reset synchronizer's leaf clock
+- The ``dec_valid`` port's setup slack in flat timing falls from 46.6 to
+  30.1 ps at SS, from four new flops on the reset synchronizer's leaf clock
   buffer and the new load on its reset gate.
 
 1.6 Rebuilding
@@ -159,7 +153,9 @@ layout, the ECO, the views of release 1.1, the ECO configuration's sign-off
 and the own checks. Run 16 took 6 hours 2 minutes at fourteen threads: 4 hours 11 minutes to release
 1.0's last ECO pass, 61 minutes for the ECO from the patched synthesis to
 its GDS, 16 minutes of views and 35 minutes of sign-off with the own
-checks beside it.
+checks beside it. In run 18 the ECO with the mends took 2 hours 9 minutes
+from the patched synthesis to its GDS, the views 19 minutes and the
+sign-off 61 minutes, with a second sign-off run beside it.
 ``make signoff-1.0`` builds and signs off release 1.0 alone. The thread
 count is part of each stage's key, because the router's results depend on
 it.

@@ -34,6 +34,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 15   a1b3474     1.1 ECO, sign-off (pass)     +7.6         0         +2.1      n/a       0          56%    ``r15_eco1_run.rst``
 16   2f37c58     1.1 clean, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r16_clean_run.rst``
 17   8ea267a     ECO pass 2 (stopped)         -16.6        -70       n/a       0         0          56%    ``r17_mends.rst``
+18   b086c4b     1.1 mended, sign-off (pass)  +4.95        0         +2.1      0         0          56%    ``r18_mended_eco.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -128,3 +129,10 @@ empty build folder, the start of the release 1.1 ECO with the mends. Its
 figures are the flow's final report before the ECO passes (setup WNS and
 TNS at SS), its overflow that of the global route, its DRC count the
 router's and its area the flow's. It was stopped in its second ECO pass.
+
+Run 18 is ``make signoff THREADS=14`` at ``b086c4b`` on run 17's build
+folder, which ran release 1.0's last three ECO passes and the release 1.1
+ECO with the mends, its views, the ECO configuration's sign-off and the own
+checks. Its figures are sign-off's on the ECO's layout (worst of every mode
+and corner), its DRC count the router's and its area the flow's final
+report. Its overflow is that of run 17's global route.
