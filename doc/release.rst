@@ -40,8 +40,10 @@ and Run 18: the Mended ECO of Release 1.1). Its verdicts:
   15's layout, and the record check of run 18 compared with them within
   2%. The largest move is the setup slack, from 7.6 to 4.95 ps, against a
   band of 18.9 ps.
-- ``signoff run signoff/walleye_teq_eco1.toml --release`` on run 18's build
-  was started beside its sign-off step and had not ended at this commit.
+- ``signoff run signoff/walleye_teq_eco1.toml -j 4 --release`` on run 18's
+  build, from a clone with run 18's views and frozen table: SIGNOFF PASS,
+  31 checks passed, with the release bars, under which an open item
+  fails.
 
 1.2 Contents
 

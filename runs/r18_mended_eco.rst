@@ -154,7 +154,10 @@ eco1-units`` answers. The own checks passed::
 ``make signoff`` ended at 08:30 UTC with exit status 0, 6 hours 16 minutes
 after the start. A second sign-off run with ``--release`` (``-j 4``,
 lowest priority, its own output folder, from a clone of the tree with run
-18's views and frozen table) was started at 07:33 beside the sign-off step.
+18's views and frozen table) was started at 07:33 beside the sign-off step
+and passed at 09:23 UTC (its DRC check, queued behind the others at four jobs, ended last)::
+
+  SIGNOFF PASS walleye_teq_eco1: 31 passed; not applicable: antenna, levels, faults
 
 5 Against release 1.0 and run 16
 ================================
@@ -195,7 +198,6 @@ columns above come from them.
 6 Not run
 =========
 
-- The ``--release`` run had not ended at the commit of this record.
 - ``--record`` was not run on run 18's layout. The record check compared
   with the figures that ``--record`` wrote on run 15's layout.
 - Release 1.1's views were not read into a parent design; the view checks

@@ -17,7 +17,8 @@ picture is `runs/layout.png`.
 
 **Release 1.1 is signed off.** One `make signoff THREADS=14` (run 18, commit `b086c4b`, resumed
 on run 17's build of release 1.0's layout from an empty build folder) gave **SIGNOFF PASS** with
-31 checks passed and all seven own checks (record `runs/r18_mended_eco.rst`).
+31 checks passed and all seven own checks (record `runs/r18_mended_eco.rst`), and `signoff run
+signoff/walleye_teq_eco1.toml --release` on the same build gave SIGNOFF PASS with 31 checks passed.
 Release 1.0 stays signed off by `make signoff-1.0` (run 13, `080f6e9`; `--release` passed), and
 its release note lists its two faults as open.
 
