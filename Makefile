@@ -101,49 +101,63 @@ CI_FLOW            = FLOW_VARIANT=$(CI_VARIANT) THREADS=$(CI_FLOW_THREADS) SKIP_
 # and release 1.0's bench runs unchanged on its own RTL. The early
 # run waits for them, to keep within THREADS, and then runs beside the own
 # checks of the placed database. The single-threaded crossing proof takes the
-# flow's threads once placement is done. Each of the eleven steps writes its
-# result to build/ci/results, and the recipe closes on one count line of
-# passed and failed steps, so that a step that did not report counts as
-# failed.
+# flow's threads once placement is done.
+#
+# Each step writes its own log in build/ci and its result to build/ci/results.
+# The output holds only the progress, the summary lines of each step, the
+# tail of a failed step's log and a closing count line of passed and failed
+# steps, in which a step that did not report counts as failed.
+CI_STEPS := model-check stamps-test bench eco1-proof eco1-units eco1-bench \
+            flow eco1-handshake early ci-place check-floorplan
+
 .PHONY: ci ci-odb
 ci:
 	@mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory eco1-src
+	@$(MAKE) --no-print-directory eco1-src > $(CI_LOGS)/eco1-src.log 2>&1 \
+	  || { tail -30 $(CI_LOGS)/eco1-src.log; echo "make ci: eco1-src failed, no step run"; exit 1; }
 	@results=$(CI_LOGS)/results; rm -f $$results; touch $$results; \
 	step() { name=$$1; shift; \
-	  if "$$@"; then echo "pass $$name" >> $$results; else echo "fail $$name" >> $$results; return 1; fi; }; \
-	{ step model-check $(MAKE) --no-print-directory model-check || true; \
-	  step stamps-test $(MAKE) --no-print-directory stamps-test || true; \
+	  if "$$@" > $(CI_LOGS)/$$name.log 2>&1; then result=pass; else result=fail; fi; \
+	  echo "$$result $$name" >> $$results; \
+	  echo "make ci: $$name $${result}ed, log in $(CI_LOGS)/$$name.log"; }; \
+	{ step model-check $(MAKE) --no-print-directory model-check; \
+	  step stamps-test $(MAKE) --no-print-directory stamps-test; \
 	  step bench signoff run $(SIGNOFF_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench \
-	    --out build/signoff/ci || true; \
-	  step eco1-proof $(MAKE) --no-print-directory eco1-proof || true; \
-	  step eco1-units $(MAKE) --no-print-directory eco1-units || true; \
+	    --out build/signoff/ci; \
+	  step eco1-proof $(MAKE) --no-print-directory eco1-proof; \
+	  step eco1-units $(MAKE) --no-print-directory eco1-units; \
 	  step eco1-bench signoff run $(ECO1_CFG) -j $(CI_CHECK_THREADS) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci_eco1 || true; } > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
-	echo "make ci: model tests and function checks running, log in $(CI_LOGS)/function.log"; \
-	placed=yes; \
-	step flow $(MAKE) ci-odb $(CI_FLOW) || placed=no; \
-	{ step eco1-handshake $(MAKE) --no-print-directory eco1-handshake || true; } > $(CI_LOGS)/handshake.log 2>&1 & handshake=$$!; \
+	    --out build/signoff/ci_eco1; } & function=$$!; \
+	echo "make ci: model tests and function checks running beside the flow"; \
+	step flow $(MAKE) ci-odb $(CI_FLOW); \
+	{ step eco1-handshake $(MAKE) --no-print-directory eco1-handshake; } & handshake=$$!; \
 	wait $$function || true; \
-	cat $(CI_LOGS)/function.log; \
-	if [ $$placed = yes ]; then \
+	if grep -qx 'pass flow' $$results; then \
 	  { step early signoff run $(SIGNOFF_CFG) -j $(CI_EARLY_THREADS) --early $(CI_ODB) \
-	    --out build/signoff/early || true; } > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
-	  step ci-place $(MAKE) ci-place $(CI_FLOW) || true; \
-	  step check-floorplan $(MAKE) check-floorplan $(CI_FLOW) || true; \
+	    --out build/signoff/early; } & early=$$!; \
+	  step ci-place $(MAKE) ci-place $(CI_FLOW); \
+	  step check-floorplan $(MAKE) check-floorplan $(CI_FLOW); \
 	  wait $$early || true; \
-	  cat $(CI_LOGS)/early.log; \
 	else \
-	  for name in early ci-place check-floorplan; do echo "fail $$name (not run: no placed database)" >> $$results; done; \
+	  for name in early ci-place check-floorplan; do \
+	    echo "fail $$name" >> $$results; \
+	    echo "not run: no placed database" > $(CI_LOGS)/$$name.log; \
+	  done; \
 	fi; \
 	wait $$handshake || true; \
-	tail -12 $(CI_LOGS)/handshake.log; \
-	passed=$$(grep -c '^pass' $$results || true); \
-	failed=$$(grep -c '^fail' $$results || true); \
-	if [ $$((passed + failed)) -ne 11 ]; then echo "make ci: $$((passed + failed)) of 11 steps reported"; failed=$$((11 - passed)); fi; \
-	if [ $$failed -ne 0 ]; then echo "make ci: FAIL ($$(grep '^fail' $$results | cut -d' ' -f2 | paste -sd' ' || true))"; \
-	else echo "make ci: PASS"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo; \
+	echo "make ci: results"; \
+	passed=0; failed=0; \
+	for name in $(CI_STEPS); do \
+	  if grep -qx "pass $$name" $$results; then result=pass; passed=$$((passed + 1)); \
+	  else result=fail; failed=$$((failed + 1)); fi; \
+	  echo "$$result  $$name"; \
+	  grep -E '^(PASS|FAIL|N/A) +[a-z]+ |^[0-9]+ of [0-9]+ tests|^CI PLACE|^[a-z0-9_-]+: (PASS|FAIL)' \
+	    $(CI_LOGS)/$$name.log 2>/dev/null | sed 's/^/    /' || true; \
+	  if [ $$result = fail ]; then tail -25 $(CI_LOGS)/$$name.log 2>/dev/null | sed 's/^/    | /' || true; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "make ci: FAIL"; else echo "make ci: PASS"; fi; \
+	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 ci-odb: platform

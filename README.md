@@ -144,11 +144,12 @@ with the SMP_STALLS proofs, the crossing unit runs and the handshake proof, the 
 global placement with its constraint, macro and supply
 checks, the floorplan check, and the early sign-off run on the placed database. Coverage and
 mutants run on the patched copy only, which holds all of release 1.0's frozen RTL and testbench. The model tests and function checks run on four threads beside
-the flow, which has two, and their log is kept in `build/ci`. The flow runs in the variant `ci` with
+the flow, which has two. The flow runs in the variant `ci` with
 the floorplan, macros, pins, grid, scan and constraints of the base flow, but its global placement
 leaves out the timing repair and its stages write no timing reports, so its database is not the one
-that is signed off. Each of these eleven steps records its result, and `make ci` closes on one
-line with the number of steps passed and failed (`ci: 11 passed, 0 failed`).
+that is signed off. Each of these eleven steps writes its own log in `build/ci` and records its
+result. `make ci` prints the summary lines of each step and the tail of the log of any step that
+failed, and closes on one line with the number of steps passed and failed (`11 passed, 0 failed`).
 
 | Command | What it does |
 |---|---|
