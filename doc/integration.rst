@@ -189,12 +189,67 @@ feed points every 10 x 15 um.
 
 ``clk_core`` and ``clk_reg`` need no phase or frequency relation. Both must
 run while a reset is asserted and for 8 ``clk_reg`` periods after it, and
-both run at 100 MHz in scan shift. At other times either clock may stop. The
-figures that the Interface Specification gives in ``clk_reg`` periods and in
-ns (sections 4.3, 5.2 and 6.3) hold at the functional clocks, counted while
-both clocks run. At a 5 ns ``clk_reg`` they hold for ``clk_core`` periods up
-to 1.11 ns, which the 30 ns of section 6.3 sets, with one late resolution at
-every synchronizer.
+both run at 100 MHz in scan shift. At other times either clock may stop.
+
+The figures that the Interface Specification gives in ``clk_reg`` periods and
+in ns (sections 4.3, 4.4, 5.2 and 6.3) are counted while both clocks run.
+They hold at a 5 ns ``clk_reg`` for ``clk_core`` periods up to 1.03 ns, which
+the times of section 6.3 set, and for any delay up to the 943 ps that the
+constraints allow on each crossing and from each reset pin to its
+synchronizer. Sections 4.3 and 6.3 give each time for synchronizers that
+resolve at the first edge that samples a change and for one late resolution
+at every synchronizer. The 12 periods of section 5.2 hold in both cases. An
+edge count after a reset pin changes starts at the first edge that the change
+reaches, so an edge that comes less than that path delay after the pin is not
+counted. From ``rst_core_n`` to the register block's synchronizer the path
+runs through the core reset synchronizer and two bounded paths, about 1.9 ns.
+
+The bounds are derived below by counting the edges of the handshakes in the
+RTL, with Tr the ``clk_reg`` period, Tc the ``clk_core`` period and d the
+delay of each crossing and of each reset pin's path. The factor a is 0 for
+resolution at the first edge and 1 for one late resolution. K is the number
+of ``clk_reg`` periods from a toggle's launch to the first edge that samples
+its returned acknowledge, K = ceil((2d + (3 + a) Tc) / Tr). In the range above
+it is 1 at the first edge, and late it is 2 once d exceeds 614 ps at 943 ps.
+
+The first beat after a core reset waits for a chain of crossings. When the
+last transfer left the configuration toggle at 1, the register block sees
+the reset through its synchronizer and clears the toggle, the core follows
+the clear without a copy and returns its acknowledge, and the register block
+launches the first transfer once it has seen that acknowledge and the core
+out of reset, whichever comes later. A transfer still in flight when the
+register block sees the reset must end before the clear. The core copies the
+bus on the second cycle after its synchronizer sees the toggle, and raises
+``smp_ready``. A snapshot crosses with the same handshake, so its age at a
+read is one handshake period and the delay of its acknowledge. When both
+resets are held for the minimum length and the synchronizers resolve late,
+the register block can clear the snapshot toggle after the releases, and the
+core answers that clear before the first request. The worst cases are listed
+below in ns, with d at 943 ps, except for the snapshot age at the first
+edge, which is largest for short crossings.
+
+====================================  ===================================  ==========  ========  ========
+Figure                                Bound                                First edge  Late      Late
+                                                                           0.943 ns    0.943 ns  1.03 ns
+====================================  ===================================  ==========  ========  ========
+First beat after ``rst_core_n``       (3 + K + 2a) Tr + (2 + a) Tc + 3d,   24.7        40.7      40.9
+(section 6.3)                         or (3 + a) Tr + (7 + 2a) Tc + 3d
+                                      when larger
+Same, with a transfer in flight       (3 + 2K + 3a) Tr + (2 + a) Tc + 3d   29.7        55.7      55.9
+Snapshot age at a read (section 4.3)  (6 + 2a) Tr - (2 + a) Tc - d for     28.1        45.9      45.9
+                                      K = 1, (7 + 2a) Tr + d for K = 2
+First snapshot after ``rst_reg_n``    (6 + K + 2a) Tr + d                  35.9        50.9      50.9
+First snapshot after ``rst_core_n``   (6 + K + 2a) Tr + (2 + a) Tc + 2d    38.8        54.7      55.0
+First snapshot after both resets      the row above, or                    38.8        59.1      58.8
+                                      (5 + 2K + 3a) Tr - 3Tc + 2d
+                                      when larger
+Write to a frame start (section 5.2)  (K' + a + 2) Tr + (5 + a) Tc + d     25.7        31.6      32.1
+====================================  ===================================  ==========  ========  ========
+
+K' is K with one more Tc in its numerator, because the core acknowledges a
+copy one cycle later than a clear, and it is 2 in every column. Above
+1.038 ns K becomes 2 at the first edge, and a transfer in flight can then
+delay the first beat past the 30 ns of section 6.3.
 
 The insertion delay from the clock pin to the register clock pins is given
 below for the rising edge, without derate, as the timing models carry it in
@@ -354,7 +409,8 @@ Release ``rst_reg_n``                    a request raised at once is performed a
 Release ``rst_core_n``                   ``smp_ready`` stays low until the first configuration
                                          transfer after the reset, within 30 ns of the release
                                          once the register block has been out of reset for 8
-                                         ``clk_reg`` periods
+                                         ``clk_reg`` periods (41 or 56 ns with late
+                                         synchronizer resolution, section 5)
 Write a configuration register           in effect for frames that start at least 12 ``clk_reg``
                                          periods after its ``reg_ack``
 =======================================  ==========================================================

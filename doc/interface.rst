@@ -222,7 +222,9 @@ that cross to ``clk_reg`` as one snapshot in a continuous handshake, about
 one snapshot every three ``clk_reg`` periods. A read returns the latest
 snapshot. Once both resets have been released for 8 ``clk_reg`` periods, that
 snapshot is never older than 8 ``clk_reg`` periods at the read edge, so a
-read at least 8 periods after a counter changed returns the new count. The
+read at least 8 periods after a counter changed returns the new count. When
+the synchronizers resolve one edge late, these figures are 12 periods after
+the release and 10 periods of age. The
 four counters and STATUS of one snapshot are consistent with each other,
 but two reads may see two snapshots.
 
@@ -236,8 +238,9 @@ left reset, which holds the counts since the reset.
 
 A register block reset clears the copies but not the core counters. After
 ``rst_reg_n`` the counters and STATUS read 0 until the first snapshot after
-the release, which arrives about six ``clk_reg`` edges after it and returns
-the counts that the core kept through the reset.
+the release, which arrives about six ``clk_reg`` edges after it (nine when
+the synchronizers resolve late) and returns the counts that the core kept
+through the reset.
 
 4.4 Sample stall count
 ----------------------
@@ -359,10 +362,14 @@ Reset           First access
 ==============  ============================================================================
 ``rst_core_n``  A sample beat offered at once waits with ``smp_ready`` low. It is taken
                 once the configuration has arrived, within 30 ns of the release when the
-                register block has been out of reset for 8 ``clk_reg`` periods, and is
-                then handled by the rules of section 2.1 (dropped unless it is a frame
-                start). ``dec_valid`` stays low until a frame has been decoded. A register
-                access is performed normally, and the counters read 0.
+                register block has been out of reset for 8 ``clk_reg`` periods. When the
+                synchronizers resolve one edge late, it is taken within 41 ns, or within
+                56 ns when a configuration register was written or ``rst_reg_n`` was
+                released in the 8 ``clk_reg`` periods before ``rst_core_n`` fell or while
+                it was low. The beat is then handled by the rules of section 2.1 (dropped
+                unless it is a frame start). ``dec_valid`` stays low until a frame has
+                been decoded. A register access is performed normally, and the counters
+                read 0.
 ``rst_reg_n``   A request raised at once is performed at the third ``clk_reg`` edge after
                 the release (the fourth when the release falls inside the synchronizer's
                 recovery window), and ``reg_ack`` rises after that edge. The first

@@ -89,6 +89,10 @@ release path of the row decoder, 2.6 ps below release 1.0's worst.
   synchronizer that resolves a cycle late is covered by the unit runs with delays only. The
   top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
   acquisition word change no decision when that word is lost, so they stand as decode checks.
+- The times after a reset with one late resolution at every synchronizer (Interface
+  Specification, sections 4.3 and 6.3) are bounds derived by counting the handshakes' edges in
+  the RTL (integration notes, section 5). No committed testbench measures them; the crossing unit
+  runs check the handshake rules under random late resolution, not the times.
 - The ECO's detailed routing stops on a pin access error (DRT-1231) at its third iteration, each
   time on a pin of an unchanged register, which keeps its preferred access point in the database.
   On run 9's routed layout the first ECO pass stops twice, on the same two pins in runs 9 to
