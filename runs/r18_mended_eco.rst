@@ -188,7 +188,32 @@ The plan's goals hold: 0 cells moved, 1,156 cells added against 1,300 and
 6,720 nets rerouted against 39,000. The worst setup path of run 18 is
 ``u_ctrl.sphase[0]`` to ``u_pdec.u_row.decide_hold[355]/D`` at +4.95 ps,
 between two registers of release 1.0, against +7.6 ps on release 1.0 and
-run 16. Its cause was not traced.
+run 16.
+
+Its cause was traced after the run with ``scripts/trace_path.tcl`` (flat
+timing at SS with the flow's final SDC and SPEF of each layout, from
+``u_ctrl.sphase[0]/CLK`` to ``u_pdec.u_row.decide_hold[355]/D``). The
+register ``u_ctrl.sphase[0]`` drives the new cones of the mends through the
+timing pass's load buffer ``eco1_load_225859`` (BUFx2, feeding
+``eco1__156797_`` and ``eco1__156885_``), a sixth load on its output. The
+extra 1.5 fF slows the register and its slew slows the next buffer, and the
+rerouted wire after that buffer carries 0.9 fF more. The capture clock
+moved by 0.1 ps. The stages that changed are listed below.
+
+===============================  =======================  =======================
+Stage                            Release 1.0 (eco2)       Run 18
+===============================  =======================  =======================
+``u_ctrl.sphase[0]/QN`` load     5 pins, 14.85 fF         6 pins, 16.32 fF
+``u_ctrl.sphase[0]/QN`` delay    80.43 ps, slew 61.0 ps   82.37 ps, slew 65.7 ps
+``place14428/Y`` delay           38.77 ps, 27.83 fF       40.14 ps, 28.74 fF
+``_154243_/Y`` delay             65.46 ps                 65.90 ps
+Data arrival                     1,282.58 ps              1,286.48 ps
+Slack                            +8.73 ps                 +4.95 ps
+===============================  =======================  =======================
+
+The path lost 3.8 ps, and release 1.0's worst sign-off path was another one
+at +7.6 ps, so the gap between the two worst figures is 2.6 ps. The slack of
+run 18 in this trace equals sign-off's.
 
 The flat ``dec_valid`` trace of release 1.0 gives 46.6 ps where the one of
 run 15's layout, in a session whose script was not kept, gave 48.8 ps. The
@@ -202,5 +227,3 @@ columns above come from them.
   with the figures that ``--record`` wrote on run 15's layout.
 - Release 1.1's views were not read into a parent design; the view checks
   of ``make views`` compare them with the block's own layout only.
-- The cause of the 2.6 ps lower setup slack on the row decoder's path was
-  not traced.

@@ -81,7 +81,10 @@ at `b086c4b` against run 13; records `runs/r18_mended_eco.rst` and `runs/r13_cle
 | Frozen layout | n/a | 0 cells moved, 1,156 added (goal 1,300), 321 removed, 6,720 nets rerouted (goal 39,000) |
 
 The worst setup path of release 1.1 (`u_ctrl.sphase[0]` to `u_pdec.u_row.decide_hold[355]`) is a
-release path of the row decoder, 2.6 ps below release 1.0's worst.
+release path of the row decoder, 2.6 ps below release 1.0's worst. Its start register drives the
+mends' new cones through one load buffer of the timing pass, which slows it by 1.9 ps and the next
+buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, record
+`runs/r18_mended_eco.rst`).
 
 ## Open
 
