@@ -36,10 +36,13 @@ and Run 18: the Mended ECO of Release 1.1). Its verdicts:
   signoff/walleye_teq_eco1.toml -j 12``) gave SIGNOFF PASS with 31 checks
   passed, the lock, frozen, goals, rebuilt and record checks included, and
   an empty ``signoff/pending``, and all seven own checks passed.
-- ``runs/signoff.csv`` holds the figures that ``--record`` wrote on run
-  15's layout, and the record check of run 18 compared with them within
-  2%. The largest move is the setup slack, from 7.6 to 4.95 ps, against a
-  band of 18.9 ps.
+- The record check of run 18 compared with the figures that ``--record``
+  wrote on run 15's layout, within 2%. The largest move was the setup
+  slack, from 7.6 to 4.95 ps, against a band of 18.9 ps. ``signoff run
+  signoff/walleye_teq_eco1.toml -j 10 --record`` on run 18's build then
+  gave SIGNOFF PASS with 30 checks passed and wrote run 18's 14 figures to
+  ``runs/signoff.csv`` (setup 4.951 ps, hold 2.133 ps, 176.25 mW, 160,262
+  synthesized cells).
 - ``signoff run signoff/walleye_teq_eco1.toml -j 4 --release`` on run 18's
   build, from a clone with run 18's views and frozen table: SIGNOFF PASS,
   31 checks passed, with the release bars, under which an open item

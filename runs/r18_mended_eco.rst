@@ -220,10 +220,17 @@ run 15's layout, in a session whose script was not kept, gave 48.8 ps. The
 new sessions read only the SS libraries and the flow's final SDC, and both
 columns above come from them.
 
+``signoff run signoff/walleye_teq_eco1.toml -j 10 --record --out
+build/signoff/eco1_record`` was run afterwards on the same build, from a
+clone with run 18's views and frozen table (16:41 to 17:52 UTC)::
+
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS walleye_teq_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+``runs/signoff.csv`` now holds run 18's figures for ``walleye_teq_eco1``.
+
 6 Not run
 =========
 
-- ``--record`` was not run on run 18's layout. The record check compared
-  with the figures that ``--record`` wrote on run 15's layout.
 - Release 1.1's views were not read into a parent design; the view checks
   of ``make views`` compare them with the block's own layout only.
