@@ -11,6 +11,12 @@
 #
 # The tasks named after one property assert it alone. They are run on faulty
 # copies of the RTL, where each must fail.
+#
+# The late tasks read eco/proof/teq_sync_late.sv and teq_reset_sync_late.sv in
+# place of the two synchronizers, so that a first stage can resolve one edge
+# late. Each carries the name of its ideal task as a tag and shares its lines.
+# Their free bits are flattened into the top, because the trace of an abc
+# engine names them otherwise than the SMT model does and cannot be written.
 [tasks]
 prove
 bmc
@@ -21,6 +27,14 @@ snap_settled    one
 snap_fresh      one
 ready_fresh     one
 first_transfer  one
+
+prove_late           prove late
+copy_settled_late    one late copy_settled
+copy_whole_late      one late copy_whole
+snap_settled_late    one late snap_settled
+snap_fresh_late      one late snap_fresh
+ready_fresh_late     one late ready_fresh
+first_transfer_late  one late first_transfer
 
 [options]
 multiclock on
@@ -48,18 +62,26 @@ ready_fresh: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv ha
 first_transfer: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=6
 cover: chformal -assert -remove
 prep -top handshake
+late: flatten
 
 [files]
-build/eco1/src/rtl/teq_reset_sync.sv
-build/eco1/src/rtl/teq_sync.sv
+~late: build/eco1/src/rtl/teq_reset_sync.sv
+~late: build/eco1/src/rtl/teq_sync.sv
+late:  teq_reset_sync.sv eco/proof/teq_reset_sync_late.sv
+late:  teq_sync.sv       eco/proof/teq_sync_late.sv
 build/eco1/src/rtl/teq_ctrl.sv
 build/eco1/src/rtl/teq_regs.sv
 eco/proof/handshake.sv
 
-# read_slang has no global clock, so the flop clocked at every solver step is
-# read with the Verilog frontend
+# read_slang has no global clock and no $anyseq, so the flop clocked at every
+# solver step and the free bit of the late models are read with the Verilog
+# frontend
 [file handshake_step.v]
 module handshake_step (input d, output reg q);
   initial q = 1'b0;
   always @($global_clock) q <= d;
+endmodule
+
+module handshake_free (output q);
+  assign q = $anyseq;
 endmodule
