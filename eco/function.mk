@@ -140,8 +140,16 @@ endef
 # fail the properties that they break: a launch that does not wait for the
 # acknowledge, a status copy that does not wait for its snapshot, and a core
 # that writes the snapshot bus at every edge.
+#
+# The late tasks prove each property again with synchronizers whose first
+# stage may resolve one edge late, and the faulty copies must fail them too.
+# snap_fresh is left out because it does not hold there. When the core reset
+# pin falls just before a clk_reg edge, and the next clk_core edge changes the
+# acknowledges, that edge can take the acknowledges and resolve core_rst_n
+# late. u_regs then copies a status for which no snapshot was taken.
 ECO1_HANDSHAKE      := eco/proof/handshake.sby
 ECO1_HANDSHAKE_OUT  := build/eco1/handshake
+ECO1_LATE_TASKS     := copy_settled_late copy_whole_late snap_settled_late ready_fresh_late first_transfer_late
 ECO1_PENDING_FAULT  := s/ \& ~cfg_pending \& ~cfg_clear/ \& ~cfg_clear/
 ECO1_ARRIVED_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
 ECO1_WRITE_FAULT    := s/if (rst_n \&\& (snap_req_sync != snap_ack)) begin/if (rst_n) begin/
@@ -159,10 +167,15 @@ eco1-handshake: eco1-src
 	sby -f $(ECO1_HANDSHAKE) -d $(ECO1_HANDSHAKE_OUT)/cover cover
 	test $$(grep -c 'summary:   reached cover statement' $(ECO1_HANDSHAKE_OUT)/cover/logfile.txt) -eq 6
 
-	$(call eco1_handshake_fault,pending,teq_regs,$(ECO1_PENDING_FAULT),copy_settled copy_whole)
-	$(call eco1_handshake_fault,arrived,teq_regs,$(ECO1_ARRIVED_FAULT),snap_settled snap_fresh)
-	$(call eco1_handshake_fault,write,teq_ctrl,$(ECO1_WRITE_FAULT),snap_settled)
-	@echo "eco1-handshake: PASS (the properties hold, every cover is reached, and each faulty copy fails)"
+	for task in $(ECO1_LATE_TASKS); do \
+	  sby -f $(ECO1_HANDSHAKE) -d $(ECO1_HANDSHAKE_OUT)/$$task $$task || exit 1; \
+	  grep -q 'DONE (PASS, rc=0)' $(ECO1_HANDSHAKE_OUT)/$$task/logfile.txt || exit 1; \
+	done
+
+	$(call eco1_handshake_fault,pending,teq_regs,$(ECO1_PENDING_FAULT),copy_settled copy_whole copy_settled_late copy_whole_late)
+	$(call eco1_handshake_fault,arrived,teq_regs,$(ECO1_ARRIVED_FAULT),snap_settled snap_fresh snap_settled_late)
+	$(call eco1_handshake_fault,write,teq_ctrl,$(ECO1_WRITE_FAULT),snap_settled snap_settled_late)
+	@echo "eco1-handshake: PASS (the properties hold, all but snap_fresh also with late synchronizers, every cover is reached, and each faulty copy fails)"
 
 # $(1) name, $(2) unit, $(3) the change as a sed command, $(4) the tasks that
 # must fail
