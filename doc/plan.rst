@@ -1781,3 +1781,24 @@ mends fails ``copy_settled``, ``copy_whole``, ``ready_fresh`` and
 in the run record of the mends. Synchronizers are ideal two-stage flops
 there, and wire delays enter only as the two edges of settling, which the
 unit runs above check with delays.
+
+The tasks ending in ``_late`` prove the properties again with models of
+late resolution (``eco/proof/teq_sync_late.sv`` and
+``teq_reset_sync_late.sv``). A synchronizer bit that changed since the last
+edge may keep its old first stage for one edge, each bit on its own, as long
+as neither clock has made two transitions since the change, because the
+aperture of a flop is taken to be shorter than half of either period. A
+reset synchronizer may leave its first stage low for one edge after the
+release. ``copy_settled``, ``copy_whole``, ``snap_settled``, ``ready_fresh``
+and ``first_transfer`` hold there, and the three faulty copies fail them.
+``snap_fresh`` does not hold. When ``rst_core_n`` falls just before a
+``clk_reg`` edge and the next ``clk_core`` edge changes the snapshot
+acknowledge, which follows the request in reset without a snapshot, that
+edge can take the acknowledge and resolve the core reset late. ``u_regs``
+then copies ``snap_bus`` for a request that took no snapshot. The bus is
+written only when a snapshot is taken, so it still holds the snapshot that
+the status copy already holds, and the copy changes no register. This is
+argued from the RTL and is listed as a miss of the proof. Two changes that
+break the clear of a toggle left at 1 (the faulty copy of the unit runs
+and a launch that ignores the clear) pass every property of the proof, ideal
+and late, so the unit runs remain the test for them.

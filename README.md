@@ -34,7 +34,8 @@ unchanged.
 The mends' own checks pass (record `runs/r17_mends.rst`): the ECO configuration's bench (16 of 16,
 with 14 model frames on every window's acquisition words), the crossing unit runs with 40 to
 900 ps on every crossing bit at 943 to 6,000 ps `clk_core` (`make eco1-units`), a PDR proof of
-both handshakes with free clocks and resets (`make eco1-handshake`), and the SMP_STALLS proofs
+both handshakes with free clocks and resets, again with late synchronizer resolution (`make
+eco1-handshake`, five of six properties there), and the SMP_STALLS proofs
 (`make eco1-proof`). The new tests fail on the patch without the mends, and the handshake proof
 fails four of its six properties there.
 
@@ -88,9 +89,13 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
 
 ## Open
 
-- The mends' residual cases: the handshake proof models ideal two-stage synchronizers, and a
-  synchronizer that resolves a cycle late is covered by the unit runs with delays only. The
-  top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
+- The mends' residual cases: the handshake proof holds with ideal synchronizers, and its late
+  tasks, in which every synchronizer bit may resolve one edge late, prove five of its six
+  properties. `snap_fresh` fails there: at a core reset that `u_regs` resolves late it can copy
+  `snap_bus` for a request that took no snapshot. The bus then still holds the snapshot already
+  copied, so no status register changes; this is argued from the RTL (specification, section
+  15.8). The faulty clear of a toggle left at 1 passes every property of the proof and is caught
+  by the unit runs only. The top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
   acquisition word change no decision when that word is lost, so they stand as decode checks.
 - The times after a reset with one late resolution at every synchronizer (Interface
   Specification, sections 4.3 and 6.3) are bounds derived by counting the handshakes' edges in
