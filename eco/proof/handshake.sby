@@ -17,6 +17,13 @@
 # late. Each carries the name of its ideal task as a tag and shares its lines.
 # Their free bits are flattened into the top, because the trace of an abc
 # engine names them otherwise than the SMT model does and cannot be written.
+#
+# snap_same asserts that a copy which answers no snapshot changes no status
+# register. It is not part of prove, as snap_fresh implies it there.
+# snap_same_late fails on the release 1.1 RTL. The late copy loads the last
+# bus value into status registers that read zero, which is the power-on value
+# of snap_bus (it has no reset) or a snapshot that u_regs let in without a
+# copy during its own reset.
 [tasks]
 prove
 bmc
@@ -27,6 +34,7 @@ snap_settled    one
 snap_fresh      one
 ready_fresh     one
 first_transfer  one
+snap_same       one
 
 prove_late           prove late
 copy_settled_late    one late copy_settled
@@ -35,6 +43,7 @@ snap_settled_late    one late snap_settled
 snap_fresh_late      one late snap_fresh
 ready_fresh_late     one late ready_fresh
 first_transfer_late  one late first_transfer
+snap_same_late       one late snap_same
 
 [options]
 multiclock on
@@ -60,6 +69,7 @@ snap_settled: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv h
 snap_fresh: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=4
 ready_fresh: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=5
 first_transfer: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=6
+snap_same: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=7
 cover: chformal -assert -remove
 prep -top handshake
 late: flatten

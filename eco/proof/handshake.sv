@@ -58,8 +58,9 @@ endmodule
 // Crossings of u_regs and u_ctrl
 // ============================================================================
 
-// CHECK selects the properties that are asserted. 0 asserts all of them, and
-// 1 to 6 assert one alone, for the runs on faulty copies.
+// CHECK selects the properties that are asserted. 0 asserts the first six,
+// and 1 to 7 assert one alone. Property 7 is left out of 0 because with ideal
+// synchronizers it follows from property 4, and with late ones it fails.
 module handshake #(
   parameter int CHECK = 0
 ) (
@@ -357,6 +358,18 @@ module handshake #(
     status_stale     <= status_load && !snap_answered_next;
   end
 
+  // A copy that answers no snapshot can follow a core reset that u_regs sees
+  // late. Such a copy must load the status that the registers already hold.
+  logic [128:0] status_held;
+  logic         status_changed = 1'b0;
+
+  assign status_held = {u_regs.status_smp_stalls, u_regs.status_cfg_ready, u_regs.status_sof_errors,
+                        u_regs.status_frames_out, u_regs.status_frames_in};
+
+  always_ff @(posedge clk_reg) begin
+    status_changed <= status_load && !snap_answered_next && snap_bus != status_held;
+  end
+
   // --------------------------------------------------------------------------
   // First copy after a core reset
   // --------------------------------------------------------------------------
@@ -428,6 +441,8 @@ module handshake #(
       assert (!ready_stale);
     if (CHECK == 0 || CHECK == 6)
       assert (!first_checked || cfg_bus == CFG_RESET);
+    if (CHECK == 7)
+      assert (!status_changed);
   end
 
   // --------------------------------------------------------------------------
