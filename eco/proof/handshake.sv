@@ -59,8 +59,8 @@ endmodule
 // ============================================================================
 
 // CHECK selects the properties that are asserted. 0 asserts the first six,
-// and 1 to 7 assert one alone. Property 7 is left out of 0 because with ideal
-// synchronizers it follows from property 4, and with late ones it fails.
+// and 1 to 8 assert one alone. Properties 7 and 8 are left out of 0 because
+// with ideal synchronizers they follow from property 4.
 module handshake #(
   parameter int CHECK = 0
 ) (
@@ -370,6 +370,17 @@ module handshake #(
     status_changed <= status_load && !snap_answered_next && snap_bus != status_held;
   end
 
+  // The next clk_reg edge must find the core reset or the register block
+  // reset, and clear the status registers. A value that no snapshot of the
+  // current request supplied is then held for one clk_reg period at most.
+  logic status_due = 1'b0;
+  logic status_kept = 1'b0;
+
+  always_ff @(posedge clk_reg) begin
+    status_due  <= status_stale;
+    status_kept <= status_stale && reg_rst_n && u_regs.core_alive;
+  end
+
   // --------------------------------------------------------------------------
   // First copy after a core reset
   // --------------------------------------------------------------------------
@@ -443,6 +454,8 @@ module handshake #(
       assert (!first_checked || cfg_bus == CFG_RESET);
     if (CHECK == 7)
       assert (!status_changed);
+    if (CHECK == 8)
+      assert (!status_kept && !(status_due && status_held != '0));
   end
 
   // --------------------------------------------------------------------------
