@@ -1767,15 +1767,21 @@ Property            Statement
                     ``u_regs`` last saw the core in reset
 ``first_transfer``  the first launch after a register block reset carries the
                     reset values unless a write was accepted before it
+``snap_same``       a status copy that answers no snapshot changes no status
+                    register
+``snap_brief``      after such a copy the next ``clk_reg`` edge clears the status
+                    registers
 ==================  ==============================================================
 
 k-induction on z3 does not close, because the free clocks admit long stalls
 from unreachable states. The covers reach each copy, a copy of a transfer in
 flight at a register block reset, a core reset during a transfer and
-overlapping resets. The target also proves three faulty copies and fails
+overlapping resets. The target also proves five faulty copies and fails
 unless each fails its properties: a launch that does not wait for the
-acknowledge, a status copy that does not wait for its snapshot, and a core
-that writes the snapshot bus at every edge. The patched copy without the
+acknowledge, a status copy that does not wait for its snapshot, a core
+that writes the snapshot bus at every edge, a status copy that takes the
+acknowledge before its synchronizer, and status registers that are kept
+while the core is in reset. The patched copy without the
 mends fails ``copy_settled``, ``copy_whole``, ``ready_fresh`` and
 ``first_transfer``. That run is not part of the target, and its traces are
 in the run record of the mends. Synchronizers are ideal two-stage flops
@@ -1789,16 +1795,21 @@ edge may keep its old first stage for one edge, each bit on its own, as long
 as neither clock has made two transitions since the change, because the
 aperture of a flop is taken to be shorter than half of either period. A
 reset synchronizer may leave its first stage low for one edge after the
-release. ``copy_settled``, ``copy_whole``, ``snap_settled``, ``ready_fresh``
-and ``first_transfer`` hold there, and the three faulty copies fail them.
-``snap_fresh`` does not hold. When ``rst_core_n`` falls just before a
+release. ``copy_settled``, ``copy_whole``, ``snap_settled``, ``ready_fresh``,
+``first_transfer`` and ``snap_brief`` hold there, and the faulty copies fail
+them. ``snap_fresh`` does not hold. When ``rst_core_n`` falls just before a
 ``clk_reg`` edge and the next ``clk_core`` edge changes the snapshot
 acknowledge, which follows the request in reset without a snapshot, that
 edge can take the acknowledge and resolve the core reset late. ``u_regs``
-then copies ``snap_bus`` for a request that took no snapshot. The bus is
-written only when a snapshot is taken, so it still holds the snapshot that
-the status copy already holds, and the copy changes no register. This is
-argued from the RTL and is listed as a miss of the proof. Two changes that
+then copies ``snap_bus`` for a request that took no snapshot. ``snap_same``,
+which requires that such a copy change no status register, holds with ideal
+synchronizers and fails late: the bus can hold its power-on value, when the
+first request after power-on meets such a reset, or a snapshot taken during
+a register block reset. ``snap_brief`` proves, late, that the next
+``clk_reg`` edge sees the reset and clears the status registers, so one read
+edge at the start of a core reset can return that value. This is a fault of
+release 1.1's RTL, listed open, and ``prove_late``, ``snap_fresh_late`` and
+``snap_same_late`` stay as failing tasks outside the target. Two changes that
 break the clear of a toggle left at 1 (the faulty copy of the unit runs
 and a launch that ignores the clear) pass every property of the proof, ideal
 and late, so the unit runs remain the test for them.

@@ -20,7 +20,9 @@ on run 17's build of release 1.0's layout from an empty build folder) gave **SIG
 31 checks passed and all seven own checks (record `runs/r18_mended_eco.rst`), and `signoff run
 signoff/walleye_teq_eco1.toml --release` on the same build gave SIGNOFF PASS with 31 checks passed.
 Release 1.0 stays signed off by `make signoff-1.0` (run 13, `080f6e9`; `--release` passed), and
-its release note lists its two faults as open.
+its release note lists its two faults as open. After the release, the handshake proof with late
+synchronizer resolution found a fault of release 1.1's RTL: one status read at the start of a core
+reset can return a wrong value (listed under Open).
 
 Release 1.1 adds the sample stall counter SMP_STALLS at 0x001C (ID 0x5445_5132) and mends two
 faults of release 1.0's RTL: window 7's first forward acquisition read at W = 8 was never issued,
@@ -35,7 +37,7 @@ The mends' own checks pass (record `runs/r17_mends.rst`): the ECO configuration'
 with 14 model frames on every window's acquisition words), the crossing unit runs with 40 to
 900 ps on every crossing bit at 943 to 6,000 ps `clk_core` (`make eco1-units`), a PDR proof of
 both handshakes with free clocks and resets, again with late synchronizer resolution (`make
-eco1-handshake`, five of six properties there), and the SMP_STALLS proofs
+eco1-handshake`, where two properties fail, listed under Open), and the SMP_STALLS proofs
 (`make eco1-proof`). The new tests fail on the patch without the mends, and the handshake proof
 fails four of its six properties there.
 
@@ -89,13 +91,15 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
 
 ## Open
 
-- The mends' residual cases: the handshake proof holds with ideal synchronizers, and its late
-  tasks, in which every synchronizer bit may resolve one edge late, prove five of its six
-  properties. `snap_fresh` fails there: at a core reset that `u_regs` resolves late it can copy
-  `snap_bus` for a request that took no snapshot. The bus then still holds the snapshot already
-  copied, so no status register changes; this is argued from the RTL (specification, section
-  15.8). The faulty clear of a toggle left at 1 passes every property of the proof and is caught
-  by the unit runs only. The top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
+- A fault of release 1.1's RTL, found by the handshake proof's late tasks (specification, section
+  15.8): when `rst_core_n` falls just before a `clk_reg` edge that resolves the core reset one edge
+  late, `u_regs` can copy `snap_bus` for a request that took no snapshot, and the status registers
+  then hold the bus's power-on value or a snapshot taken during a register block reset. The next
+  `clk_reg` edge clears them (proved late by `snap_brief`), so one read edge at the start of such
+  a core reset can return that value. `snap_fresh` and `snap_same` fail late on the RTL and stay
+  as failing tasks outside `make eco1-handshake`; the other properties hold late too.
+- The mends' residual cases: the faulty clear of a toggle left at 1 passes every property of the
+  handshake proof and is caught by the unit runs only. The top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
   acquisition word change no decision when that word is lost, so they stand as decode checks.
 - The times after a reset with one late resolution at every synchronizer (Interface
   Specification, sections 4.3 and 6.3) are bounds derived by counting the handshakes' edges in
