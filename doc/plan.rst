@@ -1769,7 +1769,7 @@ Property            Statement
                     reset values unless a write was accepted before it
 ``snap_same``       a status copy that answers no snapshot changes no status
                     register
-``snap_brief``      after such a copy the next ``clk_reg`` edge clears the status
+``snap_cleared``    after such a copy the next ``clk_reg`` edge clears the status
                     registers
 ==================  ==============================================================
 
@@ -1796,7 +1796,7 @@ as neither clock has made two transitions since the change, because the
 aperture of a flop is taken to be shorter than half of either period. A
 reset synchronizer may leave its first stage low for one edge after the
 release. ``copy_settled``, ``copy_whole``, ``snap_settled``, ``ready_fresh``,
-``first_transfer`` and ``snap_brief`` hold there, and the faulty copies fail
+``first_transfer`` and ``snap_cleared`` hold there, and the faulty copies fail
 them. ``snap_fresh`` does not hold. When ``rst_core_n`` falls just before a
 ``clk_reg`` edge and the next ``clk_core`` edge changes the snapshot
 acknowledge, which follows the request in reset without a snapshot, that
@@ -1805,7 +1805,7 @@ then copies ``snap_bus`` for a request that took no snapshot. ``snap_same``,
 which requires that such a copy change no status register, holds with ideal
 synchronizers and fails late: the bus can hold its power-on value, when the
 first request after power-on meets such a reset, or a snapshot taken during
-a register block reset. ``snap_brief`` proves, late, that the next
+a register block reset. ``snap_cleared`` proves, late, that the next
 ``clk_reg`` edge sees the reset and clears the status registers, so one read
 edge at the start of a core reset can return that value. This is a fault of
 release 1.1's RTL, listed open, and ``prove_late``, ``snap_fresh_late`` and

@@ -153,12 +153,12 @@ endef
 # the power-on value of snap_bus, or a snapshot let in during a register
 # block reset, over status registers that read zero.
 #
-# snap_brief_late bounds that copy. The next clk_reg edge sees the core
+# snap_cleared_late bounds that copy. The next clk_reg edge sees the core
 # reset or the register block reset and clears the status registers, so the
 # wrong value is held for one clk_reg period at most.
 ECO1_HANDSHAKE      := eco/proof/handshake.sby
 ECO1_HANDSHAKE_OUT  := build/eco1/handshake
-ECO1_LATE_TASKS     := copy_settled_late copy_whole_late snap_settled_late ready_fresh_late first_transfer_late snap_brief_late
+ECO1_LATE_TASKS     := copy_settled_late copy_whole_late snap_settled_late ready_fresh_late first_transfer_late snap_cleared_late
 ECO1_PENDING_FAULT  := s/ \& ~cfg_pending \& ~cfg_clear/ \& ~cfg_clear/
 ECO1_ARRIVED_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
 ECO1_WRITE_FAULT    := s/if (rst_n \&\& (snap_req_sync != snap_ack)) begin/if (rst_n) begin/
@@ -189,7 +189,7 @@ eco1-handshake: eco1-src
 	$(call eco1_handshake_fault,arrived,teq_regs,$(ECO1_ARRIVED_FAULT),snap_settled snap_fresh snap_settled_late)
 	$(call eco1_handshake_fault,write,teq_ctrl,$(ECO1_WRITE_FAULT),snap_settled snap_settled_late)
 	$(call eco1_handshake_fault,ack,teq_regs,$(ECO1_ACK_FAULT),snap_same)
-	$(call eco1_handshake_fault,alive,teq_regs,$(ECO1_ALIVE_FAULT),snap_brief_late)
+	$(call eco1_handshake_fault,alive,teq_regs,$(ECO1_ALIVE_FAULT),snap_cleared_late)
 	@echo "eco1-handshake: PASS (the properties hold, all but snap_fresh and snap_same also with late synchronizers, a status copy that answers no snapshot is cleared at the next clk_reg edge, every cover is reached, and each faulty copy fails)"
 
 # $(1) name, $(2) unit, $(3) the change as a sed command, $(4) the tasks that

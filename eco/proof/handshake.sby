@@ -25,7 +25,7 @@
 # of snap_bus (it has no reset) or a snapshot that u_regs let in without a
 # copy during its own reset.
 #
-# snap_brief asserts that the clk_reg edge after such a copy sees a core or
+# snap_cleared asserts that the clk_reg edge after such a copy sees a core or
 # register block reset and clears the status registers, so the loaded value
 # lasts one clk_reg period at most. It holds with the late models as well.
 [tasks]
@@ -39,7 +39,7 @@ snap_fresh      one
 ready_fresh     one
 first_transfer  one
 snap_same       one
-snap_brief      one
+snap_cleared    one
 
 prove_late           prove late
 copy_settled_late    one late copy_settled
@@ -49,7 +49,7 @@ snap_fresh_late      one late snap_fresh
 ready_fresh_late     one late ready_fresh
 first_transfer_late  one late first_transfer
 snap_same_late       one late snap_same
-snap_brief_late      one late snap_brief
+snap_cleared_late    one late snap_cleared
 
 [options]
 multiclock on
@@ -76,7 +76,7 @@ snap_fresh: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv han
 ready_fresh: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=5
 first_transfer: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=6
 snap_same: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=7
-snap_brief: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=8
+snap_cleared: read_slang teq_reset_sync.sv teq_sync.sv teq_ctrl.sv teq_regs.sv handshake.sv --top handshake -G CHECK=8
 cover: chformal -assert -remove
 prep -top handshake
 late: flatten

@@ -95,7 +95,7 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
   15.8): when `rst_core_n` falls just before a `clk_reg` edge that resolves the core reset one edge
   late, `u_regs` can copy `snap_bus` for a request that took no snapshot, and the status registers
   then hold the bus's power-on value or a snapshot taken during a register block reset. The next
-  `clk_reg` edge clears them (proved late by `snap_brief`), so one read edge at the start of such
+  `clk_reg` edge clears them (proved late by `snap_cleared`), so one read edge at the start of such
   a core reset can return that value. `snap_fresh` and `snap_same` fail late on the RTL and stay
   as failing tasks outside `make eco1-handshake`; the other properties hold late too.
 - The mends' residual cases: the faulty clear of a toggle left at 1 passes every property of the
