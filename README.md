@@ -152,7 +152,9 @@ machine's fifteen cores beside it (22.0 minutes at `1544b06` and 23.6 at `1c8691
 release 1.0's coverage and mutants). CI's own run of `bdeaab1`
 passed in 19.0 minutes (1,142 s). With the tests and proof of the mends it passed on a clean clone
 of `82596ad` in 25.9 minutes with an empty HOME, beside run 17 at fourteen threads, and with its
-count line on a clean clone of `a964155` in 28.4 minutes beside run 18. It runs the
+count line on a clean clone of `a964155` in 28.4 minutes beside run 18. With each step's output
+in its own log and the late handshake tasks it passed on a clean clone of `15266ec` in 32.1 minutes
+with an empty HOME. It runs the
 model's unit tests
 and checks the committed vectors, the sign-off command's lock, design and bench checks of release
 1.0, the ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy
