@@ -9,16 +9,17 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
    output logic [2:0]  sslot_free,
    output logic        cfg_ready,
  
-@@ -61,7 +62,7 @@
+@@ -61,7 +62,8 @@
    // status crossing
    input  logic        snap_req,
    output logic        snap_ack,
 -  output logic [96:0] snap_bus
-+  output logic [128:0] snap_bus
++  output logic [128:0] snap_bus,
++  output logic        snap_valid
  );
  
    // --------------------------------------------------------------------------
-@@ -102,8 +103,15 @@
+@@ -102,8 +104,15 @@
  
    // The bus is copied on the second cycle that the toggle differs, which
    // leaves one full cycle for the bus bits to settle after the toggle.
@@ -35,7 +36,7 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
  
    // In reset the acknowledge follows the toggle, so a transfer that was in
    // flight is dropped and the first copy after reset is the one that u_regs
-@@ -115,9 +123,11 @@
+@@ -115,9 +124,11 @@
        cfg_ack   <= cfg_req_sync;
        cfg_ready <= 1'b0;
      end else begin
@@ -49,7 +50,7 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
          cfg_ready <= 1'b1;
        end
      end
-@@ -384,12 +394,14 @@
+@@ -384,12 +395,14 @@
    logic [31:0] frames_in;
    logic [31:0] frames_out;
    logic [31:0] sof_errors;
@@ -64,7 +65,7 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
      end else begin
        if (in_sof) begin
          frames_in <= frames_in + 32'd1;
-@@ -400,20 +412,22 @@
+@@ -400,20 +413,30 @@
        if (sof_error) begin
          sof_errors <= sof_errors + 32'd1;
        end
@@ -90,6 +91,14 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
      if (rst_n && (snap_req_sync != snap_ack)) begin
 -      snap_bus <= {cfg_ready, sof_errors, frames_out, frames_in};
 +      snap_bus <= {smp_stalls, cfg_ready, sof_errors, frames_out, frames_in};
++    end
++  end
++
++  // u_regs can see an acknowledge given in reset before it sees the reset,
++  // so each acknowledge says whether it came with a snapshot
++  always_ff @(posedge clk) begin
++    if (snap_req_sync != snap_ack) begin
++      snap_valid <= rst_n;
      end
    end
  
@@ -133,16 +142,17 @@ diff -ru a/rtl/teq_det.sv b/rtl/teq_det.sv
 diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
 --- a/rtl/teq_regs.sv
 +++ b/rtl/teq_regs.sv
-@@ -23,7 +23,7 @@
+@@ -23,7 +23,8 @@
    // status crossing
    output logic        snap_req,
    input  logic        snap_ack,
 -  input  logic [96:0] snap_bus
-+  input  logic [128:0] snap_bus
++  input  logic [128:0] snap_bus,
++  input  logic        snap_valid
  );
  
    // --------------------------------------------------------------------------
-@@ -37,13 +37,15 @@
+@@ -37,13 +38,15 @@
    localparam logic [15:0] ADDR_FRAMES_OUT = 16'h0010;
    localparam logic [15:0] ADDR_SOF_ERRORS = 16'h0014;
    localparam logic [15:0] ADDR_STATUS     = 16'h0018;
@@ -159,7 +169,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
  
    // --------------------------------------------------------------------------
    // Synchronizers
-@@ -73,6 +75,7 @@
+@@ -73,6 +76,7 @@
    logic [31:0] status_frames_in;
    logic [31:0] status_frames_out;
    logic [31:0] status_sof_errors;
@@ -167,7 +177,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
    logic        status_cfg_ready;
    logic [31:0] read_value;
  
-@@ -113,6 +116,7 @@
+@@ -113,6 +117,7 @@
        ADDR_FRAMES_OUT: read_value = status_frames_out;
        ADDR_SOF_ERRORS: read_value = status_sof_errors;
        ADDR_STATUS:     read_value = {30'd0, status_frames_in != status_frames_out, core_alive & status_cfg_ready};
@@ -175,7 +185,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
        default:         read_value = 32'd0;
      endcase
    end
-@@ -131,28 +135,56 @@
+@@ -131,28 +136,56 @@
  
    logic [14:0] cfg_regs;
    logic        cfg_pending;
@@ -244,7 +254,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
      end
    end
  
-@@ -160,7 +192,7 @@
+@@ -160,7 +193,7 @@
    // is making; it only changes at a launch.
    always_ff @(posedge clk) begin
      if (launch) begin
@@ -253,7 +263,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
      end
    end
  
-@@ -169,17 +201,23 @@
+@@ -169,17 +202,25 @@
    // --------------------------------------------------------------------------
  
    logic snap_wait;
@@ -269,7 +279,9 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
 +  // A request goes only with none in flight, and a snapshot is copied only
 +  // when it answers a request made while neither reset was seen, so a
 +  // snapshot in flight at a reset is let in without a copy. Both resets
-+  // together clear the toggle, as for the configuration.
++  // together clear the toggle, as for the configuration. An acknowledge
++  // that the core gave in reset carries no snapshot and is let in without a
++  // copy too, because the reset can reach core_alive an edge after it.
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
 +    if (!core_alive && !rst_n) begin
@@ -282,12 +294,13 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
        snap_req  <= ~snap_req;
        snap_wait <= 1'b1;
      end
-@@ -192,11 +230,13 @@
+@@ -192,11 +233,13 @@
        status_frames_out <= '0;
        status_sof_errors <= '0;
        status_cfg_ready  <= 1'b0;
+-    end else if (snap_arrived) begin
 +      status_smp_stalls <= '0;
-     end else if (snap_arrived) begin
++    end else if (snap_arrived && snap_valid) begin
        status_frames_in  <= snap_bus[31:0];
        status_frames_out <= snap_bus[63:32];
        status_sof_errors <= snap_bus[95:64];
@@ -330,16 +343,17 @@ diff -ru a/rtl/walleye_teq.sv b/rtl/walleye_teq.sv
    logic        cfg_ready;
  
    logic        pass_valid;
-@@ -134,7 +135,7 @@
+@@ -134,7 +135,8 @@
    logic        cfg_ack;
    logic        snap_req;
    logic        snap_ack;
 -  logic [96:0] snap_bus;
 +  logic [128:0] snap_bus;
++  logic        snap_valid;
  
    // --------------------------------------------------------------------------
    // Extrinsic nets
-@@ -185,6 +186,7 @@
+@@ -185,6 +187,7 @@
      .in_sslot      (in_sslot),
      .in_done       (in_done),
      .sof_error     (sof_error),
@@ -347,7 +361,7 @@ diff -ru a/rtl/walleye_teq.sv b/rtl/walleye_teq.sv
      .cfg_ready     (cfg_ready),
      .read_valid    (read_valid),
      .read_bank     (read_bank),
-@@ -347,6 +349,7 @@
+@@ -347,6 +350,7 @@
      .in_sslot        (in_sslot),
      .in_done         (in_done),
      .sof_error       (sof_error),
@@ -355,3 +369,23 @@ diff -ru a/rtl/walleye_teq.sv b/rtl/walleye_teq.sv
      .sslot_free      (sslot_free),
      .cfg_ready       (cfg_ready),
      .pass_valid      (pass_valid),
+@@ -381,7 +385,8 @@
+     .cfg_ack         (cfg_ack),
+     .snap_req        (snap_req),
+     .snap_ack        (snap_ack),
+-    .snap_bus        (snap_bus)
++    .snap_bus        (snap_bus),
++    .snap_valid      (snap_valid)
+   );
+ 
+   teq_regs u_regs (
+@@ -399,7 +404,8 @@
+     .cfg_ack    (cfg_ack),
+     .snap_req   (snap_req),
+     .snap_ack   (snap_ack),
+-    .snap_bus   (snap_bus)
++    .snap_bus   (snap_bus),
++    .snap_valid (snap_valid)
+   );
+ 
+ endmodule

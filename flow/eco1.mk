@@ -60,6 +60,8 @@ ECO1_SCRIPTS = $(addprefix $(CURDIR)/,flow/eco1.mk flow/eco1.tcl flow/eco1_timin
 ECO1_SCOPE    := u_sbuf.* u_ctrl.* u_regs.*
 ECO1_CHANGED  := u_regs.reg_rdata[*] \
                  u_regs.cfg_req u_regs.resend u_regs.cfg_bus[*] u_regs.snap_req u_regs.snap_wait \
+                 u_regs.status_frames_in[*] u_regs.status_frames_out[*] u_regs.status_sof_errors[*] \
+                 u_regs.status_cfg_ready \
                  u_ctrl.cfg_ack u_ctrl.cfg_seen u_ctrl.cfg_ready u_ctrl.cfg_shadow[*] u_ctrl.snap_ack \
                  u_det.lookup_valid[2] u_det.lookup_slot[2][*]
 

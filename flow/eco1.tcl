@@ -224,7 +224,8 @@ utl::info FLW 966 "eco1: [llength $removed] dead cells removed"
 # The new counter mirrors SOF_ERRORS bit for bit, so each new register is
 # held at the place of its SOF_ERRORS twin, and takes the twin's clock net.
 # The restart and send_reset flags of the configuration transfer sit at
-# resend, whose next-state logic they share.
+# resend, whose next-state logic they share, and the snapshot's valid flag
+# sits at the acknowledge that it goes with.
 # The new gates then start at the mean of what they connect to: the driver of
 # a net of the release, or every other pin of a new net, and a few rounds
 # settle them between the registers. Nets of the release with more than 32
@@ -245,6 +246,9 @@ proc ::eco1_twin {name} {
   }
   if {$plain eq "u_regs.restart" || $plain eq "u_regs.send_reset"} {
     return u_regs.resend
+  }
+  if {$plain eq "u_ctrl.snap_valid"} {
+    return u_ctrl.snap_ack
   }
   utl::error FLW 972 "eco1: no twin register for $name"
 }
