@@ -1421,10 +1421,13 @@ Register                               Clock         Next state
 =====================================  ============  =================================================
 
 The mends add two registers of ``clk_reg``, both placed at
-``u_regs.resend``. ``u_regs.restart`` is set while the core is seen in reset,
-and ``u_regs.send_reset`` while the register block is in reset, and each is
-cleared at the next transfer. They change the next state of the release 1.0
-registers below.
+``u_regs.resend``, and one of ``clk_core``, placed at ``u_ctrl.snap_ack``.
+``u_regs.restart`` is set while the core is seen in reset, and
+``u_regs.send_reset`` while the register block is in reset, and each is
+cleared at the next transfer. ``u_ctrl.snap_valid`` is loaded with the
+core's ``rst_n`` at every toggle of ``snap_ack``, so it is 1 when the
+acknowledge came with a snapshot. They change the next state of the release
+1.0 registers below.
 
 =====================================  ============  =================================================
 Register                               Clock         Change
@@ -1445,6 +1448,10 @@ Register                               Clock         Change
                                                      and no copy is made in core reset
 ``u_ctrl.snap_ack``                    ``clk_core``  follows the request at every edge, core reset
                                                      included
+``u_regs.status_frames_in[31:0]``,     ``clk_reg``   loaded only when ``snap_valid`` is 1 at the
+``status_frames_out[31:0]``,                         arrival of the acknowledge
+``status_sof_errors[31:0]``,
+``status_cfg_ready``
 =====================================  ============  =================================================
 
 ``smp_ready`` is ``smp_ready_int`` gated by the synchronized core reset, so
@@ -1476,7 +1483,7 @@ which it adds registers (``u_sbuf``, ``u_ctrl``, ``u_regs``), and sign-off's
 equivalence of the final layout with the patched netlist proves that
 nothing else changed.
 
-The fan-in cones of the 73 changed and 99 new registers, copied from the
+The fan-in cones of the 170 changed and 100 new registers, copied from the
 patched netlist back to registers, ports and nets of release 1.0 that the
 layout still holds, are listed below (``scripts/eco_cones.py`` on the two
 synthesized netlists).
@@ -1484,11 +1491,11 @@ synthesized netlists).
 ==============================================  ======
 Item                                            Count
 ==============================================  ======
-New registers (scan flops)                      99
-New logic cells (synthesis buffers left out)    642
-New nets                                        840
-Nets of release 1.0 that the cones reuse        150
-Changed registers (new D net)                   73
+New registers (scan flops)                      100
+New logic cells                                 911
+New nets                                        1,011
+Nets of release 1.0 that the cones reuse        158
+Changed registers (new D net)                   170
 ==============================================  ======
 
 The figures come from the synthesized netlist of release 1.0. The ECO runs
@@ -1523,7 +1530,8 @@ The new counter mirrors SOF_ERRORS bit for bit, so each new register is
 placed at its SOF_ERRORS twin (``u_sbuf.smp_stall`` at ``u_sbuf.sof_error``,
 ``smp_stalls[i]`` at ``sof_errors[i]``, ``snap_bus[97+i]`` at
 ``snap_bus[64+i]`` and ``status_smp_stalls[i]`` at ``status_sof_errors[i]``),
-``u_regs.restart`` is placed at ``u_regs.resend``, and each takes its twin's
+``u_regs.restart`` and ``send_reset`` are placed at ``u_regs.resend`` and
+``u_ctrl.snap_valid`` at ``u_ctrl.snap_ack``, and each takes its twin's
 clock and scan enable nets, so it sees the clock at the arrival of its twin. A clock net takes at most four new sinks, and a
 register past that takes the net of the nearest register of its module on
 the same clock with room. The new gates start at the mean position of what
@@ -1552,9 +1560,9 @@ timing pass may not mend by resizing release cells (run 15).
 Each new register joins a chain of its own clock between the nearest flop
 of that chain and the next one, on the shortest chain that has a flop
 within 60 um, or else the nearest chain. The 34 ``clk_reg`` registers join
-chain 7, which grows from 170 to 204 flops. The 65 ``clk_core`` registers
+chain 7, which grows from 170 to 204 flops. The 66 ``clk_core`` registers
 lie in the packer channel (``smp_stall``) and the detector's control strip
-(the counter and its snapshot bits), which chains 0 to 6 cross as vertical
+(the counter, its snapshot bits and ``snap_valid``), which chains 0 to 6 cross as vertical
 stripes, so they spread over the two or three chains within reach. Chains 0
 to 6 hold 2,764 or 2,765 flops in release 1.0, and the aim is at most 40
 flops between the longest and shortest after the ECO (1.5% of a chain),
@@ -1611,6 +1619,27 @@ copy. The new copies in ``u_regs`` are cleared by the register block reset
 and while the synchronized core reset is low, in the same statement as
 the other copies.
 
+The core also toggles ``snap_ack`` while it is in reset, where it takes no
+snapshot, so that no acknowledge of a request from before the reset is
+left to meet a later one. ``u_regs`` sees the core reset and the
+acknowledge through separate synchronizer bits, and the acknowledge can
+show one ``clk_reg`` edge first. That happens when it arrives up to 943 ps
+ahead of the reset on its route and an edge falls between the two, or when
+the reset resolves one edge late. Each toggle of ``snap_ack`` therefore
+loads ``u_ctrl.snap_valid`` with the core's ``rst_n``, and the status
+registers copy the bus only when it is 1. ``snap_valid`` is loaded at the
+same edge as the bus and crosses under the same bound, so it has settled at
+the copy like the bus. An acknowledge given in reset is then let in without
+a copy, and a read before ``u_regs`` sees the reset returns the values from
+before it (Interface Specification, section 4.3).
+
+The configuration acknowledge also follows its toggle in reset. The
+register block reads no data with it, and the core copies nothing in
+reset, so an early acknowledge can only let ``u_regs`` launch the next
+transfer before it sees the reset, which it can do without one up to that
+edge. The core drops such a transfer in its reset, and ``u_regs`` sends the
+whole configuration again once it sees the core out of reset.
+
 15.7 Targets
 ------------
 
@@ -1620,22 +1649,24 @@ includes the same locked limits. Its ``[frozen]`` table starts from release
 1.0's final database and keeps ports, pins, pin order, outline, placement
 and clock tree, with the new registers (as new clock sinks) and the removed
 cells listed as exceptions. The ECO's own goals, set here before its first
-run, are listed below.
+run, are listed below. The bounds follow their basis, which is computed
+again whenever the patch changes. The figures below are for the patch with
+the snapshot's valid flag (section 15.6), from the cones of section 15.2.
 
 =================  =======  ========================================================
 Figure             Bound    Basis
 =================  =======  ========================================================
 ``cells_moved``    0        every start cell is held fixed while new cells are
                             legalized, and is ``dont_touch`` in the timing pass
-``cells_added``    1,300    99 registers and 642 cone cells of the patch's
+``cells_added``    1,720    100 registers and 911 cone cells of the patch's
                             synthesis, plus 1.5 delay buffers (run 5's hold ECO:
-                            145 buffers at 94 endpoints) for each of up to 370
-                            new hold endpoints (172 D pins, 99 scan inputs of
-                            new flops, up to 99 scan inputs relinked to them)
-``nets_rerouted``  39,000   about 30 nets taken up for each new cell (the nets of
+                            145 buffers at 94 endpoints) for each of up to 470
+                            new hold endpoints (270 D pins, 100 scan inputs of
+                            new flops, up to 100 scan inputs relinked to them)
+``nets_rerouted``  52,000   about 30 nets taken up for each new cell (the nets of
                             the cells within 1 um), as in run 5's hold ECO
                             (4,096 to 4,368 nets for 145 buffers), for up to
-                            1,300 cells. Sign-off compares the final layout with
+                            1,720 cells. Sign-off compares the final layout with
                             the start, so the figure covers both passes.
 =================  =======  ========================================================
 

@@ -29,11 +29,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1300
+max    = 1720
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 39000
+max    = 52000
 
 # ----------------------------------------------------------------------------
 # Macros
