@@ -86,12 +86,18 @@ endef
 # copied without waiting for its acknowledge, and in the third the toggle is
 # cleared after a core reset while a transfer waits. The last two show only
 # when the core clock is slow enough for the copy or the clear to come first.
+# A fourth copy ignores snap_valid and must copy a status without a snapshot
+# in the run with core resets just after snapshot requests, where the core
+# reset takes 860 ps longer than the acknowledge to reach u_regs.
 # The acquisition frames of the top-level testbench must still be what the
 # model gives.
-ECO1_UNITS_OUT    := build/eco1/units
-ECO1_TOGGLE_FAULT := s/if (!core_alive \&\& !rst_n) begin/if (!rst_n) begin/
-ECO1_STATUS_FAULT := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
-ECO1_CLEAR_FAULT  := s/assign cfg_clear   = restart \& cfg_req \& ~cfg_pending;/assign cfg_clear   = restart \& cfg_req;/
+ECO1_UNITS_OUT     := build/eco1/units
+ECO1_TOGGLE_FAULT  := s/if (!core_alive \&\& !rst_n) begin/if (!rst_n) begin/
+ECO1_STATUS_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
+ECO1_CLEAR_FAULT   := s/assign cfg_clear   = restart \& cfg_req \& ~cfg_pending;/assign cfg_clear   = restart \& cfg_req;/
+ECO1_VALID_FAULT   := s/else if (snap_arrived \&\& snap_valid) begin/else if (snap_arrived) begin/
+ECO1_REQUEST_RESET := +core_ps=1500 +core_reset_ps=900 +snap_req_ps=900 +snap_ack_ps=40 +bus_ps=40 \
+                      +request_resets +rounds=1000 +seed=1500
 
 .PHONY: eco1-units
 eco1-units: eco1-src
@@ -106,14 +112,15 @@ eco1-units: eco1-src
 	$(call eco1_crossing_mutant,toggle,$(ECO1_TOGGLE_FAULT),cfg_req changed,+zero_delay)
 	$(call eco1_crossing_mutant,status,$(ECO1_STATUS_FAULT),status copied before,+zero_delay +core_ps=6000)
 	$(call eco1_crossing_mutant,clear,$(ECO1_CLEAR_FAULT),cfg_req cleared,+zero_delay +core_ps=6000)
+	$(call eco1_crossing_mutant,valid,$(ECO1_VALID_FAULT),status copied without a snapshot,$(ECO1_REQUEST_RESET))
 	@echo "eco1-units: each faulty register block breaks its handshake rule, as it must"
 
 	$(PYTHON) eco/gen_acquisition.py --check
 	@echo "eco1-units: PASS"
 
-# The zero-delay crossing run on a faulty copy of teq_regs, which must fail
-# with the named rule. $(1) name, $(2) the change as a sed command, $(3) the
-# start of the rule's message, $(4) plusargs
+# A crossing run on a faulty copy of teq_regs, which must fail with the named
+# rule. $(1) name, $(2) the change as a sed command, $(3) the start of the
+# rule's message, $(4) plusargs
 define eco1_crossing_mutant
 	mkdir -p $(ECO1_UNITS_OUT)/$(1)
 	sed "$(2)" $(ECO1_SRC)/rtl/teq_regs.sv > $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv
