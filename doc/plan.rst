@@ -1756,7 +1756,10 @@ a configuration toggle waits for its acknowledge, no ``clk_reg`` edge may
 change ``cfg_req`` or ``cfg_bus``, in a register block reset too, except
 while the core is in reset. The status copies may take ``snap_bus`` only
 after ``snap_ack`` has answered the current request and before the bus is
-written again. The check runs in a zero-delay bench of the whole design
+written again. At each arrival of an acknowledge, the status registers must
+then hold exactly the snapshot that the core took with it, when it came out
+of reset after the request was raised, and must not change when the core
+gave it in reset. The check runs in a zero-delay bench of the whole design
 (``walleye_teq_crossing_tb``) at 943 and 1,400 ps, and in a unit bench of
 ``teq_regs``, ``teq_ctrl`` and ``teq_sync`` (``teq_crossing_tb``) in which
 every bus bit and toggle has its own delay of 40 to 900 ps, at ``clk_core``
@@ -1767,11 +1770,20 @@ each of at least the minimum length. The unit bench also holds every core
 copy to a value that the registers held or to the reset values, and every
 status copy to a snapshot that the core took, and a clear of the
 configuration toggle after a core reset may come only with no transfer
-waiting. ``make eco1-units`` runs them, and runs three faulty copies of
-``teq_regs`` (a register block reset that clears the toggles, a status copy
-that does not wait for the acknowledge, a clear that does not wait for the
-transfer), each of which must break its rule. On the patched copy without
-the mends, all eleven runs fail. Sign-off's mutant check keeps the third
+waiting. One more unit run (``+request_resets``) places 1,000 core resets
+one to three ``clk_core`` periods after a request reaches ``u_ctrl``, each
+after a register block reset, alone or with the core, at a 1.5 ns
+``clk_core`` with 900 ps on the core reset's route into ``u_regs`` and on
+``snap_req``, and 40 ps on ``snap_ack`` and the buses. It fails unless some
+acknowledge given in reset reaches ``u_regs`` while it still sees the core
+running (89 of them at its seed). ``make eco1-units`` runs them all, and
+runs four faulty copies of ``teq_regs`` (a register block reset that clears
+the toggles, a status copy that does not wait for the acknowledge, a clear
+that does not wait for the transfer, a status copy that ignores
+``snap_valid``), each of which must break its rule. On the patched copy
+without the mends, the eleven other runs all fail. On the RTL without
+``snap_valid`` (run 18's layout), the new run copies a status for every one
+of its acknowledges given in reset, and no other run reaches that case. Sign-off's mutant check keeps the third
 fault as a survivor, because at the ports of the top-level testbench it
 shows only through the timing of a late acknowledge, and the unit run is
 the test that answers it.

@@ -95,7 +95,7 @@ ECO1_UNITS_OUT     := build/eco1/units
 ECO1_TOGGLE_FAULT  := s/if (!core_alive \&\& !rst_n) begin/if (!rst_n) begin/
 ECO1_STATUS_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
 ECO1_CLEAR_FAULT   := s/assign cfg_clear   = restart \& cfg_req \& ~cfg_pending;/assign cfg_clear   = restart \& cfg_req;/
-ECO1_VALID_FAULT   := s/else if (snap_arrived \&\& snap_valid) begin/else if (snap_arrived) begin/
+ECO1_VALID_FAULT   := s/else if (snap_arrived \&\& snap_valid_sampled) begin/else if (snap_arrived) begin/
 ECO1_REQUEST_RESET := +core_ps=1500 +core_reset_ps=900 +snap_req_ps=900 +snap_ack_ps=40 +bus_ps=40 \
                       +request_resets +rounds=1000 +seed=1500
 

@@ -263,13 +263,14 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
      end
    end
  
-@@ -169,17 +202,25 @@
+@@ -169,22 +202,39 @@
    // --------------------------------------------------------------------------
  
    logic snap_wait;
 +  logic snap_pending;
    logic snap_arrived;
 -  logic snap_next;
++  logic snap_valid_sampled;
  
 -  assign snap_arrived = snap_wait & (snap_ack_sync == snap_req);
 -  assign snap_next    = ~snap_wait | snap_arrived;
@@ -294,13 +295,26 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
        snap_req  <= ~snap_req;
        snap_wait <= 1'b1;
      end
-@@ -192,11 +233,13 @@
+   end
+ 
++  // snap_valid is loaded with the acknowledge and has settled a full period
++  // before the synchronizer shows it, like the bus. It enters one flop only,
++  // so its crossing stays one wire under the 943 ps bound and the fan-out to
++  // the status registers is timed in clk_reg.
++  always_ff @(posedge clk) begin
++    snap_valid_sampled <= snap_valid;
++  end
++
+   // Counters read zero while the core is in reset
+   always_ff @(posedge clk) begin
+     if (!rst_n || !core_alive) begin
+@@ -192,11 +242,13 @@
        status_frames_out <= '0;
        status_sof_errors <= '0;
        status_cfg_ready  <= 1'b0;
 -    end else if (snap_arrived) begin
 +      status_smp_stalls <= '0;
-+    end else if (snap_arrived && snap_valid) begin
++    end else if (snap_arrived && snap_valid_sampled) begin
        status_frames_in  <= snap_bus[31:0];
        status_frames_out <= snap_bus[63:32];
        status_sof_errors <= snap_bus[95:64];

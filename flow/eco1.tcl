@@ -224,8 +224,9 @@ utl::info FLW 966 "eco1: [llength $removed] dead cells removed"
 # The new counter mirrors SOF_ERRORS bit for bit, so each new register is
 # held at the place of its SOF_ERRORS twin, and takes the twin's clock net.
 # The restart and send_reset flags of the configuration transfer sit at
-# resend, whose next-state logic they share, and the snapshot's valid flag
-# sits at the acknowledge that it goes with.
+# resend, whose next-state logic they share. The snapshot's valid flag sits
+# at the acknowledge that it goes with, and its sample in u_regs at
+# snap_wait.
 # The new gates then start at the mean of what they connect to: the driver of
 # a net of the release, or every other pin of a new net, and a few rounds
 # settle them between the registers. Nets of the release with more than 32
@@ -249,6 +250,9 @@ proc ::eco1_twin {name} {
   }
   if {$plain eq "u_ctrl.snap_valid"} {
     return u_ctrl.snap_ack
+  }
+  if {$plain eq "u_regs.snap_valid_sampled"} {
+    return u_regs.snap_wait
   }
   utl::error FLW 972 "eco1: no twin register for $name"
 }
