@@ -1420,13 +1420,13 @@ Register                               Clock         Next state
 ``u_regs.reg_rdata[31:0]`` (changed)   ``clk_reg``   read mux with 0x001C and the new ID
 =====================================  ============  =================================================
 
-The mends add two registers of ``clk_reg``, both placed at
-``u_regs.resend``, and one of ``clk_core``, placed at ``u_ctrl.snap_ack``.
+The mends add three registers of ``clk_reg`` and one of ``clk_core``.
 ``u_regs.restart`` is set while the core is seen in reset, and
 ``u_regs.send_reset`` while the register block is in reset, and each is
 cleared at the next transfer. ``u_ctrl.snap_valid`` is loaded with the
 core's ``rst_n`` at every toggle of ``snap_ack``, so it is 1 when the
-acknowledge came with a snapshot. They change the next state of the release
+acknowledge came with a snapshot, and ``u_regs.snap_valid_sampled`` samples
+it at every ``clk_reg`` edge. They change the next state of the release
 1.0 registers below.
 
 =====================================  ============  =================================================
@@ -1448,8 +1448,8 @@ Register                               Clock         Change
                                                      and no copy is made in core reset
 ``u_ctrl.snap_ack``                    ``clk_core``  follows the request at every edge, core reset
                                                      included
-``u_regs.status_frames_in[31:0]``,     ``clk_reg``   loaded only when ``snap_valid`` is 1 at the
-``status_frames_out[31:0]``,                         arrival of the acknowledge
+``u_regs.status_frames_in[31:0]``,     ``clk_reg``   loaded only when ``snap_valid_sampled`` is 1
+``status_frames_out[31:0]``,                         at the arrival of the acknowledge
 ``status_sof_errors[31:0]``,
 ``status_cfg_ready``
 =====================================  ============  =================================================
@@ -1530,8 +1530,9 @@ The new counter mirrors SOF_ERRORS bit for bit, so each new register is
 placed at its SOF_ERRORS twin (``u_sbuf.smp_stall`` at ``u_sbuf.sof_error``,
 ``smp_stalls[i]`` at ``sof_errors[i]``, ``snap_bus[97+i]`` at
 ``snap_bus[64+i]`` and ``status_smp_stalls[i]`` at ``status_sof_errors[i]``),
-``u_regs.restart`` and ``send_reset`` are placed at ``u_regs.resend`` and
-``u_ctrl.snap_valid`` at ``u_ctrl.snap_ack``, and each takes its twin's
+``u_regs.restart`` and ``send_reset`` are placed at ``u_regs.resend``,
+``u_ctrl.snap_valid`` at ``u_ctrl.snap_ack`` and ``u_regs.snap_valid_sampled``
+at ``u_regs.snap_wait``, and each takes its twin's
 clock and scan enable nets, so it sees the clock at the arrival of its twin. A clock net takes at most four new sinks, and a
 register past that takes the net of the nearest register of its module on
 the same clock with room. The new gates start at the mean position of what
@@ -1559,8 +1560,8 @@ timing pass may not mend by resizing release cells (run 15).
 
 Each new register joins a chain of its own clock between the nearest flop
 of that chain and the next one, on the shortest chain that has a flop
-within 60 um, or else the nearest chain. The 34 ``clk_reg`` registers join
-chain 7, which grows from 170 to 204 flops. The 66 ``clk_core`` registers
+within 60 um, or else the nearest chain. The 35 ``clk_reg`` registers join
+chain 7, which grows from 170 to 205 flops. The 66 ``clk_core`` registers
 lie in the packer channel (``smp_stall``) and the detector's control strip
 (the counter, its snapshot bits and ``snap_valid``), which chains 0 to 6 cross as vertical
 stripes, so they spread over the two or three chains within reach. Chains 0
@@ -1628,8 +1629,11 @@ ahead of the reset on its route and an edge falls between the two, or when
 the reset resolves one edge late. Each toggle of ``snap_ack`` therefore
 loads ``u_ctrl.snap_valid`` with the core's ``rst_n``, and the status
 registers copy the bus only when it is 1. ``snap_valid`` is loaded at the
-same edge as the bus and crosses under the same bound, so it has settled at
-the copy like the bus. An acknowledge given in reset is then let in without
+same edge as the bus and crosses under the same bound, so it has settled a
+full ``clk_reg`` period before the synchronizer shows the acknowledge. One
+flop of ``clk_reg`` (``u_regs.snap_valid_sampled``) samples it at every edge
+and gates the copy. The crossing is then one wire, and the enable of the 129
+status registers is timed in ``clk_reg``. An acknowledge given in reset is then let in without
 a copy, and a read before ``u_regs`` sees the reset returns the values from
 before it (Interface Specification, section 4.3).
 
