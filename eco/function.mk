@@ -136,34 +136,28 @@ endef
 
 # Both handshakes with free clocks and reset pins under the minimum reset
 # length, on PDR (eco/proof/handshake.sby gives why not k-induction). The
-# covers show each copy and each reset case. Five faulty copies must then
-# fail the properties that they break: a launch that does not wait for the
-# acknowledge, a status copy that does not wait for its snapshot, a core that
-# writes the snapshot bus at every edge, a register block that reads the
-# snapshot acknowledge ahead of its synchronizer, and one that keeps its
-# status while the core is in reset.
+# covers show each copy and each reset case. The late tasks prove every
+# property again with synchronizers whose first stage may resolve one edge
+# late.
 #
-# The late tasks prove the properties again with synchronizers whose first
-# stage may resolve one edge late, and the faulty copies must fail them too.
-# Two late tasks fail on the RTL and are left out. When the core reset pin
-# falls just before a clk_reg edge, and the next clk_core edge changes the
-# acknowledges, that edge can take the acknowledges and resolve core_rst_n
-# late. u_regs then copies a status for which no snapshot was taken, which
-# fails snap_fresh_late. snap_same_late fails because such a copy can load
-# the power-on value of snap_bus, or a snapshot let in during a register
-# block reset, over status registers that read zero.
-#
-# snap_cleared_late bounds that copy. The next clk_reg edge sees the core
-# reset or the register block reset and clears the status registers, so the
-# wrong value is held for one clk_reg period at most.
+# Six faulty copies must then fail the properties that they break: a launch
+# that does not wait for the acknowledge, a status copy that does not wait for
+# its snapshot, a core that writes the snapshot bus at every edge, a register
+# block that reads the snapshot acknowledge ahead of its synchronizer, and two
+# that copy the status without snap_valid. Without it, an acknowledge that
+# the core gave in reset, taken one clk_reg edge before core_alive falls,
+# loads snap_bus for no snapshot. The second of the two also keeps its status
+# while the core is in reset, so that load is not cleared at the next edge.
 ECO1_HANDSHAKE      := eco/proof/handshake.sby
 ECO1_HANDSHAKE_OUT  := build/eco1/handshake
-ECO1_LATE_TASKS     := copy_settled_late copy_whole_late snap_settled_late ready_fresh_late first_transfer_late snap_cleared_late
+ECO1_LATE_TASKS     := prove_late copy_settled_late copy_whole_late snap_settled_late snap_fresh_late \
+                       ready_fresh_late first_transfer_late snap_same_late snap_cleared_late
 ECO1_PENDING_FAULT  := s/ \& ~cfg_pending \& ~cfg_clear/ \& ~cfg_clear/
 ECO1_ARRIVED_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
 ECO1_WRITE_FAULT    := s/if (rst_n \&\& (snap_req_sync != snap_ack)) begin/if (rst_n) begin/
 ECO1_ACK_FAULT      := s/assign snap_pending = snap_req ^ snap_ack_sync;/assign snap_pending = snap_req ^ snap_ack;/
-ECO1_ALIVE_FAULT    := s/if (!rst_n || !core_alive) begin/if (!rst_n) begin/
+ECO1_VALID_FAULT    := s/end else if (snap_arrived \&\& snap_valid) begin/end else if (snap_arrived) begin/
+ECO1_ALIVE_FAULT    := $(ECO1_VALID_FAULT);s/if (!rst_n || !core_alive) begin/if (!rst_n) begin/
 
 .PHONY: eco1-handshake
 eco1-handshake: eco1-src
@@ -182,15 +176,18 @@ eco1-handshake: eco1-src
 	  sby -f $(ECO1_HANDSHAKE) -d $(ECO1_HANDSHAKE_OUT)/$$task $$task || exit 1; \
 	  grep -q 'DONE (PASS, rc=0)' $(ECO1_HANDSHAKE_OUT)/$$task/logfile.txt || exit 1; \
 	done
-	sby -f $(ECO1_HANDSHAKE) -d $(ECO1_HANDSHAKE_OUT)/snap_same snap_same
-	grep -q 'DONE (PASS, rc=0)' $(ECO1_HANDSHAKE_OUT)/snap_same/logfile.txt
+	for task in snap_same snap_cleared; do \
+	  sby -f $(ECO1_HANDSHAKE) -d $(ECO1_HANDSHAKE_OUT)/$$task $$task || exit 1; \
+	  grep -q 'DONE (PASS, rc=0)' $(ECO1_HANDSHAKE_OUT)/$$task/logfile.txt || exit 1; \
+	done
 
 	$(call eco1_handshake_fault,pending,teq_regs,$(ECO1_PENDING_FAULT),copy_settled copy_whole copy_settled_late copy_whole_late)
 	$(call eco1_handshake_fault,arrived,teq_regs,$(ECO1_ARRIVED_FAULT),snap_settled snap_fresh snap_settled_late)
 	$(call eco1_handshake_fault,write,teq_ctrl,$(ECO1_WRITE_FAULT),snap_settled snap_settled_late)
-	$(call eco1_handshake_fault,ack,teq_regs,$(ECO1_ACK_FAULT),snap_same)
+	$(call eco1_handshake_fault,ack,teq_regs,$(ECO1_ACK_FAULT),snap_settled snap_settled_late)
+	$(call eco1_handshake_fault,valid,teq_regs,$(ECO1_VALID_FAULT),snap_fresh_late snap_same_late)
 	$(call eco1_handshake_fault,alive,teq_regs,$(ECO1_ALIVE_FAULT),snap_cleared_late)
-	@echo "eco1-handshake: PASS (the properties hold, all but snap_fresh and snap_same also with late synchronizers, a status copy that answers no snapshot is cleared at the next clk_reg edge, every cover is reached, and each faulty copy fails)"
+	@echo "eco1-handshake: PASS (every property holds with ideal and with late synchronizers, every cover is reached, and each faulty copy fails)"
 
 # $(1) name, $(2) unit, $(3) the change as a sed command, $(4) the tasks that
 # must fail

@@ -19,15 +19,19 @@
 # engine names them otherwise than the SMT model does and cannot be written.
 #
 # snap_same asserts that a copy which answers no snapshot changes no status
-# register. It is not part of prove, as snap_fresh implies it there.
-# snap_same_late fails on the release 1.1 RTL. The late copy loads the last
-# bus value into status registers that read zero, which is the power-on value
-# of snap_bus (it has no reset) or a snapshot that u_regs let in without a
-# copy during its own reset.
+# register, and that such an arrival comes from an acknowledge that the core
+# gave in reset. It is not part of prove, because snap_fresh already excludes
+# the copy. Both hold with the late models because of snap_valid. u_regs can
+# take an acknowledge that the core gave in reset one clk_reg edge before
+# core_alive falls, and such an acknowledge comes with snap_valid low, so no
+# copy is made.
 #
 # snap_cleared asserts that the clk_reg edge after such a copy sees a core or
-# register block reset and clears the status registers, so the loaded value
-# lasts one clk_reg period at most. It holds with the late models as well.
+# register block reset and clears the status registers, and it asserts the
+# origin of the arrival as snap_same does. The RTL makes no such copy, so the
+# clear holds there without a case to check. A register block that
+# ignores snap_valid makes the copy, and one that also keeps its status in a
+# core reset must fail snap_cleared_late.
 [tasks]
 prove
 bmc

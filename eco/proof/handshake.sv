@@ -59,8 +59,8 @@ endmodule
 // ============================================================================
 
 // CHECK selects the properties that are asserted. 0 asserts the first six,
-// and 1 to 8 assert one alone. Properties 7 and 8 are left out of 0 because
-// with ideal synchronizers they follow from property 4.
+// and 1 to 8 assert one alone. Properties 7 and 8 are left out of 0,
+// because property 4 already excludes the copies that they check.
 module handshake #(
   parameter int CHECK = 0
 ) (
@@ -110,6 +110,7 @@ module handshake #(
   logic         snap_req;
   logic         snap_ack;
   logic [128:0] snap_bus;
+  logic         snap_valid;
 
   teq_reset_sync u_core_reset (
     .clk         (clk_core),
@@ -169,7 +170,8 @@ module handshake #(
     .cfg_ack         (cfg_ack),
     .snap_req        (snap_req),
     .snap_ack        (snap_ack),
-    .snap_bus        (snap_bus)
+    .snap_bus        (snap_bus),
+    .snap_valid      (snap_valid)
   );
 
   teq_regs u_regs (
@@ -187,7 +189,8 @@ module handshake #(
     .cfg_ack    (cfg_ack),
     .snap_req   (snap_req),
     .snap_ack   (snap_ack),
-    .snap_bus   (snap_bus)
+    .snap_bus   (snap_bus),
+    .snap_valid (snap_valid)
   );
 
   // --------------------------------------------------------------------------
@@ -309,19 +312,20 @@ module handshake #(
   // --------------------------------------------------------------------------
 
   logic         status_load;
-  logic [128:0] snap_before;
+  logic [129:0] snap_before;
   logic         snap_change;
   logic [1:0]   snap_age;
   logic [1:0]   snap_age_next;
   logic         status_unsettled = 1'b0;
 
-  assign status_load = reg_rst_n && u_regs.core_alive && u_regs.snap_arrived;
+  assign status_load = reg_rst_n && u_regs.core_alive && u_regs.snap_arrived && snap_valid;
 
+  // snap_valid is read beside the bus, unsynchronized, so it must settle too
   always_ff @(posedge clk_core) begin
-    snap_before <= snap_bus;
+    snap_before <= {snap_valid, snap_bus};
   end
 
-  assign snap_change   = core_edge && snap_bus != snap_before;
+  assign snap_change   = core_edge && {snap_valid, snap_bus} != snap_before;
   assign snap_age_next = snap_change ? 2'd0 :
                          (reg_edge && snap_age != 2'd3) ? snap_age + 2'd1 : snap_age;
 
@@ -360,14 +364,47 @@ module handshake #(
 
   // A copy that answers no snapshot can follow a core reset that u_regs sees
   // late. Such a copy must load the status that the registers already hold.
+  // status_load restates the enable of the RTL and would miss a copy that
+  // the RTL makes without it, so the copy is also found by what it does. Out
+  // of both resets the status registers change only at a copy.
   logic [128:0] status_held;
-  logic         status_changed = 1'b0;
+  logic [128:0] status_before;
+  logic         unanswered = 1'b0;
+  logic         status_changed;
+  logic         status_moved;
+  logic         status_moved_next;
 
   assign status_held = {u_regs.status_smp_stalls, u_regs.status_cfg_ready, u_regs.status_sof_errors,
                         u_regs.status_frames_out, u_regs.status_frames_in};
 
   always_ff @(posedge clk_reg) begin
-    status_changed <= status_load && !snap_answered_next && snap_bus != status_held;
+    status_before <= status_held;
+    unanswered    <= reg_rst_n && u_regs.core_alive && !snap_answered_next;
+  end
+
+  // The compare is made in the step of the edge only, and a flag carries it
+  // to the next edge. Held between edges it would need a 129-bit equality as
+  // an invariant, which PDR is slow to find.
+  assign status_changed    = reg_edge && unanswered && status_held != status_before;
+  assign status_moved_next = reg_edge ? status_changed : status_moved;
+
+  handshake_step u_status_moved (.d(status_moved_next), .q(status_moved));
+
+  // An arrival that answers no snapshot must come from an acknowledge that
+  // the core gave in reset. snap_same and snap_cleared assert this as well,
+  // because PDR then proves each late in one or two minutes. snap_same alone
+  // needed about 20, and snap_cleared alone ran from 3 to over 11.
+  logic ack_in_reset = 1'b0;
+  logic arrival_stray = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (u_ctrl.snap_req_sync != snap_ack) begin
+      ack_in_reset <= !core_rst_n;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    arrival_stray <= reg_rst_n && u_regs.core_alive && u_regs.snap_arrived && !snap_answered_next && !ack_in_reset;
   end
 
   // The next clk_reg edge must find the core reset or the register block
@@ -377,8 +414,8 @@ module handshake #(
   logic status_kept = 1'b0;
 
   always_ff @(posedge clk_reg) begin
-    status_due  <= status_stale;
-    status_kept <= status_stale && reg_rst_n && u_regs.core_alive;
+    status_due  <= status_stale || status_moved;
+    status_kept <= (status_stale || status_moved) && reg_rst_n && u_regs.core_alive;
   end
 
   // --------------------------------------------------------------------------
@@ -447,15 +484,15 @@ module handshake #(
     if (CHECK == 0 || CHECK == 3)
       assert (!status_unsettled);
     if (CHECK == 0 || CHECK == 4)
-      assert (!status_stale);
+      assert (!status_stale && !status_changed);
     if (CHECK == 0 || CHECK == 5)
       assert (!ready_stale);
     if (CHECK == 0 || CHECK == 6)
       assert (!first_checked || cfg_bus == CFG_RESET);
     if (CHECK == 7)
-      assert (!status_changed);
+      assert (!status_changed && !arrival_stray);
     if (CHECK == 8)
-      assert (!status_kept && !(status_due && status_held != '0));
+      assert (!status_kept && !(status_due && status_held != '0) && !arrival_stray);
   end
 
   // --------------------------------------------------------------------------
