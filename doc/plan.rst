@@ -1807,28 +1807,32 @@ Property            Statement
 ``copy_settled``    a configuration copy takes a bus that has not changed for two
                     ``clk_core`` edges
 ``copy_whole``      the copied bus was launched whole and answers the latest launch
-``snap_settled``    a status copy takes a snapshot bus unchanged for two
-                    ``clk_reg`` edges
-``snap_fresh``      that snapshot answers the current request
+``snap_settled``    a status copy takes a snapshot bus and ``snap_valid`` that have
+                    not changed for the two ``clk_reg`` edges before it, the
+                    edge that samples ``snap_valid`` included
+``snap_fresh``      that snapshot answers the current request, and out of both
+                    resets the status registers change at no edge that answers
+                    no snapshot
 ``ready_fresh``     the copy that sets ``cfg_ready`` takes a bus launched after
                     ``u_regs`` last saw the core in reset
 ``first_transfer``  the first launch after a register block reset carries the
                     reset values unless a write was accepted before it
-``snap_same``       a status copy that answers no snapshot changes no status
-                    register
-``snap_cleared``    after such a copy the next ``clk_reg`` edge clears the status
-                    registers
+``snap_same``       an arrival that answers no snapshot changes no status
+                    register, and follows an acknowledge given in core reset
+``snap_cleared``    after such an arrival the next ``clk_reg`` edge sees a reset
+                    and clears the status registers
 ==================  ==============================================================
 
 k-induction on z3 does not close, because the free clocks admit long stalls
 from unreachable states. The covers reach each copy, a copy of a transfer in
 flight at a register block reset, a core reset during a transfer and
-overlapping resets. The target also proves five faulty copies and fails
+overlapping resets. The target also proves six faulty copies and fails
 unless each fails its properties: a launch that does not wait for the
 acknowledge, a status copy that does not wait for its snapshot, a core
 that writes the snapshot bus at every edge, a status copy that takes the
-acknowledge before its synchronizer, and status registers that are kept
-while the core is in reset. The patched copy without the
+acknowledge before its synchronizer, a status copy that ignores
+``snap_valid_sampled``, and the same copy with status registers that are
+kept while the core is in reset. The patched copy without the
 mends fails ``copy_settled``, ``copy_whole``, ``ready_fresh`` and
 ``first_transfer``. That run is not part of the target, and its traces are
 in the run record of the mends. Synchronizers are ideal two-stage flops
@@ -1842,21 +1846,16 @@ edge may keep its old first stage for one edge, each bit on its own, as long
 as neither clock has made two transitions since the change, because the
 aperture of a flop is taken to be shorter than half of either period. A
 reset synchronizer may leave its first stage low for one edge after the
-release. ``copy_settled``, ``copy_whole``, ``snap_settled``, ``ready_fresh``,
-``first_transfer`` and ``snap_cleared`` hold there, and the faulty copies fail
-them. ``snap_fresh`` does not hold. When ``rst_core_n`` falls just before a
-``clk_reg`` edge and the next ``clk_core`` edge changes the snapshot
-acknowledge, which follows the request in reset without a snapshot, that
-edge can take the acknowledge and resolve the core reset late. ``u_regs``
-then copies ``snap_bus`` for a request that took no snapshot. ``snap_same``,
-which requires that such a copy change no status register, holds with ideal
-synchronizers and fails late: the bus can hold its power-on value, when the
-first request after power-on meets such a reset, or a snapshot taken during
-a register block reset. ``snap_cleared`` proves, late, that the next
-``clk_reg`` edge sees the reset and clears the status registers, so one read
-edge at the start of a core reset can return that value. This is a fault of
-release 1.1's RTL, listed open, and ``prove_late``, ``snap_fresh_late`` and
-``snap_same_late`` stay as failing tasks outside the target. Two changes that
+release. Every property holds there too, and ``make eco1-handshake`` runs
+all the late tasks. Without ``snap_valid`` (the RTL of run 18),
+``snap_fresh`` and ``snap_same`` fail late. When ``rst_core_n`` falls just
+before a ``clk_reg`` edge and the next ``clk_core`` edge changes the
+snapshot acknowledge, which follows the request in reset, that edge can
+take the acknowledge and resolve the core reset late, and ``u_regs`` then
+copied ``snap_bus`` for a request that took no snapshot. The faulty copy
+that ignores ``snap_valid_sampled`` fails both tasks in the target, and
+the one that also keeps its status in a core reset fails ``snap_cleared``
+late. Two changes that
 break the clear of a toggle left at 1 (the faulty copy of the unit runs
 and a launch that ignores the clear) pass every property of the proof, ideal
 and late, so the unit runs remain the test for them.

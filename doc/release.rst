@@ -133,14 +133,15 @@ The open items of release 1.0 (section 2.4) hold for release 1.1 too,
 apart from its two faults, which release 1.1 mends. The ECO adds the
 following.
 
-- With a synchronizer that resolves one edge late, ``u_regs`` can copy
-  ``snap_bus`` for a request that took no snapshot when ``rst_core_n``
-  falls just before a ``clk_reg`` edge. The status registers then hold the
-  bus's power-on value or a snapshot taken during a register block reset
-  until the next ``clk_reg`` edge, which clears them, so one read at the
-  start of such a core reset can return that value. The handshake proof's
-  late tasks found it (Turbo Equalizer Specification, section 15.8). The
-  RTL is not changed in this release.
+- ``u_regs`` can copy ``snap_bus`` for a request that took no snapshot
+  when the core acknowledges it in reset and ``u_regs`` sees the
+  acknowledge one ``clk_reg`` edge before the core reset, which route delays
+  inside the 943 ps bound or one late resolution allow. One read at the
+  start of such a core reset can then return the bus's power-on value or a
+  snapshot taken during a register block reset. The RTL since ``3af5823``
+  mends it with ``snap_valid`` (Turbo Equalizer Specification, section
+  15.6), but run 18's released layout does not hold the mend, and the
+  layout that does (run 19) is not signed off.
 - The testbench never reads a stall count above about 31,000; the upper
   bits of the count, the snapshot and the read are covered by the proofs
   of ``make eco1-proof`` and by the equivalence and rtl checks.

@@ -163,8 +163,8 @@ ECO1_PENDING_FAULT  := s/ \& ~cfg_pending \& ~cfg_clear/ \& ~cfg_clear/
 ECO1_ARRIVED_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
 ECO1_WRITE_FAULT    := s/if (rst_n \&\& (snap_req_sync != snap_ack)) begin/if (rst_n) begin/
 ECO1_ACK_FAULT      := s/assign snap_pending = snap_req ^ snap_ack_sync;/assign snap_pending = snap_req ^ snap_ack;/
-ECO1_VALID_FAULT    := s/end else if (snap_arrived \&\& snap_valid) begin/end else if (snap_arrived) begin/
-ECO1_ALIVE_FAULT    := $(ECO1_VALID_FAULT);s/if (!rst_n || !core_alive) begin/if (!rst_n) begin/
+ECO1_COPY_FAULT     := s/end else if (snap_arrived \&\& snap_valid_sampled) begin/end else if (snap_arrived) begin/
+ECO1_ALIVE_FAULT    := $(ECO1_COPY_FAULT);s/if (!rst_n || !core_alive) begin/if (!rst_n) begin/
 
 .PHONY: eco1-handshake
 eco1-handshake: eco1-src
@@ -192,7 +192,7 @@ eco1-handshake: eco1-src
 	$(call eco1_handshake_fault,arrived,teq_regs,$(ECO1_ARRIVED_FAULT),snap_settled snap_fresh snap_settled_late)
 	$(call eco1_handshake_fault,write,teq_ctrl,$(ECO1_WRITE_FAULT),snap_settled snap_settled_late)
 	$(call eco1_handshake_fault,ack,teq_regs,$(ECO1_ACK_FAULT),snap_settled snap_settled_late)
-	$(call eco1_handshake_fault,valid,teq_regs,$(ECO1_VALID_FAULT),snap_fresh_late snap_same_late)
+	$(call eco1_handshake_fault,valid,teq_regs,$(ECO1_COPY_FAULT),snap_fresh_late snap_same_late)
 	$(call eco1_handshake_fault,alive,teq_regs,$(ECO1_ALIVE_FAULT),snap_cleared_late)
 	@echo "eco1-handshake: PASS (every property holds with ideal and with late synchronizers, every cover is reached, and each faulty copy fails)"
 

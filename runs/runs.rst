@@ -35,6 +35,8 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 16   2f37c58     1.1 clean, sign-off (pass)   +7.6         0         +2.1      0         0          56%    ``r16_clean_run.rst``
 17   8ea267a     ECO pass 2 (stopped)         -16.6        -70       n/a       0         0          56%    ``r17_mends.rst``
 18   b086c4b     1.1 mended, sign-off (pass)  +4.95        0         +2.1      0         0          56%    ``r18_mended_eco.rst``
+19a  dd571f4     1.1 valid flag, ECO (stop)   -104.4       -3,708    +1.2      n/a       0          56%    ``r19_snapshot_valid.rst``
+19b  3af5823     1.1 valid flag, ECO timing   +7.23        0         +2.14     n/a       0          56%    ``r19_snapshot_valid.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,

@@ -318,9 +318,11 @@ module handshake #(
   logic [1:0]   snap_age_next;
   logic         status_unsettled = 1'b0;
 
-  assign status_load = reg_rst_n && u_regs.core_alive && u_regs.snap_arrived && snap_valid;
+  assign status_load = reg_rst_n && u_regs.core_alive && u_regs.snap_arrived && u_regs.snap_valid_sampled;
 
-  // snap_valid is read beside the bus, unsynchronized, so it must settle too
+  // snap_valid is read beside the bus and must settle too. u_regs samples it
+  // at the edge before the copy, and the two edges counted before the copy
+  // edge hold that one.
   always_ff @(posedge clk_core) begin
     snap_before <= {snap_valid, snap_bus};
   end

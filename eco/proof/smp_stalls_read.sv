@@ -125,7 +125,7 @@ bind teq_regs smp_stalls_read_props u_smp_stalls_read_props (
   .rst_n        (rst_n),
   .core_alive   (core_alive),
   .snap_arrived (snap_arrived),
-  .snap_valid   (snap_valid),
+  .snap_valid   (snap_valid_sampled),
   .snap_bus     (snap_bus),
   .status       ({status_smp_stalls, status_cfg_ready, status_sof_errors, status_frames_out, status_frames_in}),
   .access       (access),

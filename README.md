@@ -20,9 +20,11 @@ on run 17's build of release 1.0's layout from an empty build folder) gave **SIG
 31 checks passed and all seven own checks (record `runs/r18_mended_eco.rst`), and `signoff run
 signoff/walleye_teq_eco1.toml --release` on the same build gave SIGNOFF PASS with 31 checks passed.
 Release 1.0 stays signed off by `make signoff-1.0` (run 13, `080f6e9`; `--release` passed), and
-its release note lists its two faults as open. After the release, the handshake proof with late
-synchronizer resolution found a fault of release 1.1's RTL: one status read at the start of a core
-reset can return a wrong value (listed under Open).
+its release note lists its two faults as open. After the release, a fault of release 1.1's RTL
+was found: one status read at the start of a core reset can return a snapshot that the core never
+took. The RTL now mends it (`snap_valid`, commit `3af5823`), but the layout with the mend (run 19)
+is not signed off yet (listed under Open), so run 18's figures below are those of the RTL
+without it.
 
 Release 1.1 adds the sample stall counter SMP_STALLS at 0x001C (ID 0x5445_5132) and mends two
 faults of release 1.0's RTL: window 7's first forward acquisition read at W = 8 was never issued,
@@ -37,7 +39,7 @@ The mends' own checks pass (record `runs/r17_mends.rst`): the ECO configuration'
 with 14 model frames on every window's acquisition words), the crossing unit runs with 40 to
 900 ps on every crossing bit at 943 to 6,000 ps `clk_core` (`make eco1-units`), a PDR proof of
 both handshakes with free clocks and resets, again with late synchronizer resolution (`make
-eco1-handshake`, where two properties fail, listed under Open), and the SMP_STALLS proofs
+eco1-handshake`), and the SMP_STALLS proofs
 (`make eco1-proof`). The new tests fail on the patch without the mends, and the handshake proof
 fails four of its six properties there.
 
@@ -91,13 +93,17 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
 
 ## Open
 
-- A fault of release 1.1's RTL, found by the handshake proof's late tasks (specification, section
-  15.8): when `rst_core_n` falls just before a `clk_reg` edge that resolves the core reset one edge
-  late, `u_regs` can copy `snap_bus` for a request that took no snapshot, and the status registers
-  then hold the bus's power-on value or a snapshot taken during a register block reset. The next
-  `clk_reg` edge clears them (proved late by `snap_cleared`), so one read edge at the start of such
-  a core reset can return that value. `snap_fresh` and `snap_same` fail late on the RTL and stay
-  as failing tasks outside `make eco1-handshake`; the other properties hold late too.
+- The layout of the snapshot mend is not signed off. Release 1.1's signed-off layout (run 18)
+  has the fault: when the core acknowledges a snapshot request in reset and `u_regs` sees that
+  acknowledge one `clk_reg` edge before the core reset (a route difference inside the 943 ps
+  bound, or a late resolution), it copies `snap_bus` for a request that took no snapshot. Since
+  `3af5823` each acknowledge carries `snap_valid` and the status copy requires it (specification,
+  sections 15.6 and 15.8); the unit runs, the handshake proof with every late task and the
+  ECO configuration's bench, coverage and mutant checks pass on it. Its ECO (run 19b, record
+  `runs/r19_snapshot_valid.rst`) reached the timing pass's final report (setup +7.23 ps, hold
+  +2.14 ps at its own corners), but its views, sign-off and own checks had not run when this
+  was written. The first attempt (19a, `dd571f4`) failed setup by 104.4 ps on the crossing bound
+  and its scripts are replaced at `3af5823`.
 - The mends' residual cases: the faulty clear of a toggle left at 1 passes every property of the
   handshake proof and is caught by the unit runs only. The top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
   acquisition word change no decision when that word is lost, so they stand as decode checks.
