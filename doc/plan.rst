@@ -1483,7 +1483,7 @@ which it adds registers (``u_sbuf``, ``u_ctrl``, ``u_regs``), and sign-off's
 equivalence of the final layout with the patched netlist proves that
 nothing else changed.
 
-The fan-in cones of the 170 changed and 100 new registers, copied from the
+The fan-in cones of the 170 changed and 101 new registers, copied from the
 patched netlist back to registers, ports and nets of release 1.0 that the
 layout still holds, are listed below (``scripts/eco_cones.py`` on the two
 synthesized netlists).
@@ -1491,10 +1491,10 @@ synthesized netlists).
 ==============================================  ======
 Item                                            Count
 ==============================================  ======
-New registers (scan flops)                      100
-New logic cells                                 911
-New nets                                        1,011
-Nets of release 1.0 that the cones reuse        158
+New registers (scan flops)                      101
+New logic cells                                 891
+New nets                                        992
+Nets of release 1.0 that the cones reuse        169
 Changed registers (new D net)                   170
 ==============================================  ======
 
@@ -1662,11 +1662,11 @@ Figure             Bound    Basis
 =================  =======  ========================================================
 ``cells_moved``    0        every start cell is held fixed while new cells are
                             legalized, and is ``dont_touch`` in the timing pass
-``cells_added``    1,720    100 registers and 911 cone cells of the patch's
+``cells_added``    1,720    101 registers and 891 cone cells of the patch's
                             synthesis, plus 1.5 delay buffers (run 5's hold ECO:
                             145 buffers at 94 endpoints) for each of up to 470
-                            new hold endpoints (270 D pins, 100 scan inputs of
-                            new flops, up to 100 scan inputs relinked to them)
+                            new hold endpoints (271 D pins, 101 scan inputs of
+                            new flops, up to 101 scan inputs relinked to them)
 ``nets_rerouted``  52,000   about 30 nets taken up for each new cell (the nets of
                             the cells within 1 um), as in run 5's hold ECO
                             (4,096 to 4,368 nets for 145 buffers), for up to
