@@ -1664,7 +1664,7 @@ Figure             Bound    Basis
                             legalized, and is ``dont_touch`` in the timing pass
 ``cells_added``    1,720    101 registers and 891 cone cells of the patch's
                             synthesis, plus 1.5 delay buffers (run 5's hold ECO:
-                            145 buffers at 94 endpoints) for each of up to 470
+                            145 buffers at 94 endpoints) for each of up to 473
                             new hold endpoints (271 D pins, 101 scan inputs of
                             new flops, up to 101 scan inputs relinked to them)
 ``nets_rerouted``  52,000   about 30 nets taken up for each new cell (the nets of
