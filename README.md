@@ -104,6 +104,9 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
   +2.14 ps at its own corners), but its views, sign-off and own checks had not run when this
   was written. The first attempt (19a, `dd571f4`) failed setup by 104.4 ps on the crossing bound
   and its scripts are replaced at `3af5823`.
+- Reset assertion is asynchronous, so a `clk_core` edge that meets the core's `rst_n` falling
+  samples it unresolved, in the load of `snap_valid` and in the snapshot bus's load enable alike.
+  Neither the handshake proof nor the unit runs model this.
 - The mends' residual cases: the faulty clear of a toggle left at 1 passes every property of the
   handshake proof and is caught by the unit runs only. The top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
   acquisition word change no decision when that word is lost, so they stand as decode checks.
