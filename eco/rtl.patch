@@ -65,7 +65,7 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
      end else begin
        if (in_sof) begin
          frames_in <= frames_in + 32'd1;
-@@ -400,20 +413,30 @@
+@@ -400,20 +413,34 @@
        if (sof_error) begin
          sof_errors <= sof_errors + 32'd1;
        end
@@ -83,20 +83,24 @@ diff -ru a/rtl/teq_ctrl.sv b/rtl/teq_ctrl.sv
 -      snap_ack <= 1'b0;
 -    end else if (snap_req_sync != snap_ack) begin
 -      snap_ack <= snap_req_sync;
--    end
 +    snap_ack <= snap_req_sync;
-   end
- 
-   always_ff @(posedge clk) begin
-     if (rst_n && (snap_req_sync != snap_ack)) begin
--      snap_bus <= {cfg_ready, sof_errors, frames_out, frames_in};
-+      snap_bus <= {smp_stalls, cfg_ready, sof_errors, frames_out, frames_in};
-+    end
 +  end
 +
++  // The bus is written at every acknowledge, in reset too, because the fall
++  // of rst_n is asynchronous and its flops could take it on either side of
++  // one edge. snap_valid alone samples rst_n. When it sees rst_n high, the
++  // counters saw it high at the edge before, so the bus is a whole snapshot.
++  always_ff @(posedge clk) begin
++    if (snap_req_sync != snap_ack) begin
++      snap_bus <= {smp_stalls, cfg_ready, sof_errors, frames_out, frames_in};
+     end
+   end
+ 
 +  // u_regs can see an acknowledge given in reset before it sees the reset,
 +  // so each acknowledge says whether it came with a snapshot
-+  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
+-    if (rst_n && (snap_req_sync != snap_ack)) begin
+-      snap_bus <= {cfg_ready, sof_errors, frames_out, frames_in};
 +    if (snap_req_sync != snap_ack) begin
 +      snap_valid <= rst_n;
      end

@@ -63,6 +63,7 @@ ECO1_CHANGED  := u_regs.reg_rdata[*] \
                  u_regs.status_frames_in[*] u_regs.status_frames_out[*] u_regs.status_sof_errors[*] \
                  u_regs.status_cfg_ready \
                  u_ctrl.cfg_ack u_ctrl.cfg_seen u_ctrl.cfg_ready u_ctrl.cfg_shadow[*] u_ctrl.snap_ack \
+                 u_ctrl.snap_bus[*] \
                  u_det.lookup_valid[2] u_det.lookup_slot[2][*]
 
 $(ECO1_RESULTS)/eco_pass.done: export ECO1_SCOPE         := $(ECO1_SCOPE)

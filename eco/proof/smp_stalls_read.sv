@@ -114,7 +114,7 @@ bind teq_ctrl smp_stalls_snapshot_props u_smp_stalls_snapshot_props (
   .clk         (clk),
   .rst_n       (rst_n),
   .snap_toggle (snap_req_sync != snap_ack),
-  .snap_load   (rst_n && (snap_req_sync != snap_ack)),
+  .snap_load   (snap_req_sync != snap_ack),
   .counters    ({smp_stalls, cfg_ready, sof_errors, frames_out, frames_in}),
   .snap_bus    (snap_bus),
   .snap_valid  (snap_valid)
