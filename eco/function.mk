@@ -161,7 +161,7 @@ ECO1_LATE_TASKS     := prove_late copy_settled_late copy_whole_late snap_settled
                        ready_fresh_late first_transfer_late snap_same_late snap_cleared_late
 ECO1_PENDING_FAULT  := s/ \& ~cfg_pending \& ~cfg_clear/ \& ~cfg_clear/
 ECO1_ARRIVED_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
-ECO1_WRITE_FAULT    := s/if (rst_n \&\& (snap_req_sync != snap_ack)) begin/if (rst_n) begin/
+ECO1_WRITE_FAULT    := 0,/if (snap_req_sync != snap_ack) begin/s//if (1'b1) begin/
 ECO1_ACK_FAULT      := s/assign snap_pending = snap_req ^ snap_ack_sync;/assign snap_pending = snap_req ^ snap_ack;/
 ECO1_COPY_FAULT     := s/end else if (snap_arrived \&\& snap_valid_sampled) begin/end else if (snap_arrived) begin/
 ECO1_ALIVE_FAULT    := $(ECO1_COPY_FAULT);s/if (!rst_n || !core_alive) begin/if (!rst_n) begin/

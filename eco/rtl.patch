@@ -189,7 +189,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
        default:         read_value = 32'd0;
      endcase
    end
-@@ -131,28 +136,56 @@
+@@ -131,36 +136,69 @@
  
    logic [14:0] cfg_regs;
    logic        cfg_pending;
@@ -197,13 +197,15 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
    logic        resend;
 +  logic        restart;
 +  logic        send_reset;
++  logic        bus_load;
    logic        launch;
  
    assign cfg_regs    = {beta, alpha, h1, level};
    assign cfg_pending = cfg_req ^ cfg_ack_sync;
 -  assign launch      = core_alive & ~cfg_pending & (resend | (cfg_regs != cfg_bus));
 +  assign cfg_clear   = restart & cfg_req & ~cfg_pending;
-+  assign launch      = rst_n & core_alive & ~cfg_pending & ~cfg_clear & (resend | (cfg_regs != cfg_bus));
++  assign bus_load    = core_alive & ~cfg_pending & ~cfg_clear & (resend | (cfg_regs != cfg_bus));
++  assign launch      = rst_n & bus_load;
  
    // A core reset is seen through the synchronized core reset, and the whole
 -  // configuration goes again once the core is back.
@@ -258,16 +260,21 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
      end
    end
  
-@@ -160,7 +193,7 @@
-   // is making; it only changes at a launch.
+   // The bus has no reset, because clearing it could tear a copy that the core
+-  // is making; it only changes at a launch.
++  // is making. It loads whenever a launch could go, in reset too, because the
++  // fall of rst_n is asynchronous and could reach cfg_req and the bus bits on
++  // opposite sides of one edge. With no transfer pending the core copies
++  // nothing, so a load without a launch is never seen.
    always_ff @(posedge clk) begin
-     if (launch) begin
+-    if (launch) begin
 -      cfg_bus <= cfg_regs;
++    if (bus_load) begin
 +      cfg_bus <= send_reset ? CFG_RESET : cfg_regs;
      end
    end
  
-@@ -169,22 +202,39 @@
+@@ -169,22 +207,39 @@
    // --------------------------------------------------------------------------
  
    logic snap_wait;
@@ -312,7 +319,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
    // Counters read zero while the core is in reset
    always_ff @(posedge clk) begin
      if (!rst_n || !core_alive) begin
-@@ -192,11 +242,13 @@
+@@ -192,11 +247,13 @@
        status_frames_out <= '0;
        status_sof_errors <= '0;
        status_cfg_ready  <= 1'b0;
