@@ -89,15 +89,24 @@ endef
 # A fourth copy ignores snap_valid and must copy a status without a snapshot
 # in the run with core resets just after snapshot requests, where the core
 # reset takes 860 ps longer than the acknowledge to reach u_regs.
+#
+# A copy of teq_ctrl whose snapshot bus holds while rst_n is low, as before
+# the bus was written at every acknowledge, must copy a stale bus in the run
+# with core resets 1 to 30 ps before the acknowledging edge, where snap_valid
+# may take the fall after that edge and u_regs sees the core reset late.
 # The acquisition frames of the top-level testbench must still be what the
 # model gives.
 ECO1_UNITS_OUT     := build/eco1/units
+ECO1_CROSSING_RTL  := teq_regs teq_ctrl teq_sync teq_reset_sync
 ECO1_TOGGLE_FAULT  := s/if (!core_alive \&\& !rst_n) begin/if (!rst_n) begin/
 ECO1_STATUS_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign snap_arrived = snap_wait;/
 ECO1_CLEAR_FAULT   := s/assign cfg_clear   = restart \& cfg_req \& ~cfg_pending;/assign cfg_clear   = restart \& cfg_req;/
 ECO1_VALID_FAULT   := s/else if (snap_arrived \&\& snap_valid_sampled) begin/else if (snap_arrived) begin/
+ECO1_BUS_FAULT     := s/snap_bus <= {smp_stalls/snap_bus <= !rst_n ? snap_bus : {smp_stalls/
 ECO1_REQUEST_RESET := +core_ps=1500 +core_reset_ps=900 +snap_req_ps=900 +snap_ack_ps=40 +bus_ps=40 \
                       +request_resets +rounds=1000 +seed=1500
+ECO1_TIMED_RESET   := +core_ps=943 +core_reset_late +seed=943 +core_reset_ps=900 +snap_req_ps=40 +snap_ack_ps=40 \
+                      +bus_ps=40 +timed_resets +rounds=1000
 
 .PHONY: eco1-units
 eco1-units: eco1-src
@@ -109,31 +118,33 @@ eco1-units: eco1-src
 
 	SIM_MODELS=$(CURDIR)/sim sh $(ECO1_SRC)/tb/unit/sys/run.sh crossing design
 
-	$(call eco1_crossing_mutant,toggle,$(ECO1_TOGGLE_FAULT),cfg_req changed,+zero_delay)
-	$(call eco1_crossing_mutant,status,$(ECO1_STATUS_FAULT),status copied before,+zero_delay +core_ps=6000)
-	$(call eco1_crossing_mutant,clear,$(ECO1_CLEAR_FAULT),cfg_req cleared,+zero_delay +core_ps=6000)
-	$(call eco1_crossing_mutant,valid,$(ECO1_VALID_FAULT),status copied without a snapshot,$(ECO1_REQUEST_RESET))
-	@echo "eco1-units: each faulty register block breaks its handshake rule, as it must"
+	$(call eco1_crossing_mutant,toggle,teq_regs,$(ECO1_TOGGLE_FAULT),cfg_req changed,+zero_delay)
+	$(call eco1_crossing_mutant,status,teq_regs,$(ECO1_STATUS_FAULT),status copied before,+zero_delay +core_ps=6000)
+	$(call eco1_crossing_mutant,clear,teq_regs,$(ECO1_CLEAR_FAULT),cfg_req cleared,+zero_delay +core_ps=6000)
+	$(call eco1_crossing_mutant,valid,teq_regs,$(ECO1_VALID_FAULT),status copied without a snapshot,$(ECO1_REQUEST_RESET))
+	$(call eco1_crossing_mutant,bus,teq_ctrl,$(ECO1_BUS_FAULT),status copied without a snapshot,$(ECO1_TIMED_RESET))
+	@grep '^Reset skew' $(ECO1_UNITS_OUT)/bus.log
+	@echo "eco1-units: each faulty register block and core breaks its handshake rule, as it must"
 
 	$(PYTHON) eco/gen_acquisition.py --check
 	@echo "eco1-units: PASS"
 
-# A crossing run on a faulty copy of teq_regs, which must fail with the named
-# rule. $(1) name, $(2) the change as a sed command, $(3) the start of the
-# rule's message, $(4) plusargs
+# A crossing run on a faulty copy of one unit, which must fail with the named
+# rule. $(1) name, $(2) unit, $(3) the change as a sed command, $(4) the start
+# of the rule's message, $(5) plusargs
 define eco1_crossing_mutant
 	mkdir -p $(ECO1_UNITS_OUT)/$(1)
-	sed "$(2)" $(ECO1_SRC)/rtl/teq_regs.sv > $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv
-	if cmp -s $(ECO1_SRC)/rtl/teq_regs.sv $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv; then \
-	  echo "eco1-units: the line to change was not found in teq_regs.sv"; exit 1; \
+	sed "$(3)" $(ECO1_SRC)/rtl/$(2).sv > $(ECO1_UNITS_OUT)/$(1)/$(2).sv
+	if cmp -s $(ECO1_SRC)/rtl/$(2).sv $(ECO1_UNITS_OUT)/$(1)/$(2).sv; then \
+	  echo "eco1-units: the line to change was not found in $(2).sv"; exit 1; \
 	fi
 	iverilog -g2012 -o $(ECO1_UNITS_OUT)/$(1)/crossing.vvp -s teq_crossing_tb \
-	  $(addprefix $(ECO1_SRC)/tb/unit/sys/,teq_crossing_tb.sv teq_crossing_check.sv) $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv \
-	  $(addprefix $(ECO1_SRC)/rtl/,teq_ctrl.sv teq_sync.sv teq_reset_sync.sv)
-	if vvp -n $(ECO1_UNITS_OUT)/$(1)/crossing.vvp $(4) > $(ECO1_UNITS_OUT)/$(1).log 2>&1; then \
-	  echo "eco1-units: the crossing run passed on the faulty teq_regs ($(1))"; exit 1; \
+	  $(addprefix $(ECO1_SRC)/tb/unit/sys/,teq_crossing_tb.sv teq_crossing_check.sv) $(ECO1_UNITS_OUT)/$(1)/$(2).sv \
+	  $(patsubst %,$(ECO1_SRC)/rtl/%.sv,$(filter-out $(2),$(ECO1_CROSSING_RTL)))
+	if vvp -n $(ECO1_UNITS_OUT)/$(1)/crossing.vvp $(5) > $(ECO1_UNITS_OUT)/$(1).log 2>&1; then \
+	  echo "eco1-units: the crossing run passed on the faulty $(2) ($(1))"; exit 1; \
 	fi
-	grep -q 'ERROR: crossing check .*$(3)' $(ECO1_UNITS_OUT)/$(1).log || { tail -20 $(ECO1_UNITS_OUT)/$(1).log; exit 1; }
+	grep -q 'ERROR: crossing check .*$(4)' $(ECO1_UNITS_OUT)/$(1).log || { tail -20 $(ECO1_UNITS_OUT)/$(1).log; exit 1; }
 	@grep -m 1 'ERROR: crossing check' $(ECO1_UNITS_OUT)/$(1).log
 endef
 
