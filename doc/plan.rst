@@ -1437,9 +1437,10 @@ Register                               Clock         Change
 ``u_regs.cfg_req``, ``u_regs.resend``  ``clk_reg``   held by a register block reset, a toggle left at
                                                      1 cleared before the first transfer after a core
                                                      reset, cleared by both resets together
-``u_regs.cfg_bus[14:0]``               ``clk_reg``   no launch during a register block reset or a
-                                                     clear, the reset values at the first launch
-                                                     after a register block reset
+``u_regs.cfg_bus[14:0]``               ``clk_reg``   loaded whenever a launch could go, in a register
+                                                     block reset too, never during a clear, and the
+                                                     reset values at the first launch after a
+                                                     register block reset
 ``u_regs.snap_req``,                   ``clk_reg``   no request in flight at a new request, none while
 ``u_regs.snap_wait``                                 either reset is seen, cleared by both resets
                                                      together
@@ -1448,6 +1449,8 @@ Register                               Clock         Change
                                                      and no copy is made in core reset
 ``u_ctrl.snap_ack``                    ``clk_core``  follows the request at every edge, core reset
                                                      included
+``u_ctrl.snap_bus[96:0]``              ``clk_core``  loaded at every toggle of ``snap_ack``, core
+                                                     reset included
 ``u_regs.status_frames_in[31:0]``,     ``clk_reg``   loaded only when ``snap_valid_sampled`` is 1
 ``status_frames_out[31:0]``,                         at the arrival of the acknowledge
 ``status_sof_errors[31:0]``,
@@ -1473,7 +1476,7 @@ as built, apart from their sinks.
 ------------------------
 
 Synthesis of the patched copy with release 1.0's script and settings
-(``make eco1-synth``) gives 160,284 cells against release 1.0's 159,276.
+(``make eco1-synth``) gives 160,180 cells against release 1.0's 159,276.
 Flat synthesis maps the whole design again, so ABC restructures logic far
 from the patch, and of a set of equal registers it can keep another one (19
 detector registers are named differently). The ECO therefore names the
@@ -1483,7 +1486,7 @@ which it adds registers (``u_sbuf``, ``u_ctrl``, ``u_regs``), and sign-off's
 equivalence of the final layout with the patched netlist proves that
 nothing else changed.
 
-The fan-in cones of the 170 changed and 101 new registers, copied from the
+The fan-in cones of the 267 changed and 101 new registers, copied from the
 patched netlist back to registers, ports and nets of release 1.0 that the
 layout still holds, are listed below (``scripts/eco_cones.py`` on the two
 synthesized netlists).
@@ -1492,10 +1495,10 @@ synthesized netlists).
 Item                                            Count
 ==============================================  ======
 New registers (scan flops)                      101
-New logic cells                                 891
-New nets                                        992
-Nets of release 1.0 that the cones reuse        169
-Changed registers (new D net)                   170
+New logic cells                                 1,121
+New nets                                        1,222
+Nets of release 1.0 that the cones reuse        248
+Changed registers (new D net)                   267
 ==============================================  ======
 
 The figures come from the synthesized netlist of release 1.0. The ECO runs
@@ -1608,9 +1611,8 @@ channel, and takes its clock net.
 15.6 Snapshot crossing with the wider bus
 -----------------------------------------
 
-The snapshot bus grows from 97 to 129 bits. The 32 new bits are loaded by
-the same enable and at the same edge as the other 97, when the core toggles
-``snap_ack``, and are not reset, so a core reset never tears a snapshot.
+The snapshot bus grows from 97 to 129 bits. All 129 bits are loaded at
+every toggle of ``snap_ack``, in core reset too, and none is reset.
 ``u_regs`` copies the bus at the first ``clk_reg`` edge at which its
 two-stage synchronizer shows the toggle, which is at least one ``clk_reg``
 period (5 ns) after the bus was loaded, and the bus does not change again
@@ -1637,12 +1639,35 @@ status registers is timed in ``clk_reg``. An acknowledge given in reset is then 
 a copy, and a read before ``u_regs`` sees the reset returns the values from
 before it (Interface Specification, section 4.3).
 
+The core's ``rst_n`` falls asynchronously to ``clk_core``, because the reset
+synchronizer clears at the pin, and the core uses it as data. Flops that
+take the fall inside their setup windows at one edge can see it on opposite
+sides, so ``snap_valid`` is the only flop of the snapshot that samples
+``rst_n``. When it sees ``rst_n`` high at the acknowledging edge, the fall
+came after that edge's setup window, the counters saw ``rst_n`` high one
+``clk_core`` period earlier, and the bus holds a whole snapshot of the
+running counters. When it sees ``rst_n`` low, the acknowledge is let in
+without a copy. A flag that resolves late has settled within that period,
+long before ``u_regs`` samples it.
+
 The configuration acknowledge also follows its toggle in reset. The
 register block reads no data with it, and the core copies nothing in
 reset, so an early acknowledge can only let ``u_regs`` launch the next
 transfer before it sees the reset, which it can do without one up to that
 edge. The core drops such a transfer in its reset, and ``u_regs`` sends the
-whole configuration again once it sees the core out of reset.
+whole configuration again once it sees the core out of reset. At a copy
+edge that meets the fall of the core reset, ``cfg_ready`` and the shadow
+bits can take it on opposite sides, but the next edge clears ``cfg_ready``,
+and it rises again only with the first copy after the release, which loads
+the whole shadow.
+
+The register block's ``rst_n`` also falls asynchronously to ``clk_reg``. A
+launch toggles ``cfg_req`` only out of register block reset, but
+``cfg_bus`` loads whenever a launch could go (``bus_load``), in reset too,
+so the toggle and the 15 bus bits never take the fall on opposite sides and
+the core never copies a bus that is part old and part new. With no
+transfer pending the core copies nothing, so a load without a launch is
+never seen.
 
 15.7 Targets
 ------------
@@ -1655,22 +1680,22 @@ and clock tree, with the new registers (as new clock sinks) and the removed
 cells listed as exceptions. The ECO's own goals, set here before its first
 run, are listed below. The bounds follow their basis, which is computed
 again whenever the patch changes. The figures below are for the patch with
-the snapshot's valid flag (section 15.6), from the cones of section 15.2.
+the bus loads of section 15.6, from the cones of section 15.2.
 
 =================  =======  ========================================================
 Figure             Bound    Basis
 =================  =======  ========================================================
 ``cells_moved``    0        every start cell is held fixed while new cells are
                             legalized, and is ``dont_touch`` in the timing pass
-``cells_added``    1,720    101 registers and 891 cone cells of the patch's
+``cells_added``    2,100    101 registers and 1,121 cone cells of the patch's
                             synthesis, plus 1.5 delay buffers (run 5's hold ECO:
-                            145 buffers at 94 endpoints) for each of up to 473
-                            new hold endpoints (271 D pins, 101 scan inputs of
+                            145 buffers at 94 endpoints) for each of up to 570
+                            new hold endpoints (368 D pins, 101 scan inputs of
                             new flops, up to 101 scan inputs relinked to them)
-``nets_rerouted``  52,000   about 30 nets taken up for each new cell (the nets of
+``nets_rerouted``  63,000   about 30 nets taken up for each new cell (the nets of
                             the cells within 1 um), as in run 5's hold ECO
                             (4,096 to 4,368 nets for 145 buffers), for up to
-                            1,720 cells. Sign-off compares the final layout with
+                            2,100 cells. Sign-off compares the final layout with
                             the start, so the figure covers both passes.
 =================  =======  ========================================================
 

@@ -29,11 +29,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1720
+max    = 2100
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 52000
+max    = 63000
 
 # ----------------------------------------------------------------------------
 # Macros
