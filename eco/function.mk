@@ -94,6 +94,11 @@ endef
 # the bus was written at every acknowledge, must copy a stale bus in the run
 # with core resets 1 to 30 ps before the acknowledging edge, where snap_valid
 # may take the fall after that edge and u_regs sees the core reset late.
+#
+# A last copy of teq_regs loads cfg_bus only at a launch. In the reset skew
+# run, a register block reset that falls just before a launch edge then lets
+# cfg_req toggle while some bus bits keep the old value, and the core must
+# copy a torn configuration.
 # The acquisition frames of the top-level testbench must still be what the
 # model gives.
 ECO1_UNITS_OUT     := build/eco1/units
@@ -103,6 +108,7 @@ ECO1_STATUS_FAULT  := s/assign snap_arrived = snap_wait \& ~snap_pending;/assign
 ECO1_CLEAR_FAULT   := s/assign cfg_clear   = restart \& cfg_req \& ~cfg_pending;/assign cfg_clear   = restart \& cfg_req;/
 ECO1_VALID_FAULT   := s/else if (snap_arrived \&\& snap_valid_sampled) begin/else if (snap_arrived) begin/
 ECO1_BUS_FAULT     := s/snap_bus <= {smp_stalls/snap_bus <= !rst_n ? snap_bus : {smp_stalls/
+ECO1_LAUNCH_FAULT  := s/    if (bus_load) begin/    if (launch) begin/
 ECO1_REQUEST_RESET := +core_ps=1500 +core_reset_ps=900 +snap_req_ps=900 +snap_ack_ps=40 +bus_ps=40 \
                       +request_resets +rounds=1000 +seed=1500
 ECO1_TIMED_RESET   := +core_ps=943 +core_reset_late +seed=943 +core_reset_ps=900 +snap_req_ps=40 +snap_ack_ps=40 \
@@ -124,6 +130,7 @@ eco1-units: eco1-src
 	$(call eco1_crossing_mutant,valid,teq_regs,$(ECO1_VALID_FAULT),status copied without a snapshot,$(ECO1_REQUEST_RESET))
 	$(call eco1_crossing_mutant,bus,teq_ctrl,$(ECO1_BUS_FAULT),status copied without a snapshot,$(ECO1_TIMED_RESET))
 	@grep '^Reset skew' $(ECO1_UNITS_OUT)/bus.log
+	$(call eco1_skew_mutant,launch,$(ECO1_LAUNCH_FAULT),torn configuration,+core_ps=943 +seed=943)
 	@echo "eco1-units: each faulty register block and core breaks its handshake rule, as it must"
 
 	$(PYTHON) eco/gen_acquisition.py --check
@@ -146,6 +153,25 @@ define eco1_crossing_mutant
 	fi
 	grep -q 'ERROR: crossing check .*$(4)' $(ECO1_UNITS_OUT)/$(1).log || { tail -20 $(ECO1_UNITS_OUT)/$(1).log; exit 1; }
 	@grep -m 1 'ERROR: crossing check' $(ECO1_UNITS_OUT)/$(1).log
+endef
+
+# A reset skew run on a faulty copy of teq_regs, which must fail with the
+# named rule. $(1) name, $(2) the change as a sed command, $(3) the start of
+# the rule's message, $(4) plusargs
+define eco1_skew_mutant
+	mkdir -p $(ECO1_UNITS_OUT)/$(1)
+	sed "$(2)" $(ECO1_SRC)/rtl/teq_regs.sv > $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv
+	if cmp -s $(ECO1_SRC)/rtl/teq_regs.sv $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv; then \
+	  echo "eco1-units: the line to change was not found in teq_regs.sv"; exit 1; \
+	fi
+	iverilog -g2012 -o $(ECO1_UNITS_OUT)/$(1)/reset_skew.vvp -s teq_reset_skew_tb \
+	  $(addprefix $(ECO1_SRC)/tb/unit/sys/,teq_reset_skew_tb.sv teq_crossing_check.sv) $(ECO1_UNITS_OUT)/$(1)/teq_regs.sv \
+	  $(addprefix $(ECO1_SRC)/rtl/,teq_ctrl.sv teq_sync.sv teq_reset_sync.sv)
+	if vvp -n $(ECO1_UNITS_OUT)/$(1)/reset_skew.vvp $(4) > $(ECO1_UNITS_OUT)/$(1).log 2>&1; then \
+	  echo "eco1-units: the reset skew run passed on the faulty teq_regs ($(1))"; exit 1; \
+	fi
+	grep -q 'ERROR: reset skew check .*$(3)' $(ECO1_UNITS_OUT)/$(1).log || { tail -20 $(ECO1_UNITS_OUT)/$(1).log; exit 1; }
+	@grep -m 1 'ERROR: reset skew check' $(ECO1_UNITS_OUT)/$(1).log
 endef
 
 # ============================================================================
