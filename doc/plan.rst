@@ -1817,6 +1817,30 @@ fault as a survivor, because at the ports of the top-level testbench it
 shows only through the timing of a late acknowledge, and the unit run is
 the test that answers it.
 
+Two runs of ``teq_crossing_tb`` (``+timed_resets``) pull the core reset 1
+to 30 ps before the ``clk_core`` edge that acknowledges each of 1,000
+requests, with 900 ps on the core reset's route and 40 ps on the other
+wires, at 943 ps with the core reset taken one ``clk_reg`` edge late in
+``u_regs`` and at 1.5 ns with first-edge resolution. At each such edge the
+bench lets ``snap_valid`` take the fall after the edge at random, as
+reset-net skew can, while the bus takes it before. A snapshot counts as
+taken when the bus after the edge equals the core counters before it, and
+every status copy must load exactly the snapshot taken for its own request.
+A second bench (``teq_reset_skew_tb``) times 1,000 register block resets 1
+to 30 ps before a launch edge at 943 ps and 1.5 ns, and 1,000 core resets
+before a copy edge at 943 ps, with prompt and late synchronizers. Each flop
+group (``cfg_req``, ``resend``, ``restart``, ``send_reset`` and each
+``cfg_bus`` bit, or ``cfg_ack``, ``cfg_seen``, ``cfg_ready`` and each shadow
+bit) takes the fall on either side at random. Every core copy must equal
+the bus sent with the toggle that it answers, whole old or whole new where
+the launch crossed the fall, and ``cfg_ready`` may be high only on a whole
+copy. Each run fails unless it times 9 in 10 resets into the window and
+splits at least a quarter of the edges. ``make eco1-units`` also runs a
+``teq_ctrl`` that holds its bus in reset, which copies a stale bus 488
+times in 1,000 at 943 ps (144 at 1.5 ns), and a ``teq_regs`` that loads
+``cfg_bus`` only at a launch, which sends 331 torn configurations in 1,000.
+Each must fail its run.
+
 A proof covers both handshakes at any clock ratio (``make eco1-handshake``
 on ``eco/proof/handshake.sby``). It joins the two reset synchronizers,
 ``u_regs`` and ``u_ctrl`` with zero-delay crossing wires, and leaves both
@@ -1862,7 +1886,9 @@ mends fails ``copy_settled``, ``copy_whole``, ``ready_fresh`` and
 ``first_transfer``. That run is not part of the target, and its traces are
 in the run record of the mends. Synchronizers are ideal two-stage flops
 there, and wire delays enter only as the two edges of settling, which the
-unit runs above check with delays.
+unit runs above check with delays. Each reset reaches every flop at the same
+instant, so a fall that two flops take on opposite sides of one edge is
+left to the unit runs.
 
 The tasks ending in ``_late`` prove the properties again with models of
 late resolution (``eco/proof/teq_sync_late.sv`` and

@@ -133,15 +133,19 @@ The open items of release 1.0 (section 2.4) hold for release 1.1 too,
 apart from its two faults, which release 1.1 mends. The ECO adds the
 following.
 
-- ``u_regs`` can copy ``snap_bus`` for a request that took no snapshot
-  when the core acknowledges it in reset and ``u_regs`` sees the
-  acknowledge one ``clk_reg`` edge before the core reset, which route delays
-  inside the 943 ps bound or one late resolution allow. One read at the
-  start of such a core reset can then return the bus's power-on value or a
-  snapshot taken during a register block reset. The RTL since ``3af5823``
-  mends it with ``snap_valid`` (Turbo Equalizer Specification, section
-  15.6), but run 18's released layout does not hold the mend, and the
-  layout that does (run 19) is not signed off.
+- Run 18's released layout has three faults of the register crossings,
+  each at the start of a reset. ``u_regs`` can copy ``snap_bus`` for a
+  request that took no snapshot, when the core acknowledges the request in
+  reset and ``u_regs`` sees the acknowledge one ``clk_reg`` edge before the
+  core reset, and when the asynchronous fall of the core reset reaches
+  ``snap_valid`` and the bus's load enables on opposite sides of the
+  acknowledging edge. One read can then return an older snapshot or the
+  bus's power-on value. A register block reset that falls just before a
+  launch edge can toggle ``cfg_req`` while some ``cfg_bus`` bits keep their
+  old value, and the core then copies a configuration that is part old and
+  part new, which frames use until the reset values arrive. The RTL since
+  ``ae0a1d3`` mends all three (Turbo Equalizer Specification, section
+  15.6), but the layout that holds the mends is not finished.
 - The testbench never reads a stall count above about 31,000; the upper
   bits of the count, the snapshot and the read are covered by the proofs
   of ``make eco1-proof`` and by the equivalence and rtl checks.

@@ -15,16 +15,24 @@ picture is `runs/layout.png`.
 
 ## Status
 
-**Release 1.1 is signed off.** One `make signoff THREADS=14` (run 18, commit `b086c4b`, resumed
-on run 17's build of release 1.0's layout from an empty build folder) gave **SIGNOFF PASS** with
-31 checks passed and all seven own checks (record `runs/r18_mended_eco.rst`), and `signoff run
-signoff/walleye_teq_eco1.toml --release` on the same build gave SIGNOFF PASS with 31 checks passed.
-Release 1.0 stays signed off by `make signoff-1.0` (run 13, `080f6e9`; `--release` passed), and
-its release note lists its two faults as open. After the release, a fault of release 1.1's RTL
-was found: one status read at the start of a core reset can return a snapshot that the core never
-took. The RTL now mends it (`snap_valid`, commit `3af5823`), but the layout with the mend (run 19)
-is not signed off yet (listed under Open), so run 18's figures below are those of the RTL
-without it.
+**Release 1.1 is signed off on run 18's layout, which does not hold the mends of three faults
+found since.** One `make signoff THREADS=14` (run 18, commit `b086c4b`, resumed on run 17's
+build of release 1.0's layout from an empty build folder) gave **SIGNOFF PASS** with 31 checks
+passed and all seven own checks (record `runs/r18_mended_eco.rst`), and `signoff run
+signoff/walleye_teq_eco1.toml --release` on the same build gave SIGNOFF PASS with 31 checks
+passed. Release 1.0 stays signed off by `make signoff-1.0` (run 13, `080f6e9`; `--release`
+passed), and its release note lists its two faults as open.
+
+The three faults of release 1.1's RTL all come at the start of a reset. A status read can
+return a snapshot that the core never took for its request, when the core acknowledges the
+request in reset, or when the asynchronous fall of the core reset reaches the snapshot's valid
+flag and the bus's load enables on opposite sides of the acknowledging edge. A register block
+reset that falls just before a launch edge can send the core a configuration that is part old
+and part new, which frames use until the reset values arrive. The RTL mends all three
+(`3af5823`, `5d9b9bb` and `ae0a1d3`, specification section 15.6), and its tests and proofs
+pass, but the layout that holds the mends (run 20) is not finished. **The last finished layout
+of release 1.1 is run 18 at `b086c4b`, and it has these faults.** The figures below are run
+18's, on the RTL without the mends.
 
 Release 1.1 adds the sample stall counter SMP_STALLS at 0x001C (ID 0x5445_5132) and mends two
 faults of release 1.0's RTL: window 7's first forward acquisition read at W = 8 was never issued,
@@ -37,7 +45,8 @@ unchanged.
 
 The mends' own checks pass (record `runs/r17_mends.rst`): the ECO configuration's bench (16 of 16,
 with 14 model frames on every window's acquisition words), the crossing unit runs with 40 to
-900 ps on every crossing bit at 943 to 6,000 ps `clk_core` (`make eco1-units`), a PDR proof of
+900 ps on every crossing bit at 943 to 6,000 ps `clk_core` and with resets timed 1 to 30 ps before
+the acknowledging, launch and copy edges under reset-net skew (`make eco1-units`), a PDR proof of
 both handshakes with free clocks and resets, again with late synchronizer resolution (`make
 eco1-handshake`), and the SMP_STALLS proofs
 (`make eco1-proof`). The new tests fail on the patch without the mends, and the handshake proof
@@ -93,20 +102,18 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
 
 ## Open
 
-- The layout of the snapshot mend is not signed off. Release 1.1's signed-off layout (run 18)
-  has the fault: when the core acknowledges a snapshot request in reset and `u_regs` sees that
-  acknowledge one `clk_reg` edge before the core reset (a route difference inside the 943 ps
-  bound, or a late resolution), it copies `snap_bus` for a request that took no snapshot. Since
-  `3af5823` each acknowledge carries `snap_valid` and the status copy requires it (specification,
-  sections 15.6 and 15.8); the unit runs, the handshake proof with every late task and the
-  ECO configuration's bench, coverage and mutant checks pass on it. Its ECO (run 19b, record
-  `runs/r19_snapshot_valid.rst`) reached the timing pass's final report (setup +7.23 ps, hold
-  +2.14 ps at its own corners), but its views, sign-off and own checks had not run when this
-  was written. The first attempt (19a, `dd571f4`) failed setup by 104.4 ps on the crossing bound
-  and its scripts are replaced at `3af5823`.
-- Reset assertion is asynchronous, so a `clk_core` edge that meets the core's `rst_n` falling
-  samples it unresolved, in the load of `snap_valid` and in the snapshot bus's load enable alike.
-  Neither the handshake proof nor the unit runs model this.
+- The layout of the three mends is not finished, so release 1.1's signed-off layout (run 18)
+  still has the faults of the Status section. Run 20 rebuilds release 1.0's layout from an empty
+  build folder on a new machine and then runs the ECO with the mended patch (`make signoff
+  THREADS=14`, record `runs/r20_reset_fall.rst`). Until it passes, the committed
+  `views/release1.1`, the frozen table and the figures above are run 18's. The last run on the
+  snapshot flag alone (run 19b, `3af5823`, record `runs/r19_snapshot_valid.rst`) reached the
+  timing pass's final report (setup +7.23 ps, hold +2.14 ps) and was lost with its machine.
+- The handshake proof applies each reset to every flop at the same instant, so it does not see a
+  reset fall that two flops take on opposite sides of one edge. The unit runs model it by forcing
+  the flops that take it late, at the snapshot's acknowledging edge and at the configuration's
+  launch and copy edges. The other flops that sample a reset as data (`reg_ack`, `reg_rdata`, the
+  register fields, the counters) always take the simulator's side there.
 - The mends' residual cases: the faulty clear of a toggle left at 1 passes every property of the
   handshake proof and is caught by the unit runs only. The top-level acquisition frames run at W = 8 only. The runs of -20, +12 and -12 on window 7's first
   acquisition word change no decision when that word is lost, so they stand as decode checks.
