@@ -37,6 +37,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 18   b086c4b     1.1 mended, sign-off (pass)  +4.95        0         +2.1      0         0          56%    ``r18_mended_eco.rst``
 19a  dd571f4     1.1 valid flag, ECO (stop)   -104.4       -3,708    +1.2      n/a       0          56%    ``r19_snapshot_valid.rst``
 19b  3af5823     1.1 valid flag, ECO timing   +7.23        0         +2.14     n/a       0          56%    ``r19_snapshot_valid.rst``
+20   537c5da     global route (lost)          n/a          n/a       n/a       n/a       n/a        n/a    ``r20_reset_fall.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -138,3 +139,9 @@ ECO with the mends, its views, the ECO configuration's sign-off and the own
 checks. Its figures are sign-off's on the ECO's layout (worst of every mode
 and corner), its DRC count the router's and its area the flow's final
 report. Its overflow is that of run 17's global route.
+
+Runs 19a and 19b are ECO passes of release 1.1 with the snapshot's valid
+flag on release 1.0's layout, with the flow's figures after each pass. Run
+20 is ``make eco THREADS=14`` at ``537c5da`` from an empty build folder on
+a new machine. It had passed global route when its session ended, and its
+build folder was lost with the machine, so it has no figures.
