@@ -125,10 +125,13 @@ eco1-views: eco1
 ECO1_SIDE_CHECKS := check-stack check-layout check-clock-slew scan-shift scan-shift-icarus four-state
 ECO1_SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 4 ? $(THREADS) - 2 : 2 )))
 
+# SIGNOFF_FLAGS=--release applies the release bars in the same run
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) eco1-views
 	status=0; \
-	signoff run $(ECO1_CFG) -j $(ECO1_SIGNOFF_JOBS) --out $(ECO1_SIGNOFF) > build/eco1/signoff.log 2>&1 & run=$$!; \
+	signoff run $(ECO1_CFG) -j $(ECO1_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF) > build/eco1/signoff.log 2>&1 & run=$$!; \
 	for check in $(ECO1_SIDE_CHECKS); do \
 	  $(MAKE) $$check $(ECO1_CHECKS) GATESIM_THREADS=2 || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
