@@ -1,0 +1,52 @@
+=================================================
+Run 21: the Layout of the Mended Crossings, Again
+=================================================
+
+1 What was run
+==============
+
+Run 21 lays out release 1.1's patch at ``537c5da``, which holds the three
+mends of the register crossings (``3af5823``, ``5d9b9bb``, ``ae0a1d3``;
+record ``runs/r20_reset_fall.rst``). The machine was new and the build
+folder empty, so the run rebuilds release 1.0's layout from synthesis and
+then makes the ECO on it. It is ``make eco THREADS=14`` in a fresh clone of
+``537c5da`` with an empty build folder under ``/var/cache``, started at
+01:22 UTC. The clone was moved on to ``16cb934`` at 01:25, which adds
+``SIGNOFF_FLAGS`` to ``make signoff`` and changes no input of release 1.0's
+stages. A script then runs, in the same clone, ``make eco1-views
+THREADS=14`` (patched synthesis, the ECO's two passes and its views),
+commits the generated views and frozen table in the clone, and runs ``make
+signoff THREADS=14 SIGNOFF_FLAGS=--release``, so that one run of the
+sign-off command applies the release bars.
+
+A clean clone of ``f7e10e7`` ran ``bash .ci/run`` with an empty HOME beside
+the run, at the lowest priority, from 01:24 to 02:02 UTC, and passed with
+``11 passed, 0 failed`` in 37.5 minutes.
+
+2 Release 1.0's layout
+======================
+
+Every flow stage gave the database of run 17, by the leading hashes that
+the stage logs print.
+
+=======================  ====================  ===============
+Stage                    sha1 (first 20)       Elapsed (s)
+=======================  ====================  ===============
+``1_synth``              e06f784176b69edf941a  14
+``3_3_place_gp``         8de4ddf2f5d3e9b333b8  1,430
+``3_5_place_dp``         d3fdedb859139304a105  243
+``4_1_cts``              61aa80d50a72273c9a20  873
+``5_1_grt``              03b51f009a31c8606f8b  1,477
+``5_2_route``            fe6acd37126c65d26ee3  1,948
+``6_1_fill``             21ce0b8c2b6667faee9f  13
+=======================  ====================  ===============
+
+Global placement ran beside the CI run and took 24 minutes, against 19 in
+run 16. The flow's final report (762 s) ended at 03:27 UTC with the figures
+of runs 9 to 17::
+
+  worst slack max -16.56
+  worst slack min -1.14
+  tns max -70.32
+
+The first ECO pass, ``eco_clock``, started at 03:28 UTC.

@@ -30,7 +30,7 @@ flag and the bus's load enables on opposite sides of the acknowledging edge. A r
 reset that falls just before a launch edge can send the core a configuration that is part old
 and part new, which frames use until the reset values arrive. The RTL mends all three
 (`3af5823`, `5d9b9bb` and `ae0a1d3`, specification section 15.6), and its tests and proofs
-pass, but the layout that holds the mends (run 20) is not finished. **The last finished layout
+pass, but the layout that holds the mends (run 21) is not finished. **The last finished layout
 of release 1.1 is run 18 at `b086c4b`, and it has these faults.** The figures below are run
 18's, on the RTL without the mends.
 
@@ -103,12 +103,15 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
 ## Open
 
 - The layout of the three mends is not finished, so release 1.1's signed-off layout (run 18)
-  still has the faults of the Status section. Run 20 rebuilds release 1.0's layout from an empty
-  build folder on a new machine and then runs the ECO with the mended patch (`make signoff
-  THREADS=14`, record `runs/r20_reset_fall.rst`). Until it passes, the committed
-  `views/release1.1`, the frozen table and the figures above are run 18's. The last run on the
-  snapshot flag alone (run 19b, `3af5823`, record `runs/r19_snapshot_valid.rst`) reached the
-  timing pass's final report (setup +7.23 ps, hold +2.14 ps) and was lost with its machine.
+  still has the faults of the Status section. Run 21 rebuilds release 1.0's layout from an empty
+  build folder on a new machine and then runs the ECO with the mended patch, its views and the
+  ECO configuration's sign-off with the release bars (`make signoff THREADS=14
+  SIGNOFF_FLAGS=--release`, record `runs/r21_mended_layout.rst`). Run 20 stopped after global
+  route when its machine was replaced (record `runs/r20_reset_fall.rst`). Until run 21 passes,
+  the committed `views/release1.1`, the frozen table and the figures above are run 18's. The
+  last run on the snapshot flag alone (run 19b, `3af5823`, record `runs/r19_snapshot_valid.rst`)
+  reached the timing pass's final report (setup +7.23 ps, hold +2.14 ps) and was lost with its
+  machine.
 - The handshake proof applies each reset to every flop at the same instant, so it does not see a
   reset fall that two flops take on opposite sides of one edge. The unit runs model it by forcing
   the flops that take it late, at the snapshot's acknowledging edge and at the configuration's
