@@ -49,4 +49,16 @@ of runs 9 to 17::
   worst slack min -1.14
   tns max -70.32
 
-The first ECO pass, ``eco_clock``, started at 03:28 UTC.
+The four ECO passes of release 1.0 followed. The first stopped twice on
+DRT-1231, on the pins of runs 9 to 17 (``slot[1][4]`` of two detector
+buffers), and routed at its third attempt. The last three databases equal
+run 18's.
+
+==========================  ===============  ========  ====================
+Stage                       Database (UTC)   Attempts  sha1 (first 20)
+==========================  ===============  ========  ====================
+ECO pass ``eco_clock``      04:29 (61 min)   3         9e3a0d6d6fcbd9d5abd8
+ECO pass ``eco_clock2``     04:52 (21 min)   1         01741e9c325ccc89651b
+ECO pass ``eco``            05:15 (21 min)   1         75a9097e18c4f2be9593
+ECO pass ``eco2``           05:38 (21 min)   1         9c583441af8a4f3d2e2e
+==========================  ===============  ========  ====================
