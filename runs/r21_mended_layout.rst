@@ -62,3 +62,52 @@ ECO pass ``eco_clock2``     04:52 (21 min)   1         01741e9c325ccc89651b
 ECO pass ``eco``            05:15 (21 min)   1         75a9097e18c4f2be9593
 ECO pass ``eco2``           05:38 (21 min)   1         9c583441af8a4f3d2e2e
 ==========================  ===============  ========  ====================
+
+3 Release 1.1 ECO
+=================
+
+The second ``make eco`` of the script found every stage kept and ended at
+05:51 UTC. The patched copy was synthesized in 3 minutes 54 seconds. The
+first pass (``flow/eco1.tcl``) on ``eco2/6_final.odb`` found the cones of
+the mended patch, as many as the dry analysis (specification, section
+15.2), and routed them to no violation. Its database
+was written at 06:41::
+
+  [INFO FLW-0965] eco1: 1222 cells and 101 registers created
+  [INFO FLW-0966] eco1: 734 dead cells removed
+  [INFO FLW-0971] eco1: chain 7 has 205 flops
+  [INFO FLW-0986] eco: 1222 cells changed, 6674 cells around them
+  [INFO FLW-0985] eco: 9530 nets to route again
+  [INFO DRT-0199]   Number of violations = 0.
+
+The timing pass (``flow/eco1_timing.tcl``) then found far more work than in
+run 18 (309 split nets and 5 size steps there)::
+
+  [INFO FLW-0974] eco1: new loads of 531 nets of release 1.0 behind a buffer each
+  [INFO FLW-0951] eco1: 181567 cells of release 1.0 held, 1753 ECO cells free
+  [INFO FLW-0958] eco1: 491 size steps on drivers over a slew or capacitance limit
+  [WARNING FLW-0959] eco1: slew or capacitance left at u_ctrl.snap_bus[9]/QN (driver of release 1.0)
+  [INFO FLW-0953] eco1: 4 hold endpoints below 2.0 ps
+  [INFO FLW-0956] eco1: 9 delay buffers at 4 endpoints
+  [INFO FLW-0986] eco: 927 cells changed, 4656 cells around them
+  [INFO FLW-0985] eco: 6714 nets to route again
+
+116 FLW-0959 warnings name drivers of release 1.0 whose slew or
+capacitance the pass could not mend, because it holds release 1.0's cells.
+Among them are ``snap_bus`` flops of ``u_ctrl``, whose load enables the
+mend of ``5d9b9bb`` changed. Its detailed route had started at 06:57 UTC
+(9,856 violations after the first router pass, which later passes reduce)
+when the run was stopped at 07:30 UTC so that the work could be committed
+within the working session.
+
+4 Not run and open
+==================
+
+- The timing pass did not finish, so the ECO's layout has no final report,
+  GDS, views or sign-off. Its figures are those of the first pass's log
+  above.
+- The 116 drivers that the timing pass left over a slew or capacitance
+  limit were not traced. Whether sign-off's electrical check passes on
+  them is not known. They come before any sign-off of this layout.
+- The commit of generated views and the ``--release`` sign-off that the
+  script would have run next did not start.

@@ -38,7 +38,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 19a  dd571f4     1.1 valid flag, ECO (stop)   -104.4       -3,708    +1.2      n/a       0          56%    ``r19_snapshot_valid.rst``
 19b  3af5823     1.1 valid flag, ECO timing   +7.23        0         +2.14     n/a       0          56%    ``r19_snapshot_valid.rst``
 20   537c5da     global route (lost)          n/a          n/a       n/a       n/a       n/a        n/a    ``r20_reset_fall.rst``
-21   16cb934     flow final report            -16.56       -70.32    -1.14     0         0          56%    ``r21_mended_layout.rst``
+21   16cb934     1.1 ECO timing (stopped)     -16.56       -70.32    -1.14     0         0          56%    ``r21_mended_layout.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -151,4 +151,5 @@ Run 21 is ``make eco THREADS=14`` at ``16cb934`` from an empty build folder
 on a new machine, followed in the same clone by the ECO of the mended patch
 and its sign-off. Its figures are the flow's final report before the ECO
 passes (setup WNS and TNS, hold at SS), its overflow that of the global
-route, its DRC count the router's and its area the flow's.
+route, its DRC count the router's and its area the flow's. It reached the
+routing of the release 1.1 ECO's timing pass and was stopped there.

@@ -103,15 +103,17 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
 ## Open
 
 - The layout of the three mends is not finished, so release 1.1's signed-off layout (run 18)
-  still has the faults of the Status section. Run 21 rebuilds release 1.0's layout from an empty
-  build folder on a new machine and then runs the ECO with the mended patch, its views and the
-  ECO configuration's sign-off with the release bars (`make signoff THREADS=14
-  SIGNOFF_FLAGS=--release`, record `runs/r21_mended_layout.rst`). Run 20 stopped after global
-  route when its machine was replaced (record `runs/r20_reset_fall.rst`). Until run 21 passes,
-  the committed `views/release1.1`, the frozen table and the figures above are run 18's. The
-  last run on the snapshot flag alone (run 19b, `3af5823`, record `runs/r19_snapshot_valid.rst`)
-  reached the timing pass's final report (setup +7.23 ps, hold +2.14 ps) and was lost with its
-  machine.
+  still has the faults of the Status section. Run 21 (record `runs/r21_mended_layout.rst`)
+  rebuilt release 1.0's layout from an empty build folder to run 18's databases, made the ECO's
+  first pass with the mended patch (1,222 cells and 101 registers, no router violation) and was
+  stopped in the routing of the timing pass. That pass left 116 drivers of release 1.0 over a
+  slew or capacitance limit, which are not yet traced. The next step is the rest of `make
+  signoff THREADS=14 SIGNOFF_FLAGS=--release` on that build. Run 20 stopped after global route
+  when its machine was replaced (record `runs/r20_reset_fall.rst`). Until a layout of the mends
+  passes, the committed `views/release1.1`, the frozen table and the figures above are run
+  18's. The last run on the snapshot flag alone (run 19b, `3af5823`, record
+  `runs/r19_snapshot_valid.rst`) reached the timing pass's final report (setup +7.23 ps, hold
+  +2.14 ps) and was lost with its machine.
 - The handshake proof applies each reset to every flop at the same instant, so it does not see a
   reset fall that two flops take on opposite sides of one edge. The unit runs model it by forcing
   the flops that take it late, at the snapshot's acknowledging edge and at the configuration's
