@@ -274,7 +274,7 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
      end
    end
  
-@@ -169,22 +207,39 @@
+@@ -169,22 +207,44 @@
    // --------------------------------------------------------------------------
  
    logic snap_wait;
@@ -311,15 +311,20 @@ diff -ru a/rtl/teq_regs.sv b/rtl/teq_regs.sv
 +  // snap_valid is loaded with the acknowledge and has settled a full period
 +  // before the synchronizer shows it, like the bus. It enters one flop only,
 +  // so its crossing stays one wire under the 943 ps bound and the fan-out to
-+  // the status registers is timed in clk_reg.
++  // the status registers is timed in clk_reg. The flop samples while a
++  // request is pending, which takes in the last edge before the
++  // synchronized acknowledge, and holds once it has arrived, so it is a
++  // held crossing qualified by the acknowledge's synchronizer, as the bus is.
 +  always_ff @(posedge clk) begin
-+    snap_valid_sampled <= snap_valid;
++    if (snap_pending) begin
++      snap_valid_sampled <= snap_valid;
++    end
 +  end
 +
    // Counters read zero while the core is in reset
    always_ff @(posedge clk) begin
      if (!rst_n || !core_alive) begin
-@@ -192,11 +247,13 @@
+@@ -192,11 +252,13 @@
        status_frames_out <= '0;
        status_sof_errors <= '0;
        status_cfg_ready  <= 1'b0;

@@ -108,6 +108,12 @@ scheme = "qualified"
 from   = ["u_ctrl.snap_bus"]
 reason = "held from the acknowledge toggle until the next request, and copied when the synchronized acknowledge arrives"
 
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.snap_valid"]
+to     = ["u_regs.snap_valid_sampled"]
+reason = "loaded with the acknowledge toggle and held until the next request, and taken into one flop of the register block only while a request is pending, which the synchronized acknowledge ends"
+
 # ----------------------------------------------------------------------------
 # Port budgets outside the specification
 # ----------------------------------------------------------------------------
