@@ -1523,11 +1523,16 @@ final layout (the ``eco2`` pass).
    the retries of section 13.1 on DRT-1231, and the stage report extracts
    the result.
 2. ``eco1_timing`` (``flow/eco1_timing.tcl``) repairs the ECO's cells on
-   that extraction as release 1.0's timing pass does: slew and
+   that extraction as release 1.0's timing pass does: fan-out, slew and
    capacitance, setup by sizing, and chains of ``BUFx2`` in front of hold
-   endpoints under 2 ps, then routing, extraction and GDS. Every cell of
+   endpoints under 2 ps, then routing and extraction. Every cell of
    release 1.0 is ``dont_touch`` during the repair, so none is resized or
    moved, and the pass stops if one was.
+3. ``eco1_timing2`` runs the same script again on the extraction of the
+   first timing pass, because that pass judges the nets and buffers that
+   it adds without their wires, as release 1.0's second timing pass does.
+   Its result gets the final report and GDS, and it is the layout that
+   release 1.1 signs off.
 
 The new counter mirrors SOF_ERRORS bit for bit, so each new register is
 placed at its SOF_ERRORS twin (``u_sbuf.smp_stall`` at ``u_sbuf.sof_error``,
@@ -1540,10 +1545,12 @@ clock and scan enable nets, so it sees the clock at the arrival of its twin. A c
 register past that takes the net of the nearest register of its module on
 the same clock with room. The new gates start at the mean position of what
 they connect to (the driver of a net of release 1.0, or every pin of a new
-net), found in 40 rounds between the fixed registers. Nets of release 1.0
-with more than 32 loads (resets, load enables) are no anchor, because their
-driver can be far away. All new cells are then legalized with every start
-cell held fixed and two free sites on each side.
+net), found in 40 rounds between the fixed registers. Nets with more than 32
+loads (resets, load enables) are no anchor. The driver of such a net of
+release 1.0 can be far away, and a new one would pull all of its loads to
+one place, away from the registers that they feed. A gate with no other net
+is placed by all of its nets. All new cells are then legalized with every
+start cell held fixed and two free sites on each side.
 
 A port signal that the cones read is taken after its input buffer, so no
 new load hangs on a port pin that has one. Other nets of release 1.0 that
@@ -1551,8 +1558,14 @@ the cones reuse are read at their drivers, on the driver side of any repair
 buffers. The timing pass then puts all new loads of each such net behind one
 buffer placed at its driver (BUFx2 for up to 3 loads, BUFx4f up to 10,
 BUFx6f up to 20, BUFx12f above), so a release path keeps its own load and
-gains one buffer input on a short wire. A new driver that has no stronger
-cell of its kind gets a buffer for its loads in the same way. On release
+gains one buffer input on a short wire. A net that an ECO cell drives
+then reaches at most 16 pins within 60 um (half the perimeter of their
+box). Larger nets have their loads cut in two across the longer side until
+each group fits, with a buffer at the centre of each group of two or more,
+and the driver's own net is treated in the same way. Drivers over a slew
+or capacitance limit are then sized up one step at a time on the
+extraction, and a new driver that has no stronger cell of its kind gets a
+buffer for its loads in the same way. On release
 1.0's layout the first pass alone left the ``dec_valid`` path of the core
 reset at -0.8 ps (one new inverter at the end of a wire on its NOR2) and an
 AOI21x1 of ``u_regs`` at 70 fF against 23 fF (64 new loads), which the

@@ -66,8 +66,8 @@ Tests and proofs               ``eco/proof``: the wrap of the counter, the snaps
                                ``eco/cases`` from ``eco/gen_acquisition.py``; the crossing
                                unit runs of the patched testbench (``make eco1-units``)
 ECO scripts                    ``flow/eco1.mk``, ``flow/eco1.tcl`` (cones, placement, scan,
-                               routing), ``flow/eco1_timing.tcl`` (slew, setup and hold of
-                               the ECO's cells), ``scripts/eco_cones.py``,
+                               routing), ``flow/eco1_timing.tcl`` (fan-out, slew, setup and
+                               hold of the ECO's cells, run twice), ``scripts/eco_cones.py``,
                                ``scripts/eco_frozen.py``
 Views                          ``views/release1.1``: abstract and SS and FF timing models of
                                the ECO's layout; GDS, netlist, SPEF and SDC in

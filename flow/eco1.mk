@@ -10,6 +10,8 @@ ECO1_VARIANT        := eco1
 ECO1_RESULTS         = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO1_VARIANT)
 ECO1_TIMING_VARIANT := eco1_timing
 ECO1_TIMING_RESULTS  = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO1_TIMING_VARIANT)
+ECO1_TIMING2_VARIANT := eco1_timing2
+ECO1_TIMING2_RESULTS  = $(FLOW_WORK)/results/asap7/walleye_teq/$(ECO1_TIMING2_VARIANT)
 ECO1_CFG      := signoff/walleye_teq_eco1.toml
 
 # ============================================================================
@@ -47,10 +49,11 @@ eco1-synth: eco1-src platform
 # ============================================================================
 
 # The first pass copies the changed and new cones into release 1.0's final
-# database (flow/eco1.tcl) and routes them, and the second repairs slew,
+# database (flow/eco1.tcl) and routes them, and the next repairs slew,
 # setup and hold of the ECO's cells on the extraction of the first
-# (flow/eco1_timing.tcl). Both are passes of flow/flow.mk's kind, with the
-# same route retries.
+# (flow/eco1_timing.tcl). The timing pass runs twice, as release 1.0's does,
+# because it judges its own new nets unrouted. All are passes of
+# flow/flow.mk's kind, with the same route retries.
 ECO1_SCRIPTS = $(addprefix $(CURDIR)/,flow/eco1.mk flow/eco1.tcl flow/eco1_timing.tcl scripts/eco_cones.py) $(ECO_SCRIPTS)
 
 # The patch adds registers only in these units, and changes the logic of
@@ -78,15 +81,22 @@ $(ECO1_RESULTS)/eco_pass.done: $(ECO_RESULTS)/eco_pass.done $(ECO1_SYNTH_RESULTS
 
 $(ECO1_TIMING_RESULTS)/eco_pass.done: export ECO1_CELLS = $(ECO1_RESULTS)/eco1_cells.txt
 $(ECO1_TIMING_RESULTS)/eco_pass.done: $(ECO1_RESULTS)/eco_pass.done $(ECO1_SCRIPTS)
-	$(call eco_pass,$(ECO1_RESULTS),$(ECO1_TIMING_VARIANT),$(ECO1_TIMING_RESULTS),eco1_timing.tcl)
+	$(call eco_pass,$(ECO1_RESULTS),$(ECO1_TIMING_VARIANT),$(ECO1_TIMING_RESULTS),eco1_timing.tcl,$(ECO_EXTRACT_ONLY))
 	cp $(ECO1_RESULTS)/scan_chains.tsv $(ECO1_TIMING_RESULTS)/scan_chains.tsv
-	$(call ORFS_VARIANT,$(ECO1_TIMING_VARIANT)) do-gds
+	touch $@
+
+$(ECO1_TIMING2_RESULTS)/eco_pass.done: export ECO1_CELLS = $(ECO1_TIMING_RESULTS)/eco1_cells.txt
+$(ECO1_TIMING2_RESULTS)/eco_pass.done: $(ECO1_TIMING_RESULTS)/eco_pass.done $(ECO1_SCRIPTS)
+	$(call eco_pass,$(ECO1_TIMING_RESULTS),$(ECO1_TIMING2_VARIANT),$(ECO1_TIMING2_RESULTS),eco1_timing.tcl)
+	cp $(ECO1_TIMING_RESULTS)/scan_chains.tsv $(ECO1_TIMING2_RESULTS)/scan_chains.tsv
+	$(call ORFS_VARIANT,$(ECO1_TIMING2_VARIANT)) do-gds
 	touch $@
 
 .PHONY: eco1 eco1-frozen
 eco1: eco eco1-synth
 	$(call eco_target,$(ECO1_RESULTS)/eco_pass.done)
 	$(call eco_target,$(ECO1_TIMING_RESULTS)/eco_pass.done)
+	$(call eco_target,$(ECO1_TIMING2_RESULTS)/eco_pass.done)
 	$(MAKE) --no-print-directory eco1-frozen
 
 # The [frozen] table of the ECO's sign-off: its new registers, which are new
@@ -107,10 +117,10 @@ eco1-frozen:
 
 # The hand-off views of the ECO's layout, kept in views/release1.1 for the
 # DSP and compared with those just built ([[rebuilt]] of the ECO's sign-off)
-ECO1_VIEWS     = FINAL_RESULTS=$(ECO1_TIMING_RESULTS) VIEWS_DIR=$(CURDIR)/build/eco1/views \
+ECO1_VIEWS     = FINAL_RESULTS=$(ECO1_TIMING2_RESULTS) VIEWS_DIR=$(CURDIR)/build/eco1/views \
                  VIEWS_COMMITTED=$(CURDIR)/views/release1.1
 ECO1_SIGNOFF  := build/signoff/eco1
-ECO1_CHECKS    = FINAL_RESULTS=$(ECO1_TIMING_RESULTS) GATESIM_RESULTS=$(ECO1_TIMING_RESULTS) \
+ECO1_CHECKS    = FINAL_RESULTS=$(ECO1_TIMING2_RESULTS) GATESIM_RESULTS=$(ECO1_TIMING2_RESULTS) \
                  GATESIM_SYNTH=$(ECO1_SYNTH_RESULTS)/1_2_yosys.v GATESIM_DIR=$(CURDIR)/build/eco1/gatesim \
                  SIGNOFF_REPORT=$(ECO1_SIGNOFF)/report.json
 

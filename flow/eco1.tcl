@@ -229,8 +229,11 @@ utl::info FLW 966 "eco1: [llength $removed] dead cells removed"
 # snap_wait.
 # The new gates then start at the mean of what they connect to: the driver of
 # a net of the release, or every other pin of a new net, and a few rounds
-# settle them between the registers. Nets of the release with more than 32
-# loads (reset, enables) are no anchor, because their driver can be far.
+# settle them between the registers. Nets with more than 32 loads (reset,
+# enables) are no anchor: the driver of such a net of the release can be
+# far, and a new one pulls all of its loads to one place, away from the
+# registers that they feed. A gate that has no other net is placed by all
+# of its nets.
 proc ::eco1_twin {name} {
   set plain [string map {\\ {}} $name]
   if {$plain eq "u_sbuf.smp_stall"} {
@@ -285,42 +288,55 @@ proc ::eco1_point {iterm fresh position} {
   return [::eco1_center $inst]
 }
 
+# The mean of what a gate connects to, leaving out nets with more than 33
+# pins unless $large is set; {} if nothing is left
+proc ::eco1_mean {inst fresh position large} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {!$large && [llength [$net getITerms]] > 33} {
+      continue
+    }
+    set new_net [string match eco1_* [$net getName]]
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || (!$new_net && ![$other isOutputSignal])} {
+        continue
+      }
+      lassign [::eco1_point $other $fresh $position] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 set gates [lmap inst $::eco1_new_cells {expr {[dict exists $::eco1_registers $inst] ? [continue] : $inst}}]
 for {set round 0} {$round < 40} {incr round} {
   set next $position
   foreach inst $gates {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set new_net [string match eco1_* [$net getName]]
-      if {!$new_net && [llength [$net getITerms]] > 33} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {$other eq $iterm || (!$new_net && ![$other isOutputSignal])} {
-          continue
-        }
-        lassign [::eco1_point $other $fresh $position] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-          set box [$bpin getBBox]
-          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-          incr count
-        }
-      }
+    set mean [::eco1_mean $inst $fresh $position 0]
+    if {$mean eq ""} {
+      set mean [::eco1_mean $inst $fresh $position 1]
     }
-    if {$count > 0} {
-      dict set next [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {$mean ne ""} {
+      dict set next [$inst getName] $mean
     }
   }
   set position $next

@@ -116,8 +116,12 @@ foreach name [lsort [dict keys $ecoed]] {
   }
 }
 
+# A net whose one new load is already a buffer (a second timing pass) keeps it
 set isolated 0
 dict for {net_name iterms} $shared {
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
   set pins {}
   foreach iterm $iterms {
     set pin [::eco1_sta_pin $iterm]
@@ -141,6 +145,121 @@ dict for {net_name iterms} $shared {
   incr isolated
 }
 utl::info FLW 974 "eco1: new loads of $isolated nets of release 1.0 behind a buffer each"
+
+# ============================================================================
+# Fan-out of the ECO's nets
+# ============================================================================
+
+# A net that an ECO cell drives reaches at most 16 pins within 60 um (half
+# the perimeter of their box). A larger net has its loads cut in two across
+# the longer side of their box until each group fits, and each group of two
+# or more loads is driven by a buffer at its centre; the driver's own net is
+# then treated the same way, until no group has two loads. A load that the flow marked dont_touch stays on
+# the driver's net. The new nets have no extraction yet, so this is judged
+# on the placement alone; sizing on the extraction follows.
+set fanout_most 16
+set span_most   [expr {60.0 * $dbu}]
+
+proc ::eco1_center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc ::eco1_span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# items: {iterm x y}; groups of at most $most items within $span
+proc ::eco1_groups {items most span} {
+  if {[llength $items] <= 1 || ([llength $items] <= $most && [::eco1_span $items] <= $span)} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [::eco1_groups [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+                 [::eco1_groups [lrange $sorted $half end] $most $span]]
+}
+
+proc ::eco1_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set grouped 0
+set group_buffers 0
+proc ::eco1_split {net depth} {
+  upvar #0 ecoed ecoed isolated isolated dbu dbu fanout_most fanout_most span_most span_most
+  upvar #0 grouped grouped group_buffers group_buffers
+  if {$depth > 8} {
+    utl::error FLW 978 "eco1: fan-out of [$net getName] not split after eight levels"
+  }
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      lappend items [list $iterm {*}[::eco1_center_of [$iterm getInst]]]
+    }
+  }
+  set groups [::eco1_groups $items $fanout_most $span_most]
+  if {[llength $groups] <= 1} {
+    return
+  }
+  set inserted 0
+  foreach group $groups {
+    if {[llength $group] < 2} {
+      continue
+    }
+    incr inserted
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      lassign $item iterm x y
+      set pin [::eco1_sta_pin $iterm]
+      if {$pin eq ""} {
+        utl::error FLW 976 "eco1: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell [::eco1_buffer_for $count] -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name eco1_group_$isolated -net_name eco1_group_net_$isolated
+    dict set ecoed [::eco1_new_driver [lindex $group 0 0]] 1
+    incr isolated
+    incr group_buffers
+  }
+  if {$inserted == 0} {
+    return
+  }
+  if {$depth == 0} {
+    incr grouped
+  }
+  ::eco1_split $net [expr {$depth + 1}]
+}
+
+foreach name [lsort [dict keys $ecoed]] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      ::eco1_split [$iterm getNet] 0
+    }
+  }
+}
+utl::info FLW 979 "eco1: $grouped nets of ECO cells split into groups by $group_buffers buffers"
 
 set held {}
 foreach inst [$block getInsts] {
@@ -371,6 +490,15 @@ utl::info FLW 956 "eco1: $added delay buffers at [dict size $ends] endpoints"
 # ============================================================================
 # Placement and global routes of the changes
 # ============================================================================
+
+# The ECO's cells after this pass, for the next one
+set handle [open $::env(RESULTS_DIR)/eco1_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[dict exists $ecoed [$inst getName]] || ![dict exists $before [$inst getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 
 if {[::eco_changed_count $before] == 0} {
   ::eco_write_unchanged

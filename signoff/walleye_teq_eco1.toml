@@ -9,12 +9,12 @@ design  = "eco/walleye_teq_eco1.json"
 # the proofs get four times the tools' usual time-outs.
 patience = 4
 
-# The layout of the ECO's timing pass (make eco1) and the synthesis of the
+# The layout of the ECO's last timing pass (make eco1) and the synthesis of the
 # patched RTL
 [files]
 synth = "build/flow/results/asap7/walleye_teq/eco1_synth/1_2_yosys.v"
-odb   = "build/flow/results/asap7/walleye_teq/eco1_timing/6_final.odb"
-gds   = "build/flow/results/asap7/walleye_teq/eco1_timing/6_final.gds"
+odb   = "build/flow/results/asap7/walleye_teq/eco1_timing2/6_final.odb"
+gds   = "build/flow/results/asap7/walleye_teq/eco1_timing2/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout and the ECO's own targets
