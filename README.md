@@ -30,9 +30,14 @@ flag and the bus's load enables on opposite sides of the acknowledging edge. A r
 reset that falls just before a launch edge can send the core a configuration that is part old
 and part new, which frames use until the reset values arrive. The RTL mends all three
 (`3af5823`, `5d9b9bb` and `ae0a1d3`, specification section 15.6), and its tests and proofs
-pass, but the layout that holds the mends (run 21) is not finished. **The last finished layout
-of release 1.1 is run 18 at `b086c4b`, and it has these faults.** The figures below are run
-18's, on the RTL without the mends.
+pass, but no layout that holds the mends has passed sign-off. `make signoff` at `3249285`
+laid them out and failed on an unlisted crossing, 544 pins over the slew limit at SS, setup at
+-167 ps and the record's figures. The crossing is mended in the patch (`be9954c`) and passes
+the crossing check on a dry run of the ECO's netlist, and the placement and fan-out of the ECO's
+cells are mended in its scripts (`4e87679`), but neither is laid out yet. The other three
+items stand in `signoff/pending` with their figures. **The last finished layout of release 1.1
+that passes sign-off is run 18 at `b086c4b`, and it has these faults.** The figures below are
+run 18's, on the RTL without the mends.
 
 Release 1.1 adds the sample stall counter SMP_STALLS at 0x001C (ID 0x5445_5132) and mends two
 faults of release 1.0's RTL: window 7's first forward acquisition read at W = 8 was never issued,
@@ -102,18 +107,22 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
 
 ## Open
 
-- The layout of the three mends is not finished, so release 1.1's signed-off layout (run 18)
-  still has the faults of the Status section. Run 21 (record `runs/r21_mended_layout.rst`)
-  rebuilt release 1.0's layout from an empty build folder to run 18's databases, made the ECO's
-  first pass with the mended patch (1,222 cells and 101 registers, no router violation) and was
-  stopped in the routing of the timing pass. That pass left 116 drivers of release 1.0 over a
-  slew or capacitance limit, which are not yet traced. The next step is the rest of `make
-  signoff THREADS=14 SIGNOFF_FLAGS=--release` on that build. Run 20 stopped after global route
-  when its machine was replaced (record `runs/r20_reset_fall.rst`). Until a layout of the mends
-  passes, the committed `views/release1.1`, the frozen table and the figures above are run
-  18's. The last run on the snapshot flag alone (run 19b, `3af5823`, record
-  `runs/r19_snapshot_valid.rst`) reached the timing pass's final report (setup +7.23 ps, hold
-  +2.14 ps) and was lost with its machine.
+- No layout of the three mends has passed sign-off, so release 1.1's signed-off layout (run 18)
+  still has the faults of the Status section. `make signoff` at `3249285` laid them out and
+  failed on four checks: the crossing of `u_ctrl.snap_valid` to `u_regs.snap_valid_sampled` had
+  no entry, 544 pins were over the 320 ps slew limit at SS (worst 1.056 ns), setup missed by
+  -167 ps (`u_ctrl.snap_ack` to `u_ctrl.snap_bus[84]`, 66 endpoints), and the record's figures
+  moved. The flag now samples only while a request is pending, a qualified crossing that passes
+  the crossing check on the ECO's netlist from a dry run (`be9954c`). The slew and setup misses
+  came from the ECO's placement, which pulled the cone gates of the new 130-load enables away
+  from their registers (101,341 um of wire on the ECO cells' nets against 13,635 um after the
+  fix, dry runs of the first pass on release 1.0's global-route database). `4e87679` mends the
+  placement, gives the ECO's nets a fan-out tree and runs the timing pass twice. Slew, setup and
+  the record stand in `signoff/pending` until a layout of this tree passes. Run 22 (record
+  `runs/r22_eco_placement.rst`) rebuilt release 1.0's layout for it and did not reach sign-off.
+  Until a layout of the mends passes, the committed `views/release1.1`, the frozen table and the
+  figures above are run 18's. From an empty build folder the whole `make signoff` takes about
+  eight hours on this machine (about four of them for release 1.0's layout).
 - The handshake proof applies each reset to every flop at the same instant, so it does not see a
   reset fall that two flops take on opposite sides of one edge. The unit runs model it by forcing
   the flops that take it late, at the snapshot's acknowledging edge and at the configuration's
@@ -135,7 +144,8 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
   marker, at the cost of about 13 minutes per attempt at fourteen threads.
 - The ECO's timing pass judges the buffers and nets that it adds without their wires. Its second
   pass and the size steps on the extraction cover this on run 13, where the last slew pin is at
-  304.3 ps against 320 ps.
+  304.3 ps against 320 ps. Release 1.1's timing pass now runs twice for the same reason; the
+  second run has not been laid out yet.
 - The FF timing model keeps the latest arc of `dec_valid` and `smp_ready`, so hold at the parent on
   these two outputs must be judged flat (integration notes, section 6.3).
 - The clock pass's arrivals after its changes are estimates: the extraction plus the change of
@@ -152,9 +162,10 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
   0x001C, but no simulation reads a count above about 31,000. The `dec_valid` port's setup slack
   in flat timing fell from 46.6 to 30.1 ps at SS (integration notes, section 12.2). Two survivors
   of a second draw of the mutant check are argued equivalent from port traces, not proved.
-- The timing pass judges the buffers it adds on the extraction of the first pass, in which the
-  nets it splits keep their old parasitics, so its own slew and setup figures on those nets are
-  estimates until the layout is extracted again.
+- Release 1.1's timing pass judges the buffers it adds on the extraction of the pass before, in
+  which the nets it splits keep their old parasitics, so its own slew and setup figures on those
+  nets are estimates until the layout is extracted again. Its fan-out tree is cut by placement
+  alone (16 pins within 60 um per net).
 - Sign-off's own notes list what it leaves out: its DRC deck runs on 166 of the die's 828 windows
   (the default draw and a second one, `--seed 2` on run 12's layout, passed), its LVS traces
   metal to the cells' pins without device extraction (the kit has no LVS deck), and its
