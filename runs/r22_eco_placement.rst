@@ -1,0 +1,152 @@
+===============================================
+Run 22: Placement and Fan-out of the Mended ECO
+===============================================
+
+1 What was run
+==============
+
+``make signoff`` at ``3249285`` laid out the three mends of the register
+crossings and failed on four checks of the ECO's configuration::
+
+  walleye_teq_eco1:crossings:unlisted/func: 1 crossings with no [[crossing]] entry:
+      u_ctrl.snap_valid (clk_core) to u_regs.snap_valid_sampled (clk_reg)
+  walleye_teq_eco1:electrical:slew/func/SS: 544 pins over; worst eco1__270897_/B 1.056 ns (at most 0.32)
+  walleye_teq_eco1:slack:setup/func/SS: -0.16747 ns (at least 0), u_ctrl.snap_ack/QN to
+      u_ctrl.snap_bus[84]/D; 66 of 40957 endpoints miss, by 3.474 ns in all
+  walleye_teq_eco1:record:setup_slack_ns: -0.16747, recorded as 0.004951 (within 0.0189)
+
+The electrical check also failed at TT and FF (486 and 484 pins), and the
+record's wire length (1.2259e6 against 1.1486e6 um) and excepted endpoints
+(606 against 602) moved with the layout.
+
+Run 22 is ``make eco THREADS=14`` in a fresh clone of ``3249285`` with an
+empty build folder on a new machine, started at 06:53 UTC, to rebuild
+release 1.0's layout for the ECO. Dry runs of the ECO's first pass and of
+its timing pass were made beside it on copies of the run's databases, and
+a script then moves the clone to the fixes and runs ``make eco1-views``
+and ``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` there.
+
+2 The crossing
+==============
+
+``u_regs.snap_valid_sampled`` took ``snap_valid`` at every ``clk_reg`` edge
+with no enable. It is no synchronizer, and a qualified crossing needs an
+enable that follows from a listed synchronizer, so no scheme of the
+crossing check fits it. In ``be9954c`` the flop loads only while a request
+is pending (``snap_req`` differs from the synchronized acknowledge). It
+still takes the edge at which the synchronized acknowledge arrives, one
+edge before the status registers copy, and holds after that, so every copy
+sees the same flag as before. The crossing is listed as qualified.
+
+On the new patch ``make eco1-units`` and ``make eco1-handshake`` pass, and
+the ECO configuration's bench, coverage and mutant checks pass (16 of 16
+runs, mutants with the one known control survivor of the clear's pending
+term). The crossing check on the netlist of a dry run of the first pass
+(section 3) passes::
+
+  PASS  crossings    7 of 7 items passed, 107 s
+
+3 Slew and setup
+================
+
+``flow/eco1.tcl`` placed each new gate at the mean of every other pin of
+its new nets. The mended patch gives the 130 snapshot bus flops and the
+status registers new load enables, new nets of over 130 pins, which
+outweigh the one or two pins that tie each multiplexer to its own flop.
+The cone gates gathered away from their registers, and the detours of
+their wires gave the slew and setup misses.
+
+Dry runs (``ECO1_DRY_RUN``) of the first pass on run 22's global-route
+database (``5_1_grt``) measured the placement, and the timing pass's slew
+repair was run after it with placement parasitics. Before is ``3249285``'s
+``flow/eco1.tcl``, after is ``4e87679``'s.
+
+=========================================  ============  ============
+Figure (dry run on ``5_1_grt``)            Before        After
+=========================================  ============  ============
+Wire of the ECO cells' nets (HPWL)         101,341 um    13,635 um
+Nets of ECO cells over 100 um              583           4
+Pins over a slew or capacitance limit      1,392         817
+``snap_ack`` to ``snap_bus`` setup slack   280 ps        563 ps
+=========================================  ============  ============
+
+The pins over the limit are those before the timing pass. With the fixes,
+the timing pass puts the new loads of 531 release nets behind their
+buffers, cuts 12 nets of ECO cells into groups with 78 buffers, and leaves
+no pin over a limit, with no size step::
+
+  [INFO FLW-0974] eco1: new loads of 531 nets of release 1.0 behind a buffer each
+  [INFO FLW-0979] eco1: 12 nets of ECO cells split into groups by 78 buffers
+  [INFO FLW-0951] eco1: 181417 cells of release 1.0 held, 1946 ECO cells free
+  [INFO FLW-0958] eco1: 0 size steps on drivers over a slew or capacitance limit
+
+A second timing pass on that result found nothing to do (0 load buffers,
+0 groups, 1,946 ECO cells free), so the cell list that the first pass
+writes carries over. Placement parasitics do not show detours, and the
+old placement also came to no pin over a limit on them after the timing
+pass's repair, so these figures judge the placement and the repair's
+logic, not the routed slews.
+
+The fixes of ``4e87679``:
+
+- A net with more than 32 loads is no anchor of the placement, new or of
+  release 1.0. A gate that has no other net is placed by all of its nets.
+- The timing pass cuts every net that an ECO cell drives into groups of at
+  most 16 pins within 60 um, each group of two or more behind a buffer at
+  its centre, level by level.
+- The timing pass runs twice (``eco1_timing`` and ``eco1_timing2``), as
+  release 1.0's does, because the first judges its new nets without wires.
+
+4 Release 1.0's layout
+======================
+
+Every stage gave the database of runs 17, 18 and 21 by its leading hash
+(``5_2_route`` fe6acd37126c65d26ee3, ``eco_clock`` 9e3a0d6d6fcbd9d5abd8,
+``eco2`` 9c583441af8a4f3d2e2e), and the flow's final report had the figures
+of runs 9 to 21 (setup -16.56 ps, TNS -70.32 ps, hold -1.14 ps). The
+``eco_clock`` pass stopped twice on DRT-1231 as before. ``make eco`` ended
+at 11:32 UTC, 4 hours 39 minutes after the start, with a CI run of
+``be107a2`` beside it from 09:21 to 09:57 UTC (``11 passed, 0 failed``).
+
+5 The ECO of the mended patch
+=============================
+
+The clone was moved to ``be107a2`` (the fixes of ``be9954c`` and
+``4e87679``) and ran ``make eco1-views THREADS=14`` from 11:32 to 13:01
+UTC. The first pass routed to no violation::
+
+  [INFO FLW-0965] eco1: 1337 cells and 101 registers created
+  [INFO FLW-0966] eco1: 774 dead cells removed
+  [INFO FLW-0986] eco: 1337 cells changed, 2233 cells around them
+  [INFO FLW-0985] eco: 4232 nets to route again
+  [INFO DRT-0199]   Number of violations = 0.
+
+The first timing pass left no driver over a limit (run 21: 491 size steps
+and 116 drivers of release 1.0 left), and routed to no violation::
+
+  [INFO FLW-0974] eco1: new loads of 531 nets of release 1.0 behind a buffer each
+  [INFO FLW-0979] eco1: 12 nets of ECO cells split into groups by 78 buffers
+  [INFO FLW-0951] eco1: 181527 cells of release 1.0 held, 1946 ECO cells free
+  [INFO FLW-0958] eco1: 1 size steps on drivers over a slew or capacitance limit
+  [INFO FLW-0956] eco1: 8 delay buffers at 3 endpoints
+
+The second timing pass found nothing to change (0 load buffers, 0 groups,
+0 size steps, 0 hold endpoints, 1,954 ECO cells free), and its final report
+gave::
+
+  worst slack max 5.67
+  worst slack min 2.14
+  tns max 0.00
+
+=========================  =============================  =============================
+Figure                     ``3249285`` (run 21's layout)  Run 22
+=========================  =============================  =============================
+Cells and registers added  1,222 and 101                  1,337 and 101
+Nets routed by first pass  9,530                          4,232
+Size steps, drivers left   491, 116                       1, 0
+Flow setup, hold at SS     not reached                    +5.67 ps, +2.14 ps
+=========================  =============================  =============================
+
+The views and the frozen table were generated from this layout and are
+committed (``23463f1``). ``make signoff THREADS=14 SIGNOFF_FLAGS=--release``
+started at 13:01 UTC on it.

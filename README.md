@@ -119,9 +119,11 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
   fix, dry runs of the first pass on release 1.0's global-route database). `4e87679` mends the
   placement, gives the ECO's nets a fan-out tree and runs the timing pass twice. Slew, setup and
   the record stand in `signoff/pending` until a layout of this tree passes. Run 22 (record
-  `runs/r22_eco_placement.rst`) rebuilt release 1.0's layout for it and did not reach sign-off.
-  Until a layout of the mends passes, the committed `views/release1.1`, the frozen table and the
-  figures above are run 18's. From an empty build folder the whole `make signoff` takes about
+  `runs/r22_eco_placement.rst`) laid out `be107a2`: the ECO routed clean, its first timing pass
+  needed one size step and left no driver over a limit, and the second changed nothing (flow
+  setup +5.67 ps, hold +2.14 ps, TNS 0). Its views and frozen table are committed, and its
+  sign-off had not finished at this commit. Until a layout of the mends passes, the figures
+  above are run 18's. From an empty build folder the whole `make signoff` takes about
   eight hours on this machine (about four of them for release 1.0's layout).
 - The handshake proof applies each reset to every flop at the same instant, so it does not see a
   reset fall that two flops take on opposite sides of one edge. The unit runs model it by forcing
