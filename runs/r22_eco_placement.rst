@@ -150,3 +150,22 @@ Flow setup, hold at SS     not reached                    +5.67 ps, +2.14 ps
 The views and the frozen table were generated from this layout and are
 committed (``23463f1``). ``make signoff THREADS=14 SIGNOFF_FLAGS=--release``
 started at 13:01 UTC on it.
+
+6 Sign-off
+==========
+
+The sign-off ran from 13:01 to about 14:10 UTC and ended with SIGNOFF FAIL
+on three checks, 28 passed::
+
+  FAIL  electrical   13 of 14 items passed, 812 s
+        fail pending/*: nothing fails under the pending row walleye_teq_eco1:electrical:*: remove the row
+  FAIL  slack        39 of 40 items passed, 821 s
+        fail pending/setup/func/SS: nothing fails under the pending row walleye_teq_eco1:slack:setup/func/SS: remove the row
+  FAIL  record       15 of 16 items passed, 0 s
+        fail excepted_endpoints: 606, recorded as 602 (within 0.02)
+  figures: setup_slack_ns=0.005666 hold_slack_ns=0.002138 wire_length_um=1.1308e+06 power_mw=176.19
+
+Crossings, frozen, goals, gatesim, equivalence, DRC, LVS, routing and IR
+passed. The two pending rows of slew and setup are removed, and the record
+row is narrowed to the excepted endpoints. The own checks that ran beside
+the sign-off were not read, and no run with ``--record`` was made.

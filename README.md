@@ -34,8 +34,8 @@ pass, but no layout that holds the mends has passed sign-off. `make signoff` at 
 laid them out and failed on an unlisted crossing, 544 pins over the slew limit at SS, setup at
 -167 ps and the record's figures. The crossing is mended in the patch (`be9954c`) and passes
 the crossing check on a dry run of the ECO's netlist, and the placement and fan-out of the ECO's
-cells are mended in its scripts (`4e87679`), but neither is laid out yet. The other three
-items stand in `signoff/pending` with their figures. **The last finished layout of release 1.1
+cells are mended in its scripts (`4e87679`), both laid out in run 22. Run 22's sign-off of
+the fixes left only the record's excepted endpoints open (`signoff/pending`). **The last finished layout of release 1.1
 that passes sign-off is run 18 at `b086c4b`, and it has these faults.** The figures below are
 run 18's, on the RTL without the mends.
 
@@ -121,9 +121,13 @@ buffer by 1.4 ps (`scripts/trace_path.tcl` on both layouts: +8.73 to +4.95 ps, r
   the record stand in `signoff/pending` until a layout of this tree passes. Run 22 (record
   `runs/r22_eco_placement.rst`) laid out `be107a2`: the ECO routed clean, its first timing pass
   needed one size step and left no driver over a limit, and the second changed nothing (flow
-  setup +5.67 ps, hold +2.14 ps, TNS 0). Its views and frozen table are committed, and its
-  sign-off had not finished at this commit. Until a layout of the mends passes, the figures
-  above are run 18's. From an empty build folder the whole `make signoff` takes about
+  setup +5.67 ps, hold +2.14 ps, TNS 0). Its views and frozen table are committed. Its sign-off
+  (`make signoff THREADS=14 SIGNOFF_FLAGS=--release`, 13:01 to about 14:10 UTC) passed every
+  check but three: the slack and electrical checks failed only on their now empty pending rows
+  (setup +5.67 ps at SS, no pin over a limit), which are removed, and the record check on 606
+  excepted endpoints against run 18's 602, which stands in `signoff/pending` until the layout
+  is recorded with `--record`. The own checks of that run were not read before this commit.
+  Until the mended layout gives SIGNOFF PASS, the figures above are run 18's. From an empty build folder the whole `make signoff` takes about
   eight hours on this machine (about four of them for release 1.0's layout).
 - The handshake proof applies each reset to every flop at the same instant, so it does not see a
   reset fall that two flops take on opposite sides of one edge. The unit runs model it by forcing
