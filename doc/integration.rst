@@ -517,9 +517,10 @@ Nothing changes at the pins. At power-on both resets must be low together
 for the minimum length (Interface Specification, section 6.2).
 
 The views are in ``views/release1.1``, built by ``make eco1-views`` from
-the layout of the release 1.1 ECO of run 18 (run record Run 18: the Mended
-ECO of Release 1.1). The views in ``views/`` stay those of release 1.0, and
-sections 2 to 11 describe release 1.0.
+the layout of the release 1.1 ECO of run 22, which holds the mends of the
+register crossings (run record Run 22: Placement and Fan-out of the Mended
+ECO). The views in ``views/`` stay those of release 1.0, and sections 2 to
+11 describe release 1.0.
 
 The abstract is unchanged. ``scripts/view_changes.py`` compared the two
 releases' views and found the same macro size, the same 177 pins with the
@@ -531,84 +532,88 @@ floorplan of release 1.0 as it is.
 
 The table gives the largest change of any table value of each kind of arc
 between the release 1.0 and release 1.1 models, from
-``scripts/view_changes.py``. A positive change is a later output or a
-tighter constraint.
+``scripts/view_changes.py`` on the views of run 22. A positive change is a
+later output or a tighter constraint.
 
 ==============  ===============  ===========  ===========  =====================
 Ports           Arc              SS (ps)      FF (ps)      Pin at SS
 ==============  ===============  ===========  ===========  =====================
-clock inputs    clock insertion  +4.3         +2.1         ``clk_reg``
-decision port   clock to output  +17.8        +9.9         ``dec_valid``
-sample port     clock to output  -7.2         +4.8         ``smp_ready``
-register port   clock to output  +4.6         +2.4         ``reg_ack``
-register port   setup            +150.5       +81.6        ``reg_we``
-register port   hold             +43.3        +20.7        ``reg_addr[2]``
-scan ports      clock to output  +18.4        +15.0        ``scan_out[0]``
-scan ports      setup            +30.7        +20.5        ``scan_en``
+clock inputs    clock insertion  +4.1         +1.9         ``clk_reg``
+decision port   clock to output  +17.9        +9.5         ``dec_valid``
+sample port     clock to output  -20.4        -1.5         ``smp_ready``
+register port   clock to output  -10.3        -5.5         ``reg_rdata[4]``
+register port   setup            +74.5        +39.5        ``reg_addr[9]``
+register port   hold             +41.3        +19.4        ``reg_addr[2]``
+scan ports      clock to output  +17.3        +6.8         ``scan_out[7]``
+scan ports      setup            +35.2        +23.6        ``scan_en``
 ==============  ===============  ===========  ===========  =====================
 
-Every other kind of arc moved by less than 12 ps, and the output slews by
-less than 2 ps. The register port's inputs now also feed the new read mux
-and the changed configuration transfer logic, which gives the largest
-changes. The latest register-port setup at SS is 465 ps (``reg_addr[0]``)
-against the 2.75 ns that the 2.25 ns input budget leaves in the 5 ns
-period. The ``dec_valid`` output leaves up to 18 ps later. Its late arc
-starts at the core reset synchronizer's second stage
-(``u_core_reset.stage2``), and the ECO changed that path in three places.
+Every other kind of arc moved by less than 7 ps, and the output slews by
+at most 1 ps. The register port's inputs now also feed the new read mux
+and the changed configuration and snapshot transfer logic, which gives the
+largest changes. The latest register-port setup at SS is 385 ps
+(``reg_addr[9]``, 365 ps at ``reg_addr[0]`` in release 1.0) against the
+2.75 ns that the 2.25 ns input budget leaves in the 5 ns period. The
+``dec_valid`` output leaves up to 18 ps later. Its late arc starts at the
+core reset synchronizer's second stage (``u_core_reset.stage2``), and the
+ECO changed that path in two places.
 
 The table below gives the latest ``dec_valid`` path at SS in flat timing
-(OpenSTA, one session per layout, with the SS libraries alone, the final
-SDC and the extraction of release 1.0's last ECO pass and of the release
-1.1 ECO of run 18).
+(OpenSTA in OpenROAD, one session per layout, with the SS libraries alone,
+and the final SDC and extraction of release 1.0's last ECO pass and of the
+release 1.1 ECO of run 22).
 
 ==========================================  =========  =========  ======
 Part of the path                            1.0 (ps)   1.1 (ps)   Change
 ==========================================  =========  =========  ======
-Clock at ``u_core_reset.stage2``            497.7      507.7      +10.0
-Register and reset gate (NOR2x1)            80.7       84.5       +3.8
-Gate's buffer (AO21x2) and next buffer      78.0       82.4       +4.4
-Rest of the path to the port                232.7      233.5      +0.8
-Arrival at ``dec_valid``                    889.1      908.1      +19.0
-Setup slack against the 470 ps budget       46.6       30.1       -16.5
+Clock at ``u_core_reset.stage2``            497.7      503.4      +5.6
+Register and reset gate (NOR2x1)            80.7       81.6       +0.9
+Gate's buffer (AO21x2) and next buffer      78.0       87.9       +9.9
+Rest of the path to the port                232.7      233.7      +1.0
+Arrival at ``dec_valid``                    889.1      906.5      +17.4
+Setup slack against the 470 ps budget       46.6       29.6       -17.0
 ==========================================  =========  =========  ======
 
 The leaf clock buffer of the synchronizer also clocks the four new
 snapshot flops (``u_ctrl.snap_bus[123]`` to ``[126]``), so it drives 17
-sinks and 15.2 fF instead of 13 and 12.7 fF. The reset gate's output now
-also drives the buffer that feeds the new counter's clear (1.2 fF instead
-of 0.7 fF), which slows the gate and its buffer. The parent's budgets for
-these ports are the specification's, and the block's sign-off judges them
-(section 12.4).
+sinks and 15.5 fF instead of 13 and 12.7 fF. The reset gate's buffer
+(AO21x2) now drives four loads and 9.2 fF instead of three and 6.1 fF,
+since it also feeds the new counter's clear, which slows it and its slew
+slows the next buffer. The parent's budgets for these ports are the
+specification's, and the block's sign-off judges them (section 12.4): it
+gives the ``dec_valid`` output +30.1 ps at SS.
 
-The input capacitance of ``test_mode`` rises from 5.9 to 9.4 fF at SS
-(6.4 to 10.1 fF at FF), since the new counter's reset gate reads the pin.
-No other pin's capacitance changed by more than 0.5 fF.
+Pin capacitances are those of release 1.0 within 0.5 fF, except the
+``reg_rdata`` outputs: 23 of the 32 gained 0.6 to 1.5 fF at SS (at most
+1.96 fF, ``reg_rdata[24]``). Their cause was not traced. ``test_mode``
+carries 5.9 fF at SS as in release 1.0.
 
 12.3 Scan chains
 ----------------
 
-Each of the 99 new flops joins a chain of its own clock next to its
+Each of the 101 new flops joins a chain of its own clock next to its
 nearest flop, so the chains lengthen as listed below. The scan ports and
 the shift procedure are unchanged, but a chain's length decides whether its
-``scan_out`` is inverted, and that changes for chains 1, 2 and 3.
+``scan_out`` is inverted, and that changes for chains 1, 2 and 7.
 
 ======================  ============  ======  ================
 Chain                   Clock         Length  ``scan_out``
 ======================  ============  ======  ================
-0, 1, 2                 ``clk_core``  2,781   inverted
-3                       ``clk_core``  2,780   true
+0, 1, 2, 3              ``clk_core``  2,781   inverted
 4, 5, 6                 ``clk_core``  2,764   true
-7                       ``clk_reg``   204     true
+7                       ``clk_reg``   205     inverted
 ======================  ============  ======  ================
 
 12.4 What was checked
 ---------------------
 
-Sign-off of the ECO configuration on run 18's layout passed (SIGNOFF PASS,
-run record Run 18, section 4): setup +4.95 ps at SS, hold +2.1 ps at FF,
-the ``dec_valid`` output +29.1 ps at SS, the ``clk_core`` port registers at
-most 29.6 ps from their mean at SS, and a static drop of 2.029% on VDD and
-1.962% on VSS. The view checks of ``make views`` (abstract against the
-layout, each model against flat timing, clock insertion) passed on the
-release 1.1 views. The tables of sections 5, 6.2, 6.3 and 10 were not
+Sign-off of the ECO configuration on run 22's layout passed (SIGNOFF PASS,
+run record Run 22, section 7): setup +5.67 ps at SS, hold +2.1 ps at FF,
+the ``dec_valid`` output +30.1 ps at SS, the ``clk_core`` port registers at
+most 30.3 ps from their mean at SS, and a static drop of 2.030% on VDD and
+1.962% on VSS. The view checks of run 22's ``make eco1-views`` passed on
+the release 1.1 views: the abstract against the layout (ABSTRACT CHECK
+PASS) and each model against flat timing (TIMING MODEL PASS, 482 figures
+at SS and at FF); the clock insertion was reported, which is no pass or
+fail. The tables of sections 5, 6.2, 6.3 and 10 were not
 printed again for release 1.1.

@@ -151,11 +151,11 @@ The views and the frozen table were generated from this layout and are
 committed (``23463f1``). ``make signoff THREADS=14 SIGNOFF_FLAGS=--release``
 started at 13:01 UTC on it.
 
-6 Sign-off
-==========
+6 Sign-off of make signoff
+==========================
 
-The sign-off ran from 13:01 to about 14:10 UTC and ended with SIGNOFF FAIL
-on three checks, 28 passed::
+The sign-off of ``make signoff`` ran from 13:01 to 13:37 UTC and ended
+with SIGNOFF FAIL on three checks, 28 passed::
 
   FAIL  electrical   13 of 14 items passed, 812 s
         fail pending/*: nothing fails under the pending row walleye_teq_eco1:electrical:*: remove the row
@@ -166,6 +166,82 @@ on three checks, 28 passed::
   figures: setup_slack_ns=0.005666 hold_slack_ns=0.002138 wire_length_um=1.1308e+06 power_mw=176.19
 
 Crossings, frozen, goals, gatesim, equivalence, DRC, LVS, routing and IR
-passed. The two pending rows of slew and setup are removed, and the record
-row is narrowed to the excepted endpoints. The own checks that ran beside
-the sign-off were not read, and no run with ``--record`` was made.
+passed. The two pending rows of slew and setup were removed (``444210c``),
+and the record row was narrowed to the excepted endpoints. The record
+compared with run 18's figures, taken on the layout without the mends, so
+it had to be written again on this layout (section 7). Which four
+endpoints came under the exceptions was not traced.
+
+The seven own checks of the same ``make signoff`` ran beside the sign-off
+command and all passed; their logs were read after the run::
+
+  check_stack: PASS (no shape on M8, M9, V7, V8)
+  pass  SLVT 29302 of 172864 standard cells, 16.95% (at most 25%), LVT 143562, RVT 0, other 0
+  check_layout: PASS
+  clock slew SS func: 64.4 ps at clock_repeater_11515230/A (limit 70.0), 0 of 25442 pins over: pass
+  scan-shift: PASS, 8 chains
+  scan-shift: PASS, 8 chains
+  four-state: PASS
+  check_ir: PASS (worst 2.030 %)
+
+The two scan shift lines are those of Verilator and of Icarus; both
+measured chains of 2,781, 2,781, 2,781, 2,781, 2,764, 2,764, 2,764 and 205
+flops, each as listed. The clock slew was 59.0 ps at TT and 57.0 ps at
+FF, and the same in the shift mode. The view checks of ``make eco1-views`` passed: ABSTRACT CHECK PASS,
+and TIMING MODEL PASS at SS and at FF with 482 figures each.
+
+7 Record and release runs
+=========================
+
+With the pending rows gone (``signoff/pending`` empty), ``signoff run
+signoff/walleye_teq_eco1.toml -j 14 --record --out build/signoff/eco1_rec``
+ran on run 22's build at ``444210c``, from 15:40 to 16:14 UTC::
+
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_frame_cycles=2048 synth_cells=1.5976e+05 die_area_um2=79967 core_area_um2=76930
+      cell_area_um2=22578 wire_length_um=1.1308e+06 power_mw=176.19 period_ns=0.943
+      setup_slack_ns=0.005666 hold_slack_ns=0.002138 timed_endpoints=82037 exceptions=8
+      excepted_endpoints=606 max_delays_ns=0.943
+  SIGNOFF PASS walleye_teq_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Every check passed with the figures of section 6, slack and electrical
+included (setup +5.666 ps at SS, hold +2.138 ps at FF, worst slew 304.6 ps
+at SS, no pin over a limit). ``runs/signoff.csv`` now holds run 22's
+figures for ``walleye_teq_eco1``. ``signoff run
+signoff/walleye_teq_eco1.toml -j 14 --release --out
+build/signoff/eco1_release`` started on the same build at 16:14 UTC.
+
+8 Traces after the run
+======================
+
+The worst setup path is again ``u_ctrl.sphase[0]`` to
+``u_pdec.u_row.decide_hold[355]/D``, a path of release 1.0, as in run 18.
+``scripts/trace_path.tcl`` (OpenROAD, one session per layout, the SS
+libraries, the flow's final SDC and SPEF) from ``u_ctrl.sphase[0]/CLK``
+gave on release 1.0's last ECO pass (``eco2``) and on run 22's ECO
+(``eco1_timing2``):
+
+===============================  =======================  =======================
+Stage                            Release 1.0 (eco2)       Run 22
+===============================  =======================  =======================
+``u_ctrl.sphase[0]/QN`` load     5 pins, 14.85 fF         6 pins, 15.63 fF
+``u_ctrl.sphase[0]/QN`` delay    80.43 ps, slew 61.0 ps   81.68 ps, slew 63.2 ps
+``place14428/Y`` delay           38.77 ps, 27.83 fF       39.73 ps, 28.66 fF
+``_154243_/Y`` delay             65.46 ps                 65.66 ps
+Data arrival                     1,282.58 ps              1,285.76 ps
+Slack                            +8.73 ps                 +5.67 ps
+===============================  =======================  =======================
+
+The sixth load is the timing pass's load buffer ``eco1_load_425861``
+(BUFx2), which feeds the mends' cones. The capture clock moved by 0.1 ps,
+and the slack in this trace equals sign-off's.
+
+The latest ``dec_valid`` path at SS, in the same kind of session with
+``report_checks -to [get_ports dec_valid]`` (a scratch script, not
+committed, whose library and layout reading is that of
+``scripts/trace_path.tcl``), starts at ``u_core_reset.stage2`` on both
+layouts: arrival 889.06 ps and slack +46.58 ps on release 1.0, 906.49 ps
+and +29.62 ps on run 22. The leaf clock buffer ``clkbuf_leaf_28_clk_core_regs``
+drives 17 sinks and 15.49 fF (13 and 12.66 fF before), and the reset gate's
+buffer ``_256846_`` (AO21x2) four loads and 9.23 fF (three and 6.13 fF).
+Integration Notes, section 12.2, gives the breakdown.

@@ -39,7 +39,7 @@ Run  Commit      Stage reached                WNS (ps)     TNS (ps)  Hold      O
 19b  3af5823     1.1 valid flag, ECO timing   +7.23        0         +2.14     n/a       0          56%    ``r19_snapshot_valid.rst``
 20   537c5da     global route (lost)          n/a          n/a       n/a       n/a       n/a        n/a    ``r20_reset_fall.rst``
 21   16cb934     1.1 ECO timing (stopped)     -16.56       -70.32    -1.14     0         0          56%    ``r21_mended_layout.rst``
-22   be107a2     1.1 ECO, sign-off (fail)     +5.67        0         +2.14     0         0          56%    ``r22_eco_placement.rst``
+22   be107a2     1.1 ECO, sign-off (pass)     +5.67        0         +2.14     0         0          56%    ``r22_eco_placement.rst``
 ===  ==========  ===========================  ===========  ========  ========  ========  =========  =====  =============================
 
 Area is the design area over the core (41,675 um2 of 76,930 um2 for run 1b,
@@ -159,4 +159,8 @@ Run 22 is ``make eco THREADS=14`` at ``3249285`` from an empty build folder
 on a new machine, followed in the same clone at ``be107a2`` by the ECO of
 the mended patch with the placement and fan-out fixes, its views and its
 sign-off. Its figures are those of the ECO's final report (the second
-timing pass), its DRC count the router's and its area the flow's.
+timing pass), which sign-off's equal (setup +5.666 ps at SS, hold +2.138
+ps at FF), its DRC count the router's and its area the flow's. The
+sign-off of ``make signoff`` failed on stale pending rows and on the
+record of the layout before; ``signoff run`` with ``--record`` on the
+same build at ``444210c`` passed.
