@@ -48,7 +48,8 @@ Its verdicts:
   ``runs/signoff.csv`` (setup 5.666 ps, hold 2.138 ps, 176.19 mW, 159,758
   synthesized cells).
 - ``signoff run signoff/walleye_teq_eco1.toml -j 14 --release`` on the
-  same build after it: not finished yet.
+  same build after it: SIGNOFF PASS, 31 checks passed, the record
+  included, with the release bars, under which an open item fails.
 
 1.2 Contents
 

@@ -209,7 +209,16 @@ included (setup +5.666 ps at SS, hold +2.138 ps at FF, worst slew 304.6 ps
 at SS, no pin over a limit). ``runs/signoff.csv`` now holds run 22's
 figures for ``walleye_teq_eco1``. ``signoff run
 signoff/walleye_teq_eco1.toml -j 14 --release --out
-build/signoff/eco1_release`` started on the same build at 16:14 UTC.
+build/signoff/eco1_release`` then ran on the same build from 16:14 to
+16:50 UTC::
+
+  PASS  slack        39 of 39 items passed, 804 s
+  PASS  electrical   13 of 13 items passed, 794 s
+  PASS  crossings    7 of 7 items passed, 946 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS walleye_teq_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal those of the ``--record`` run.
 
 8 Traces after the run
 ======================

@@ -162,5 +162,5 @@ sign-off. Its figures are those of the ECO's final report (the second
 timing pass), which sign-off's equal (setup +5.666 ps at SS, hold +2.138
 ps at FF), its DRC count the router's and its area the flow's. The
 sign-off of ``make signoff`` failed on stale pending rows and on the
-record of the layout before; ``signoff run`` with ``--record`` on the
-same build at ``444210c`` passed.
+record of the layout before; ``signoff run`` with ``--record`` and then
+with ``--release`` on the same build at ``444210c`` passed.

@@ -22,8 +22,8 @@ and laid out the ECO of the mended patch at `be107a2` (`make eco1-views THREADS=
 signoff THREADS=14 SIGNOFF_FLAGS=--release`). On that build, at `444210c`, `signoff run
 signoff/walleye_teq_eco1.toml -j 14 --record` gave **SIGNOFF PASS** with 30 checks passed (the
 record is written, not compared, in such a run) and wrote run 22's figures to `runs/signoff.csv`;
-`signoff run signoff/walleye_teq_eco1.toml -j 14 --release` on the same build has not finished
-yet. The seven own checks that ran beside run 22's `make signoff` passed
+`signoff run signoff/walleye_teq_eco1.toml -j 14 --release` on the same build then gave **SIGNOFF
+PASS** with 31 checks passed, the record among them, under the release bars. The seven own checks that ran beside run 22's `make signoff` passed
 (stack, layout, clock slew, scan shift in Verilator and in Icarus, four-state, IR); that `make
 signoff` itself ended in SIGNOFF FAIL only on two pending rows left without a failure under them
 and on the record of the layout before (record `runs/r22_eco_placement.rst`). Release 1.0 stays
