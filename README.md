@@ -169,6 +169,7 @@ passed in 19.0 minutes (1,142 s). With the tests and proof of the mends it passe
 of `82596ad` in 25.9 minutes with an empty HOME, beside run 17 at fourteen threads, and with its
 count line on a clean clone of `a964155` in 28.4 minutes beside run 18. With each step's output
 in its own log and the late handshake tasks it passed on a clean clone of `15266ec` in 32.1 minutes
+with an empty HOME, and at `d498b54`, with release 1.1 signed off on run 22's layout, in 23.5 minutes
 with an empty HOME. It runs the
 model's unit tests
 and checks the committed vectors, the sign-off command's lock, design and bench checks of release
