@@ -106,6 +106,10 @@ ps, record `runs/r22_eco_placement.rst`).
 
 ## Open
 
+- Release 1.1's sign-off passes in `signoff run` with `--record` and with `--release` on run 22's
+  build at `444210c`; `make signoff` itself has not been run again since those pending rows were
+  removed. With the mends, 606 endpoints lie under the SDC's exceptions against 602 before; which
+  four are new was not traced.
 - The handshake proof applies each reset to every flop at the same instant, so it does not see a
   reset fall that two flops take on opposite sides of one edge. The unit runs model it by forcing
   the flops that take it late, at the snapshot's acknowledging edge and at the configuration's
